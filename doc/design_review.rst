@@ -1,0 +1,178 @@
+=========================
+Despina-RGE Design Review
+=========================
+
+The plan was reviewed before design work by reviewers who had taken no part in
+it and had only the requirements and the plan. Each finding below is a case
+worked through the plan that fails, with its severity, the change made to the
+plan or the reason for none, and the test or run that covers it. R1 to R11 come
+from the review of the first plan and S1 to S4 from the review of the revised
+plan. The status column shows whether the covering test has been run.
+
+The bench runs are named after their plusargs (``workload``, ``interleave4``,
+``interleave32``, ``ordering``, ``timeout``, ``pressure``, ``latency``,
+``registers``, ``reset_core``, ``reset_ni``, ``reset_axi``). The protocol
+models are model/murphi/protocol.m and model/murphi/return_pipe.m.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Three indices to one bucket and a barrier. Tags were written per pair,
+       so the third tag was never written, and its offset stayed in the pair
+       register, where the next index to the bucket overwrote it. The value
+       landed in a stale slot and the drain and the barrier hung.
+     - serious
+     - An odd half writes its last offset and tag as a padded pair in the
+       close cycle, with ingress held for that cycle. The shipper and the
+       replay read only the macros.
+     - ``ordering``
+     - not yet run
+   * - R2
+     - Tag writes took about 40% of cycles and won the tag port, so the head
+       flit's tag read slipped past the 8-cycle bound. A cyclic-stride request
+       pattern sends 32 writes in a row to one tag macro.
+     - serious
+     - Tag reads go first. Each tag macro has a four-entry write buffer, and a
+       full buffer takes the port for one cycle, which the latency budget
+       bounds.
+     - ``latency``, RTL assertion of the bound, return_pipe.m
+     - not yet run
+   * - R3
+     - A half's eight words sit in one single-port macro, two per list flit,
+       and whole lists are granted, so list flits left at half rate and the
+       engine was capped near 2.0 indices a cycle.
+     - serious
+     - The shipper collects the whole list in a 512-bit buffer before it asks
+       for a grant, and the arbiter changes grant without an idle cycle.
+     - ``workload``, RTL assertion of consecutive flits
+     - not yet run
+   * - R4
+     - A one-index list of partition 0 got ID 0, returned and was freed.
+       Partition 1's next list got ID 0 again, its flit hit the cached entry
+       and went to partition 0, and partition 1 hung.
+     - serious
+     - The list ID now names partition, bucket and half, so steering needs no
+       cache (S4). The partition comes from the ID itself.
+     - ``ordering``, protocol.m
+     - not yet run
+   * - R5
+     - The west macro column was 168 um tall in a 132 um partition, and the
+       15,312 um2 outline left 0.064 um2 for each logic cell.
+     - serious
+     - Bucket, tag and bank macros stand as two columns of two each. The
+       outline is 121 x 137 um and the die 580 x 145 um, recomputed from the
+       first synthesis. Macros keep R0 or MY.
+     - floorplan run with the floorplan check in CI
+     - not yet run
+   * - R6
+     - A network reset reset only the network sides of the FIFOs. The core
+       sides kept stale entries, the network resent flits already sent, and
+       stale values set the half masks, so the replayed flits were dropped as
+       duplicates.
+     - serious
+     - The core side flushes both FIFOs and abandons the list in progress,
+       the network side stays in reset until the flush is done, and then the
+       IDs are freed and the outstanding halves replayed.
+     - ``reset_ni``, protocol.m
+     - not yet run
+   * - R7
+     - Two core resets within one network round trip brought a one-bit
+       generation back to its old value, and owed flits of the first era were
+       taken into new halves.
+     - serious
+     - The generation bit is removed. The network port counts the value flits
+       owed and, after a core reset, drops value flits and sends no list until
+       the count is zero.
+     - ``reset_core``, protocol.m
+     - not yet run
+   * - R8
+     - A core reset cut a list in the middle on the network port, and the
+       network was left with a list that never ended.
+     - serious
+     - The network port finishes a started list with padding flits before the
+       flush.
+     - ``reset_core``, with the network model checking list framing
+     - not yet run
+   * - R9
+     - Crossings bounded by one destination period allowed 1.0 ns against a
+       0.909 ns source period, so a later Gray pointer change could overtake
+       an earlier one.
+     - minor
+     - Both directions are bounded by 0.909 ns without clock latency, with
+       hold as a false path, and the bound is a locked limit of the top.
+     - sign-off timing and crossing checks of the top
+     - not yet run
+   * - R10
+     - A window-pressure threshold of 64 slots is shorter than one round trip
+       of 145 to 170 cycles, so each firing stalled the requester and shipped
+       a run of partial lists.
+     - minor
+     - The threshold is one round trip of indices, 160 slots, and it ships the
+       half that holds the head of the order.
+     - ``pressure``, ``workload`` with the count of pressure closes
+     - not yet run
+   * - R11
+     - With the flits of several lists interleaved, every steering lookup
+       missed and the single-port list table needed one access a cycle.
+     - minor
+     - First a four-entry cache, then replaced by the fix of S4.
+     - ``interleave4``
+     - not yet run
+   * - S1
+     - The source engine number had no source that survives a register reset.
+       Taken from a register, ``rst_axi_n`` alone would set it to 0 in
+       traffic, and engine 5's values would go to engine 0.
+     - serious
+     - A static input ``ni_engine_id[2:0]``, tied at integration and affected
+       by no reset.
+     - ``reset_axi`` with a non-zero engine number, checking the header
+     - not yet run
+   * - S2
+     - A 16-entry half had received flits 1 to 3 when ``rst_ni_n`` was
+       asserted and was replayed. Flit 0 came first, the mask was full, the
+       half was released and its ID reused, and the replayed flits 1 to 3 of
+       the old list were taken as values of the new list.
+     - serious
+     - A second mask per half records the flits since the latest shipment,
+       cleared at every shipment, and the half is released only when it is
+       full. The first mask still drops duplicates.
+     - ``reset_ni`` with out-of-order return after the replay, protocol.m,
+       return_pipe.m
+     - not yet run
+   * - S3
+     - A network reset set the network-side write pointer to 0 while the core,
+       not yet stopped, compared it with 37, saw the FIFO non-empty and read a
+       stale entry.
+     - serious
+     - The network side holds its pointers until the core acknowledges that it
+       has stopped reading and writing, and then both sides reset them. A
+       core reset uses the same handshake with the sides exchanged.
+     - ``reset_ni``, ``reset_core``
+     - not yet run
+   * - S4
+     - With more than four lists interleaved every lookup missed the cache,
+       reads first starved the allocation writes, and a returning flit could
+       read the previous entry of a reused ID.
+     - serious
+     - The list ID is {partition, bucket, half}, so no cache is needed. The
+       table holds the entry count, is written only when a list's count
+       differs from the stored one, writes go first, and a list is sent only
+       after its write.
+     - ``interleave32``
+     - not yet run
+
+The review found the following sound: the macro word counts, the mapping of
+flits to tag words, the header and FIFO widths, 256 list IDs against
+4 x 64 halves, the strip timing to the far partition (about 0.39 ns with a
+repeater in each channel), the SRAM stages within the period with the 10%
+derate, the clock insertion sum (550 ps against 595 ps), the IR split, the pin
+counts on the east and north edges, the scan chain length, and the macro port
+loads of about 0.4 accesses a cycle.

@@ -1,0 +1,1076 @@
+==========================
+Despina-RGE Specification
+==========================
+
+Despina-RGE is the remote gather aggregation engine of the graph-analytics
+accelerator. It collects 64-bit values for four requesters from the 32 nodes
+of a partitioned global address space. Each requester has a partition,
+which sorts the requested offsets by destination node, sends each group to the
+network as one list, and returns the values to the requester in request order.
+The top arbitrates the lists of the four partitions onto the network
+interface, steers returned values back to their partition and holds the
+AXI4-Lite registers. The die carries eight engines, one per compute cluster.
+
+The block is built on the ASAP7 kit for a core clock of 1.1 GHz at the SS
+corner (0.63 V, 100 C). It is planned at about 111,000 placed cells and 41
+SRAM macros.
+
+The ports, the registers and the outcome of collisions at the ports are
+given in *Despina-RGE Interface*. Clocks, resets and the views handed to chip
+integration are described in *Despina-RGE Integration Notes*.
+
+
+Function
+========
+
+Requests
+--------
+
+A requester presents a 64-bit global address. With ``NUM_BUCKETS`` at 32,
+address bits 36:32 name the destination node and bits 31:0 the offset on that
+node. A request is one of three kinds:
+
+* An index, which asks for the value at one address.
+* An address error, an index with any of bits 63:37 set. It is not sent to the
+  network and completes with ``rsp_error`` asserted.
+* A barrier, marked by ``req_barrier``. Its address is ignored.
+
+Each accepted request takes the next slot of the partition's sequence
+window of 1,024 slots and receives one response. Responses leave in the order
+in which the requests were accepted. The sequence number is 10 bits wide and
+counts accepted requests from 0 after a core reset, modulo 1,024.
+
+``req_ready`` is a register. The request port therefore has a two-entry skid
+buffer behind its input register, which holds the requests that arrive while a
+stall reaches the port.
+
+Binning
+-------
+
+Each partition keeps one bucket per destination node. A bucket has two halves
+of 16 entries, and one of them is open to new indices at a time. The bucket
+state holds the open half, the fill count and the outstanding flag of each
+half, and the cycle and sequence number of the open half's first entry. The
+fill count is read, incremented and written back in one cycle, so indices to
+one bucket on consecutive cycles do not stall.
+
+Offsets are stored in pairs. The first index of a pair waits in the bucket's
+pair register, which holds its offset and tag. The second index writes the
+64-bit word {odd offset, even offset} to bucket macro ``h`` at row
+{bucket, pair}, where ``h`` is the half and ``pair`` the pair number 0 to 7.
+In the same cycle the 32-bit tag word {odd tag, even tag} goes to tag macro
+``pair[0]`` at row {bucket, half, pair[2:1]}. A tag is {6'b0, sequence}. The
+split of pairs between the two tag macros lets one cycle read the four tags of
+one list flit, two from each macro.
+
+Tag writes do not take the tag macros directly. Each tag macro has a write
+buffer of four entries, and a tag read, which uses both macros, has priority
+over both buffers. A buffer writes its oldest entry in each cycle without a
+tag read. When either buffer is full, it takes its macro for one cycle and the
+tag read waits one cycle. A tag read is not compared with the buffers. The
+return path starts a tag read in at most two cycles of three, so a buffer of
+four entries drains within 12 cycles. The shortest round trip of a list, from
+the close of its half to its first value flit at the tag read with no network
+delay, is about 20 cycles, so a tag read does not find its tag still in a
+buffer. An assertion in the RTL checks this. The pipeline model, which allows a
+tag read in every cycle, needs forwarding from the buffers instead (see
+Protocol rules from model checking).
+
+A half closes when it reaches 16 entries or for one of the reasons listed under
+Shipping. A close requested by the shipper takes the binner for one cycle, and
+an index waiting in the binner moves on in the next cycle. When a half closes
+with an odd count, its last offset and tag are written to the macros as a
+padded pair (offset 0 and tag 0 in the odd lane) in that cycle. After a close
+the shipper and a later replay read only the macros, and the pair register
+serves the next half.
+
+On a close the bucket opens its other half if that half is free. Otherwise the
+bucket has no open half, and an index to it holds ``req_ready`` low until a
+half of that bucket is released.
+
+Shipping
+--------
+
+A half is closed and queued to ship for one of five reasons:
+
+=================  ==========================================================
+reason             condition
+=================  ==========================================================
+full               the half holds 16 entries
+timeout            the first entry of a non-empty open half is ``TIMEOUT``
+                   core cycles old
+barrier            a barrier closes all non-empty open halves of the
+                   partition
+window pressure    the free slots of the window are fewer than ``PRESSURE``,
+                   and the open half whose first entry is the head of the
+                   order is closed
+replay             after a network reset, the outstanding halves that had
+                   been sent are queued again
+=================  ==========================================================
+
+The shipper examines one bucket a cycle in a continuous scan, which serves the
+timeout and window-pressure checks and the barrier sweep. Only one
+window-pressure close is pending at a time, until the half it closed has been
+granted. Halves closed by barrier, window pressure or replay are urgent. They
+wait in an urgent ship queue, which goes ahead of the queue of halves closed as
+full or by timeout, and their list flits carry the urgent bit, which allows a
+remote node to serve them first.
+
+The shipper reads the ceil(n/2) words of a half of n entries from its bucket
+macro, one read a cycle, and collects them in a 512-bit list buffer. A write
+and a read of one bucket macro in the same cycle are resolved in favour of the
+write, and the read is retried. The two bucket macros are read and written in
+the same cycle when the halves differ. Once the list buffer holds the whole
+list the shipper asks the top for a grant, and after the grant it sends the
+ceil(n/4) list flits in consecutive cycles. It starts reading the next half at
+the grant, because the reads refill the buffer no faster than the flits leave
+it. Lanes of the last flit at or beyond n carry offset 0.
+
+The list ID is {partition, bucket, half}, 8 bits. Each half therefore has one
+fixed ID, and an ID is in use from the grant of the half's list until its
+release.
+
+Return
+------
+
+The network returns one value flit for each list flit. The top checks that the
+flit's list ID is outstanding, reads the entry count of the list from the list
+table and forwards the flit on the value bus. The ID names the partition, and
+the bus carries the bucket, half, flit index and entry count with the data.
+
+In the partition a value flit enters a value queue of four entries, for which
+the top holds credits. From the queue the flit reads row {bucket, half, flit}
+of both tag macros, which gives the sequence number of each lane (lanes 0 and 1
+from tag macro 0, lanes 2 and 3 from tag macro 1). Each lane with 4f + i < n,
+for flit ``f``, lane ``i`` and count ``n``, is sent through the 4x4 crossbar to
+the write queue of bank sequence[1:0]. Each bank has a write queue of two
+entries, and when two lanes want one bank the lower lane goes first. The write
+to row sequence[9:2] of the bank sets the scoreboard bit of the slot. The queue
+entry, and with it a credit, is freed when all lanes of the flit have entered a
+bank write queue.
+
+Each half keeps two 4-bit masks of flits:
+
+* The received mask records the flits taken since the list was first shipped.
+  A flit whose bit is already set is a duplicate. Its lanes are not written,
+  and it is counted.
+* The shipment mask records the flits taken since the latest shipment of the
+  half, replays included, and is cleared at each shipment.
+
+A first shipment clears both masks, and a replay clears only the shipment
+mask. The half is released by the flit that completes the shipment mask for
+all ceil(n/4) flits. The partition then frees the half and reports the list ID
+to the top, which marks the ID free. Release on the shipment mask keeps a
+replayed half in use until all flits of the replay have arrived, so no
+replayed flit can be taken for a later list that reuses the ID.
+
+Reorder
+-------
+
+The scoreboard holds one valid bit per slot of the window. The head pointer
+walks the slots in sequence order. A slot completes when its scoreboard bit is
+set, when its value is at the front of its bank's write queue, or when it is
+the next entry of the special-slot queue. That queue records address errors
+and barriers at acceptance, as (sequence, kind) in order, in eight entries.
+Because its full signal reaches ingress a cycle late, ingress stops taking
+errors and barriers once six entries are in use.
+
+For a value slot the drain reads the head's bank, presents the value on the
+response port and clears the bit. The drain has priority over writes at the
+bank's port. The scoreboard bit of a slot is set in the cycle after its bank
+write. When the head's value is still at the front of its bank write queue, the
+drain takes it from the queue. The entry is written to the bank in the same
+cycle, but its scoreboard bit is not set, so the slot is not answered twice. An
+address error completes with data 0 and ``rsp_error`` asserted. A barrier
+completes with the word {54'b0, sequence}, where sequence is the barrier's own
+slot. Behind the response register a skid buffer of two entries holds the
+values already read while ``rsp_ready`` is low.
+
+Barriers
+--------
+
+A barrier is accepted once all earlier indices have left the request stage of
+the binner, and takes a sequence slot. The shipper then sweeps the 32 buckets
+and closes all non-empty open halves. Ingress accepts nothing further until
+the sweep is done, which takes about NUM_BUCKETS + 4 = 36 cycles. Because the
+barrier completes in order, its response follows the responses of all earlier
+requests of the port, and therefore the return of all lists that held an
+earlier index. A barrier does not wait for lists of other partitions.
+
+Window and pressure threshold
+-----------------------------
+
+The free slots of the window are 1,024 minus the requests accepted and not yet
+responded. When no slot is free, ``req_ready`` is low. Window pressure starts
+when the free slots fall below ``PRESSURE`` (reset value 160). The threshold
+covers one round trip of the head's list at the target rate. The round trip at
+the target rate is estimated below in core cycles, with the workload's network
+model, which returns a list's first value flit 100 network cycles after its
+last list flit.
+
+=============================================================  ===========
+step                                                           core cycles
+=============================================================  ===========
+close, up to eight bucket macro reads, grant request           10
+wait for the grant behind the other three partitions           12
+grant to the last list flit in the top's register              6
+outbound FIFO write, pointer synchronizer, network-side read   5
+four list flits on the network port                            5
+network service (100 network cycles)                           110
+four value flits on the network port                           5
+inbound FIFO write, pointer synchronizer, core-side read       4
+steering and value bus register                                3
+partition return path to the response register                 8
+total                                                          168
+=============================================================  ===========
+
+At 0.8 indices a cycle per partition a round trip of about 170 cycles consumes
+136 slots. The threshold of 160 slots covers 200 cycles, which leaves 30
+cycles for a window-pressure half that waits behind a list already in the
+shipper and for the head's drain.
+
+Timeouts
+--------
+
+``TIMEOUT`` (reset value 2,048 core cycles) bounds the time an index waits in
+an open half on light traffic. The age of a half is measured from its first
+entry with a 16-bit cycle counter. A half closes at most 40 cycles after its
+age reaches ``TIMEOUT``. The scan visits each bucket once in 32 cycles and the
+close takes three more, so the design needs at most 35. A value of 0 disables
+timeouts. Under uniform traffic at the target rate a half fills in 640 cycles
+(standard deviation about 160), so halves fill long before 2,048 cycles and
+window pressure covers the slow tail.
+
+
+Partition and top
+=================
+
+The block has two levels. The partition ``rge_partition`` is hardened once and
+placed four times at the top (``u_part0`` to ``u_part3``, west to east). It
+takes no parameter override at the top. The top ``despina_rge`` holds the
+arbiter, the steering, the two-clock FIFOs, the network port, the registers
+and the reset control.
+
+=======================  =====================================================
+partition unit           function
+=======================  =====================================================
+``rge_ingress``          request kinds, sequence allocation, window check,
+                         barrier handling
+``rge_binner``           bucket state, pair registers, bucket and tag macro
+                         writes, odd-count padded pair
+``rge_shipper``          close reasons, ship queue, list buffer, grant protocol
+``rge_return``           value queue and credits, tag read and tag write
+                         buffers, half masks, release
+``rge_scatter``          4x4 crossbar from the lanes to the banks, bank write
+                         queues
+``rge_reorder``          scoreboard, head pointer, special-slot queue, drain,
+                         response port
+=======================  =====================================================
+
+=======================  =====================================================
+top unit                 function
+=======================  =====================================================
+``rge_list_arbiter``     round-robin grant of whole lists, header fields, list
+                         table write, outstanding ID map
+``rge_value_steer``      inbound FIFO read, stale-ID drop, list table read,
+                         value bus and credits, ID release
+``rge_async_fifo``       two-clock FIFO of 64 entries with Gray-coded pointers
+                         and the flush handshake (``u_fifo_out``,
+                         ``u_fifo_in``)
+``rge_ni_port``          network port registers, engine ID, owed count,
+                         padding flits, stale value drop
+``rge_axil_regs``        AXI4-Lite slave, registers and event counters
+``rge_reset_ctrl``       reset synchronizers, sequencing between domains,
+                         replay pulse, status
+=======================  =====================================================
+
+Each macro stands behind a wrapper (``rge_sram_256x64``, ``rge_sram_256x32``,
+``rge_fifo_ram_64x64``). The kit's Verilog model of fakeregfile_64x64 has the
+wrong ports, so the project carries models of all three kit macros.
+
+==========================================  ==================  ============================================
+instance                                    kit macro           contents
+==========================================  ==================  ============================================
+``u_bucket_ram0``, ``u_bucket_ram1``        fakeram_256x64      half 0 and half 1 of each bucket, 8 words of
+                                                                two offsets per half
+``u_tag_ram0``, ``u_tag_ram1``              fakeram7_256x32     tags of entry pairs 0, 2, 4, 6 and of pairs
+                                                                1, 3, 5, 7
+``u_bank0`` to ``u_bank3``                  fakeram_256x64      values, bank sequence[1:0], row
+                                                                sequence[9:2]
+``u_list_table`` (top)                      fakeram7_256x32     entry count of each list ID
+``u_fifo_ram0`` to ``u_fifo_ram2`` (top)    fakeregfile_64x64   outbound FIFO, 128-bit payload and 21 header
+                                                                bits
+``u_fifo_ram3`` to ``u_fifo_ram7`` (top)    fakeregfile_64x64   inbound FIFO, 256-bit payload and 10-bit
+                                                                header
+==========================================  ==================  ============================================
+
+The partition has 8 macros and the top 9, so the block has 41.
+
+Partition pipelines
+-------------------
+
+Every partition output comes from a register, and every input reaches a
+register inside the partition through a short path, so no combinational path
+crosses the strip. The value queue entries serve as the input register of the
+value bus, and ``rsp_ready`` acts on the response register and its skid buffer
+directly.
+
+The request path takes a request into the input register, classifies it and
+allocates its slot, and passes an index to the binner's request stage. There
+the bucket state is updated, and in the next cycle the bucket and tag macro
+writes are made. The list path reads the bucket macro with one cycle of read
+latency, fills the list buffer and drives the list flits from an output
+register.
+
+The return path, from a value flit on the partition's ``val_*`` pins to its
+value on ``rsp_data``, starts with four stages for each flit:
+
+#. The value flit is written into a value queue entry.
+#. The duplicate check runs and the tag read address goes to both tag macros.
+#. The tag data gives the lane sequence numbers.
+#. The lanes pass the scatter register and enter the bank write queues.
+
+A value that is the head of the order when it reaches the front of its bank
+write queue leaves by the first column below, and a value that becomes the head
+after its bank write by the second.
+
+=====  ==================================  ==================================
+stage  head value                          later value
+=====  ==================================  ==================================
+5      taken from the front of the write   bank write
+       queue
+6      response register                   scoreboard set
+7                                          head ready, drain read of the bank
+8                                          bank read data
+9                                          response register
+=====  ==================================  ==================================
+
+The head value is on ``rsp_data`` in stage 6, which leaves two cycles of the
+latency bound for a full tag write buffer and for a lane that waits behind
+another lane of its flit for the same bank write queue.
+
+Top pipelines
+-------------
+
+A list flit leaves the partition's output register, crosses the strip on M6
+and M7 and is captured in the top's input register for that partition. The
+arbiter forwards the granted partition's register into the outbound FIFO's
+write register, adding the list ID and the other header fields. On the network
+side the macro's output register holds the head entry, and the flit moves into
+the ``ni_lst_*`` output register, where the engine number is added.
+
+A value flit is captured in the network port's register and written into the
+inbound FIFO. On the core side the steering stage reads the FIFO head and the
+list table in the same cycle, checks that the ID is outstanding, and drives
+the value bus from a register in the top region. The bus runs along the strip
+with one valid per partition and is captured in each partition's value queue.
+
+Each list needs the entry count in the list table. The table is written two
+cycles after the grant, for each list of fewer than 16 entries and for a
+16-entry list whose entry does not already hold 16. A 256-bit map records
+which entries hold 16. Table writes go ahead of steering reads, and the first
+flit of the list enters the outbound FIFO after its table write, so each value
+flit reads the count of the list it belongs to. The arbiter grants a list only
+when the outbound FIFO, with the flits already granted, will have room for all
+of its flits.
+
+
+List and value protocols
+========================
+
+List protocol
+-------------
+
+The partition raises ``lst_valid`` with flit 0 of a list on ``lst_*`` once the
+list buffer holds the whole list, and keeps flit 0 there. The top grants by
+driving ``lst_ready`` high for one cycle, only while it sees flit 0 of a list
+that has not been granted. If the partition's input register captures
+``lst_ready`` high at edge E, flit k is on the partition's pins in the cycle
+that ends at edge E + 1 + k, with ``lst_valid`` high throughout. After the last
+flit, flit 0 of the next list can follow at once and waits for its own grant,
+or ``lst_valid`` falls.
+
+The top therefore holds flit k of the granted list in its input register 2 + k
+cycles after the cycle in which its ``lst_ready`` register was high. Until two
+cycles after the last flit, that register still shows flits of the granted
+list, so the top does not grant the same partition again before then. It can
+grant another partition so that its flit 0 arrives right behind the last flit
+of the previous list, with no idle cycle at a change of grant.
+
+Value protocol
+--------------
+
+The top sends a value flit to a partition by holding its ``val_valid`` high for
+one cycle, and only while it holds a credit for that partition. Each partition
+starts with four credits after reset, one for each entry of its value queue.
+Each ``val_credit`` pulse returns one credit.
+
+When all flits of the latest shipment of a half have arrived, the partition
+pulses ``rel_valid`` with the half's list ID and the top marks the ID free.
+
+
+Resets
+======
+
+Each of the three resets is asserted asynchronously and released through a
+two-stage synchronizer in its own clock domain. Only the synchronizers have
+flip-flops with an asynchronous reset. All other state is reset synchronously,
+because the kit's scan flip-flops have no reset pin. ``test_mode`` bypasses the
+synchronizers.
+
+The network and register ports gate their ready and valid outputs with the
+synchronized reset, so they fall at the assertion. The partitions take the
+core reset through one register stage after the synchronizer and gate
+``req_ready`` and ``rsp_valid`` with that register. The requester ports
+therefore close at the first ``clk_core`` edge after the assertion, the edge
+at which the partition logic enters reset. No port accepts a transfer while
+the logic behind it is in reset. A request transferred at that first edge was
+taken before the reset and is lost with the other requests in flight.
+
+The domains meet in a four-phase flush handshake through two-stage
+synchronizers. The core side raises a flush request and stops writing the
+outbound FIFO and reading the inbound FIFO. The network side stops reading and
+writing its ends, clears its pointers for three cycles and acknowledges. The
+core side then clears its pointers for three cycles and drops the request,
+and the network side drops the acknowledgement and resumes. Neither side
+clears a pointer while the other side can still use it.
+
+Core reset alone
+----------------
+
+``rst_core_n`` resets the partitions, the core-side logic of the top and the
+event counters. The core side raises the flush request from the reset, and the
+FIFO pointers of both sides are cleared by the handshake. The network port is
+not reset.
+
+========================  ====================================================
+port                      during the core reset and after it
+========================  ====================================================
+``req*_ready``            low from the first ``clk_core`` edge after the
+                          assertion until the partition leaves reset
+``rsp*_valid``            low over the same interval
+``ni_lst_valid``          finishes a list already started with padding flits,
+                          then low until the owed count is zero
+``ni_val_ready``          high, so that value flits still owed are taken and
+                          dropped
+AXI4-Lite                 transfers continue, and the counters read 0
+========================  ====================================================
+
+On the flush request the network port first completes a list it has started
+on ``ni_lst_*`` with padding flits, and then takes part in the handshake. It
+keeps an owed count (list flits sent minus value flits taken), drops all
+value flits while the count is non-zero, and sends no new list before the count
+is zero. STATUS bit 2 is set during this time.
+
+Requests in flight are lost. All accepted requests without a response are
+discarded, and the requester must treat the reset as the end of its traffic.
+After the release the sequence restarts at 0, and a request in the first cycle
+with ``req_ready`` high is accepted.
+
+Network reset alone
+-------------------
+
+``rst_ni_n`` resets the network port and the owed count. ``ni_lst_valid`` and
+``ni_val_ready`` fall at once.
+
+The network side keeps its FIFO pointers through the reset and raises a flush
+request toward the core. Holding them keeps the core from reading a stale
+inbound entry against a pointer that has already been reset. The core side, on
+the synchronized request:
+
+#. Stops steering and stops writing the outbound FIFO. The list in progress is
+   abandoned, and its remaining flits from the partition are discarded.
+#. Runs the flush handshake once the network side has left reset, which
+   clears both sides' pointers.
+#. Waits until all partitions report an empty return path
+   (``sts_return_idle``) and the steering stage and value bus are empty.
+#. Frees all list IDs.
+#. Pulses ``cfg_replay`` to all partitions and resumes. Each partition queues
+   the halves that had been sent and are still outstanding as urgent lists.
+
+========================  ====================================================
+port                      during the network reset and after it
+========================  ====================================================
+``ni_lst_valid``          low until the replayed lists reach the port
+``ni_val_ready``          low until the network side has finished the
+                          handshake
+``req*_ready``            follows the window and the buckets, and requests
+                          are accepted throughout
+``rsp*_valid``            responses continue for values already returned
+AXI4-Lite                 unaffected
+========================  ====================================================
+
+Requests in flight complete in order with correct values. Flits of the old
+shipment that had already arrived set the received mask, so the replayed copies
+of those flits are dropped as duplicates, and the half is released only when
+every flit of the replay has arrived.
+
+Register reset alone
+--------------------
+
+``rst_axi_n`` aborts the AXI4-Lite transfer in progress and returns all
+registers to their reset values. ``axi_awready``, ``axi_wready``, ``axi_arready``,
+``axi_bvalid`` and ``axi_rvalid`` fall at the assertion. The event counters
+are held at 0 until two ``clk_core`` cycles after the synchronized release.
+Traffic continues under the reset values of ``TIMEOUT`` and ``PRESSURE``, and
+requests in flight complete in order with correct values. The source engine
+number in the list header comes from the static input ``ni_engine_id`` and is
+not affected by any reset.
+
+
+Budgets
+=======
+
+Throughput
+----------
+
+Each network link carries one flit per network cycle, four indices a flit, so
+at most 4 x 0.909 = 3.64 indices per core cycle. The target of 3.2 indices a
+core cycle in aggregate therefore needs 88% link occupancy and full lists. Each
+partition must sustain 0.8 indices a cycle. On uniformly spread destinations a
+bucket receives 0.8 / 32 = 0.025 indices a cycle, so a half of 16 entries
+fills in 640 cycles on average, with a standard deviation of about
+sqrt(16) / 0.025 = 160 cycles.
+
+The window holds 1,024 / 0.8 = 1,280 cycles of requests. The oldest slot waits
+for its half to fill and for one round trip. With the slowest of the 32 open
+halves about two standard deviations late (960 cycles) and a round trip of 170
+cycles, the oldest slot returns after about 1,130 cycles, inside the window.
+Window pressure handles the rarer later halves.
+
+The arbiter moves one list flit per core cycle into the outbound FIFO, which
+is 10% above the link rate, and a granted list leaves without gaps. The value
+bus carries one flit per core cycle for all four partitions, against 0.8 value
+flits a cycle at the target rate.
+
+Macro ports
+-----------
+
+Each macro has one port, or one write and one read port for the two-clock
+macros. The loads at the target rate, per partition, are:
+
+======================  =======================================  ============
+macros                  accesses                                 per cycle,
+                                                                 each macro
+======================  =======================================  ============
+bucket macros           0.2 word writes and 0.2 shipper reads    0.4
+tag macros              0.2 tag word writes and 0.2 reads        0.4
+value banks             0.2 writes and 0.2 drain reads           0.4
+list table (top)        0.8 reads, writes for short lists only   0.8
+======================  =======================================  ============
+
+At the target rate lists are full, and a full list writes the table only when
+its entry does not already hold 16, so table writes are rare. Each list of
+fewer than 16 entries writes the table, and steering reads wait behind the
+writes. Inbound flits then back up in the FIFO, which slows only traffic whose
+lists are short, and such traffic is below the target rate anyway.
+
+Latency
+-------
+
+A value flit reaches ``rsp_data`` at most 8 core cycles after it is on the
+partition's ``val_*`` pins, when it carries the head of the order, its bank
+has no other write queued and the response register is free. The head value
+takes 6 cycles (see Partition pipelines), so a tag read delayed by a full tag
+write buffer also meets the bound. The RTL asserts the bound. The SRAM stages
+assume the kit's macro clock-to-output of 218 ps and setup of 50 ps, which come
+from a typical-only model, derated by 10%. These timing figures are
+estimates.
+
+Size
+----
+
+==============================  =========  ==============================
+item                            estimate   basis
+==============================  =========  ==============================
+partition cells                 25,000     first synthesis to confirm
+partition flip-flops            6,000      pair registers 1,024, scoreboard
+                                           1,024, value input and pipeline
+                                           1,000, list buffer 512, tag pair
+                                           registers and write buffers 576,
+                                           state and control the rest
+top cells                       11,000     first synthesis to confirm
+block cells                     111,000    4 x 25,000 + 11,000
+macros                          41         4 x 8 + 9
+==============================  =========  ==============================
+
+The bucket count moves the size most. It is planned at 32. The bucket and tag
+macros hold 2 x NUM_BUCKETS x 8 words, so the kit's 256-word macros bound the
+count to between 16 and 32. A first synthesis above the estimate at 32 moves
+it down, and one below it leaves the count at 32 and corrects the estimate.
+
+Timing at the partition boundary
+--------------------------------
+
+The period is 0.909 ns with 27 ps of setup uncertainty.
+
+==========================  ==================================================
+ports                       budget outside the partition
+==========================  ==================================================
+``req_*``, ``rsp_*``        0.36 ns of the top's port budget plus the top's
+                            wire and port buffer, taken as 0.06 ns until
+                            measured, so 0.42 ns, leaving 0.46 ns from pin to
+                            register inside
+``lst_*``, ``val_*``,       0.55 ns for the top's register, repeaters and the
+``rel_*``, ``cfg_*``,       wire along the strip, leaving 0.33 ns from pin to
+``evt_*``, ``sts_*``        register inside
+==========================  ==================================================
+
+The far partition is about 400 um of M6 or M7 from the top region. With a
+repeater in each channel the wire and repeaters take about 0.39 ns, which with
+the top register's clock-to-output stays inside the 0.55 ns.
+
+Clock tree
+----------
+
+``clk_core`` reaches all registers and macros at both levels with an insertion
+delay of at most 595 ps and a skew of at most 100 ps. The budget is split
+between the levels:
+
+=======================================================  ===========
+segment                                                  limit
+=======================================================  ===========
+trunk from ``clk_core`` to each partition's ``clk`` pin  200 ps
+inside a partition, insertion                            350 ps
+inside a partition, skew                                 50 ps
+spread of the four partition ``clk`` pins                20 ps
+top's own registers against the partitions' mean         30 ps
+=======================================================  ===========
+
+Insertion adds up to 200 + 350 = 550 ps, 45 ps inside the limit. The worst
+skew between two registers is 50 + 20 + 30 = 100 ps.
+
+IR drop
+-------
+
+Static IR drop is limited to 2.5% per rail. The drops of the two levels add,
+so 0.5% is given to a partition and 2.0% to the top. The macros are taken at
+2.5 mW per 256x64, 1.5 mW per 256x32 and 1.2 mW per two-clock macro, so 18 mW
+per partition and 11.1 mW at the top, 83.1 mW in all. These powers are
+estimates. The sources of the analysis are the bump pads described under
+Floorplan.
+
+SLVT cells
+----------
+
+SLVT is limited to 25% of the cells at each level. Flip-flops and clock
+buffers are LVT.
+
+
+Floorplan
+=========
+
+The die is a strip with an aspect ratio of 4:1, first sized 580 x 145 um. The
+compute cluster abuts the south edge and the memory-controller row the north
+edge. The partitions stand in a row with channels between them, and the top's
+logic and macros sit at the east end.
+
+==========  ==============  ==============================================
+region      x (um)          contents
+==========  ==============  ==============================================
+u_part0     2 to 123        partition, R0
+channel     123 to 135      top repeaters, clock branch to u_part0 and
+                            u_part1, power grid
+u_part1     135 to 256      partition, MY
+channel     256 to 268      clock trunk from ``clk_core``
+u_part2     268 to 389      partition, R0
+channel     389 to 401      top repeaters, clock branch to u_part2 and
+                            u_part3, power grid
+u_part3     401 to 522      partition, MY
+top region  522 to 578      FIFO macros, list table, arbiter, steering,
+                            network port, registers
+==========  ==============  ==============================================
+
+The width adds up to 2 + 4 x 121 + 3 x 12 + 56 + 2 = 580 um. The partitions
+stand from y = 6 um to 143 um. The band below them holds the top's port buffers
+for the requester ports.
+
+Partition outline
+-----------------
+
+A partition is 121 x 137 um, 16,577 um2. Its macros take
+6 x 702.2 + 2 x 351.1 = 4,916 um2 (fakeram_256x64 is 16.72 x 42 um,
+fakeram7_256x32 8.36 x 42 um). About 6,000 scan flip-flops at 0.365 um2 take
+2,190 um2. At 53% utilization of cells and macros the partition holds
+8,786 um2, which leaves 8,786 - 4,916 - 2,190 = 1,680 um2 for about 19,000
+other cells, or 0.088 um2 a cell. The outline is recomputed from the first
+synthesis, keeping the height of 137 um. The floorplan takes the scan cell area
+of the netlist, adds 6% for taps, ties and placement repair, adds the macros
+and divides by 0.53 to get the core area, whose height is 135 um inside the
+margins.
+
+Macros inside a partition
+-------------------------
+
+The kit macros have all their signal pins on their west edge, on M4. Each macro
+keeps R0 or MY, so that its horizontal M4 supply pins cross the partition's
+vertical M5 straps. The macros stand in four columns of two. Each column is
+2 x 42 = 84 um tall and centred in the core height of 135 um, which leaves
+25.5 um of rows above and below it.
+
+==================  =====  ==============  ===================================
+column              side   orientation     pins face
+==================  =====  ==============  ===================================
+tag macros          west   MY              the pin channel of the west group
+bucket macros       west   MY              the logic in the middle
+banks 2 and 3       east   R0              the pin channel of the east group
+banks 0 and 1       east   R0              the logic in the middle
+==================  =====  ==============  ===================================
+
+The columns are listed from the core edge inwards. The two columns of a group
+are 10 um apart, with a 2 um halo on each side and a 6 um pin channel of rows,
+which gives the required 5 um of rows in front of a pin edge for hold buffers.
+The tag macros stand outermost because they have fewer pins to bring out
+through the channel. The west group is 8.4 + 10 + 16.7 = 35.1 um wide and the
+east group 16.7 + 10 + 16.7 = 43.4 um, which leaves about 36 um of full-height
+rows between the groups for the binner, shipper, return and reorder logic. The
+banks sit on the east side near the scatter and drain logic.
+
+Top region
+----------
+
+The top region is 56 um wide. Its nine macros (2,224 um2) stand in two columns
+from the east edge of the core inwards, all in R0, so that their pin edges face
+west toward the logic or the pin channel between the columns.
+
+============  ========================================================  ========
+column        macros, north to south                                    height
+============  ========================================================  ========
+east edge     inbound FIFO, ``u_fifo_ram3`` to ``u_fifo_ram7``          140 um
+inner         outbound FIFO, ``u_fifo_ram0`` to ``u_fifo_ram2``, then   126 um
+              ``u_list_table``
+============  ========================================================  ========
+
+The inbound column takes 5 x 28 = 140 um of the 142.8 um core height. The two
+8.36 um columns with their halos and channel take about 30 um of the width,
+which leaves about 26 um for the arbiter, the steering stage, the network port,
+the registers and the reset control. The top's own cells are placed at 55%
+utilization, and global placement may fill only 5% of the channels and of the
+band below the partitions, which are kept for repeaters and port buffers.
+
+Pins
+----
+
+The requester pins (``req_*``, ``rsp_*``) and ``rst_n`` are on the south edge
+of each partition. The top-facing buses (``lst_*``, ``val_*``, ``rel_*``,
+``cfg_*``, ``evt_*``, ``sts_*``) and the test pins are on the north edge, where
+the top's buses pass overhead. The scan input and output of each chain lie over
+that chain's quarter of the core width. The north edge carries 480 pins, which
+fit its 121 um on M5 at one pin in five tracks (0.24 um). The ``clk`` pin is on
+the east edge on M4, between 2 and 12 um above the bottom edge, toward the
+channel of its clock branch.
+
+At the top, each requester port is on the south edge beside its partition. The
+network ports, the AXI4-Lite ports, ``clk_ni``, ``clk_axi``, the resets and the
+test ports are on the east edge, about 580 pins on 145 um. ``ni_val_*`` takes
+the southern half of that edge, next to the inbound FIFO, the register, clock,
+reset and test pins the band from 50% to 66% of its height, and ``ni_lst_*``
+the rest above. ``clk_core`` is on the south edge at the middle of the strip,
+in the clock trunk channel.
+
+Mirroring ``u_part1`` and ``u_part3`` puts the ``clk`` pins of ``u_part0`` and
+``u_part1`` in one channel and those of ``u_part2`` and ``u_part3`` in another.
+The trunk from ``clk_core`` then runs 133 um to each of the two branch channels,
+and the tree is symmetric.
+
+Routing layers
+--------------
+
+Partitions route on M1 to M5. The top routes on M1 to M7 and carries its buses
+over the partitions on M6 and M7, with repeaters only in the channels and the
+top region. M8 and M9 carry power only. The value bus is one 256-bit bus with
+its 21 steering bits and a valid per partition. Over the partition next to the
+top region the buses need about 970 horizontal wires (the value bus, the four
+list buses with their grants, credits, releases, events and status, and the
+common configuration bus), which take about 62 um of M6 tracks at 0.064 um,
+less than half of the 137 um height.
+
+Power grid
+----------
+
+A partition has M1 and M2 rails in its rows and M5 straps, which are its
+supply pins and cross the M4 supply pins of its macros. The straps are 0.12 um
+wide, in VDD and VSS pairs at a pitch of 2.976 um. Tap cells stand every 25 um
+in each row.
+
+The top has rails and M5 straps in its own rows, at half the partition's strap
+pitch (1.488 um), because repeaters crowd the 8 um rows of the channels. Over
+the whole die it has a mesh on M8 and M9 of 1.0 um straps at a 4.0 um pitch,
+joined to its own M5 straps and to the partitions' M5 straps by via stacks
+through M6 and M7. The via stacks use a cut pitch of 0.078 um from M5 to M8,
+and the M8 to M9 vias 0.114 um, to meet the via spacing rules.
+
+The sources of the IR-drop analysis are the bump pads. Each rail has 16 um pads
+on a 50 um grid over the die, and the two rails are offset by half a pitch.
+Every M9 strap of a rail under one of its pads is a source point, at the pad's
+middle and at both its ends. At the SS supply of 0.63 V the drop limits are
+12.6 mV at the top and 3.2 mV inside a partition. The first estimate of the
+drop takes the macro powers of the IR-drop budget alone, because the logic has
+no power figures before the workload's activity is known.
+
+
+Clocking
+========
+
+=============  =========  ======================  ============================
+clock          frequency  source                  relation
+=============  =========  ======================  ============================
+``clk_core``   1.1 GHz    port                    reference
+``clk_ni``     1.0 GHz    port                    asynchronous to ``clk_core``
+``clk_axi``    550 MHz    port, divided outside   generated from ``clk_core``,
+                          from ``clk_core``       divide by 2, rising edges
+                                                  aligned
+=============  =========  ======================  ============================
+
+The modes are ``func`` and ``shift``. In shift mode all three clocks run at
+200 MHz (5 ns). Setup uncertainty is 27 ps on ``clk_core`` and ``clk_axi`` and
+30 ps on ``clk_ni``. Hold uncertainty is 8 ps. Hold is checked at the FF corner
+as well.
+
+Paths between ``clk_core`` and ``clk_axi`` are timed as synchronous. A
+one-cycle ``clk_axi`` pulse lasts two ``clk_core`` cycles, so core logic that
+acts on it detects its edge or is idempotent. The AXI4-Lite ports are timed
+against ``clk_axi`` at the port.
+
+Crossings between ``clk_core`` and ``clk_ni`` pass only through the two FIFOs
+and the reset sequencing synchronizers. In both directions they are bounded by
+a maximum delay of 0.909 ns, the shorter of the two periods, measured without
+clock latency, and their hold checks are false paths. The bound keeps the bits
+of a Gray-coded pointer in order. A bound of one destination period
+(1.0 ns) against a source period of 0.909 ns would let a later pointer change
+overtake an earlier one.
+
+Wide register groups that load rarely are clocked through ``rge_clock_gate``,
+which wraps the kit's ICG cell. Its test enable is ``scan_en``. Such groups are
+the pair registers, the list buffer, the value queue entries, the counters and
+the configuration copies. A gated group still resets correctly, because reset
+forces the enable.
+
+
+Test
+====
+
+The block is full scan with the kit's scan flip-flops. Chains do not mix
+clocks, and macros are outside the chains. Flip-flops with an asynchronous
+reset, which exist only in the synchronizers, stay out of the chains, and no
+chain ends on a synchronizer's first stage. ``test_mode`` bypasses the reset
+synchronizers, and ``scan_en`` enables shifting and opens all clock gates.
+
+==========================  ========  ==============  ========================
+chains                      count     scan ports      length (estimate)
+==========================  ========  ==============  ========================
+``clk`` in each partition   4 each    0 to 15         about 1,500
+``clk_core`` at the top     2         16, 17          first synthesis
+``clk_ni`` at the top       1         18              first synthesis
+``clk_axi`` at the top      1         19              first synthesis
+==========================  ========  ==============  ========================
+
+Partition k drives top chains 4k to 4k + 3. A load of a 1,500-flop chain at
+200 MHz takes 7.5 us. The flip-flops are swapped for scan flip-flops after the
+floorplan and stitched by location after the first global placement, both by
+scripts on the database. In the RTL ``scan_out`` is tied low and ``scan_in`` is
+unread. A scan shift simulation flushes all chains.
+
+
+Kit-update ECO
+==============
+
+After the first sign-off the foundry's late release bans some cells and raises
+wire capacitance. Build scripts derive the changed kit from the installed one:
+
+* Liberty copies of each corner without the banned cells. These are the AOI
+  and OAI cells of five or more inputs in all threshold flavours (AOI221,
+  AOI222, AOI311, AOI32, AOI321, AOI322, AOI33, AOI331, AOI332, AOI333 and the
+  OAI cells of the same shapes, 20 types and 60 cells), and the weakest SLVT
+  buffer and inverter, BUFx2_ASAP7_75t_SL and INVxp33_ASAP7_75t_SL.
+* Extraction rules and wire settings with 12% more capacitance on M2 to M5.
+
+=====  ========================  ========================
+layer  capacitance, kit (fF/um)  capacitance, derived
+=====  ========================  ========================
+M2     0.1845                    0.2067
+M3     0.1540                    0.1724
+M4     0.1894                    0.2122
+M5     0.1716                    0.1922
+=====  ========================  ========================
+
+An ECO script on each signed-off database replaces each banned instance by
+allowed cells, repairs timing under the new capacitance and routes the changed
+nets incrementally. It moves no partition pin and no macro. The rise falls
+hardest on the top's long buses on M6 and M7 where they drop to M5 at the
+partition pins, and on the partitions' M2 to M5 wiring. The 25% SLVT limit
+bounds the drive that can be added, so the repair sizes and buffers first and
+swaps threshold last.
+
+Each ECO sign-off configuration has the same limits as the first sign-off,
+uses the derived corners and carries a frozen table. Two results are measured:
+
+======================================  ==========  ==============
+result                                  target      measured
+======================================  ==========  ==============
+banned instances at every level         0           not yet run
+partition pins and macro placements     unchanged   not yet run
+======================================  ==========  ==============
+
+
+Protocol rules from model checking
+==================================
+
+The return protocol was model-checked in Murphi before the RTL of the return
+path, the reorder and the steering stage was written. Two models cover it,
+each at the smallest size at which requests collide:
+
+* model/murphi/protocol.m models the messages: requests, halves, lists,
+  delivery by the network in any order, the network reset with its replay, the
+  core reset with the owed value flits, and releases. A message that a state
+  does not expect is an error.
+* model/murphi/return_pipe.m models the partition's return pipeline cycle by
+  cycle: the value queue, the tag read with the tag write buffers and their
+  priority, the bank write queues, the scoreboard, the head-of-order bypass,
+  the drain, both half masks and the release.
+
+Both models check ownership (a list ID or a half is not reused while a flit of
+it is due), data (every value lands in a free slot of its half, once), order
+(responses in sequence order, a barrier only after all earlier slots) and
+deadlock. Deadlock detection stands in for a liveness property. A rule that
+ends all further resets can fire from any state, so a half that is never
+returned fills the window and leaves a state with nothing to do. The models
+are run by ``make model`` with the Rumur model checker, whose C output is
+compiled at -O2 with -mcx16.
+
+===============  ====================================  =========  ===========
+model            size checked                          states     time
+===============  ====================================  =========  ===========
+protocol.m       1 partition, 2 buckets of 2 halves,   2,848,914  41 s
+                 lists of 1 or 2 flits of 2 lanes,
+                 3 slots, inbound FIFO 1, value
+                 queue 2, up to 2 core resets and
+                 1 network reset
+return_pipe.m    1 bucket of 2 halves, lists of 1 or   628,836    26 s
+                 2 flits of 2 lanes, 3 slots, 2
+                 banks, value queue 2, tag write
+                 buffers of 2, bank write queues of
+                 2, special-slot queue 1, 1 network
+                 reset
+===============  ====================================  =========  ===========
+
+Times are for two threads. Larger sizes (4 slots, 2 network resets in one run,
+or a true liveness property) ran past five minutes and were cut down to these.
+
+Rules
+-----
+
+The design follows these rules, which the models check:
+
+#. A half is released only when all flits of its latest shipment have
+   arrived, as recorded by the shipment mask. Release on the received mask
+   lets a replayed half go while a replayed flit is still in the network.
+#. A duplicate value flit is not written, but it sets its bit in the shipment
+   mask. Otherwise a replayed half whose flit had arrived before the reset is
+   not released.
+#. The masks are read and updated in one pipeline stage, so flits of one half
+   on consecutive cycles see each other's updates.
+#. The head value taken from a bank write queue does not set its scoreboard
+   bit. Otherwise the bit of an answered slot stays set and a later request
+   that reuses the slot is answered with the old value.
+#. After a core reset the network port drops every value flit while its owed
+   count is non-zero, and sends no list flit before the count is zero and a
+   cut list has been finished with padding flits. The arbiter can grant in the
+   meantime, and the granted lists wait in the outbound FIFO.
+#. The replay starts only after the value queue, tag stage and bank write
+   queues of all partitions are empty, and it queues again all halves that
+   are outstanding at that moment. A half released during the wait is not
+   replayed.
+#. A network reset abandons the list in progress. Its half was already
+   granted, so it is outstanding and is replayed.
+#. A released half becomes the open half of its bucket at once if the bucket
+   has no open half.
+#. In any legal run no value flit with a free list ID reaches the steering
+   stage, so ``STALE_DROPS`` stays 0. The arbiter asserts that it does not grant
+   an ID that is still outstanding.
+
+Two points of the built design differ from the pipeline model:
+
+* The model forwards a buffered tag write to a tag read of the same row. With
+  a tag read in every cycle, which the model allows, a write can wait in a
+  buffer that is not full while its half ships and returns (counterexample
+  p1). The RTL has no forwarding and relies on the rate of its tag reads and
+  on the shortest round trip of a list, as described under Binning. Its
+  assertion that a tag read never meets a buffered write of its row is
+  exercised by the test for p1 below.
+* The model gives bank writes priority over drain reads, and the RTL gives the
+  drain read priority. Consecutive heads fall in different banks, so in the
+  RTL a write waits at most one cycle for a drain read. The RTL order has not
+  been model-checked.
+
+Counterexamples and tests
+-------------------------
+
+Each rule was shown to matter by breaking it in a copy of a model, which then
+failed. Each counterexample becomes a bench test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - case
+     - broken rule and failure
+     - test
+   * - p1
+     - Tag read without forwarding, with a tag read every cycle. A tag read
+       finds a row whose write is still in the buffer.
+     - Keep the value bus busy with flits of other buckets of one partition
+       while a half of bucket B is filled to an odd count, closed by a
+       barrier and returned at once. Each response carries the value of its offset.
+   * - p2
+     - The bypassed head value also sets its scoreboard bit. The slot is
+       marked written after it was answered.
+     - One index whose value flit returns while the head waits on it, then
+       1,024 more requests, holding back the flit of the request that reuses
+       that slot. That slot is not answered before its own flit arrives.
+   * - p3, m1
+     - Release on the received mask (second review case 2). A replayed half
+       is released while a replayed flit is still due.
+     - A 16-entry half gets flits 1 to 3, then ``rst_ni_n``. After the replay
+       the network returns flit 0 first. ``rel_valid`` follows the last
+       replayed flit, ``Pk_DUPLICATES`` counts 3, and the next list of that
+       half returns correct values.
+   * - m2
+     - No drop of owed value flits after a core reset. A flit of the old
+       traffic is steered into the new.
+     - ``rst_core_n`` after a list flit has left and before its value flit
+       returns, which the network then returns late. The flit is dropped,
+       STATUS bit 2 is set until it arrives and no list leaves before then.
+       Repeat with two core resets inside one round trip.
+   * - m3
+     - Replay without waiting for the value queues. A half is granted again
+       while a flit of it waits in a value queue.
+     - Hold back the value queue of a partition by its credits and assert
+       ``rst_ni_n``. ``cfg_replay`` follows the drain, and a half completed by
+       the queued flit is released and not replayed.
+   * - m4
+     - Replay that does not queue outstanding halves. Deadlock with a full
+       window.
+     - ``rst_ni_n`` with a half granted and none of its flits returned. The
+       half ships again with the urgent bit and its requests complete.
+
+What the models leave out
+-------------------------
+
+protocol.m models one partition and one requester, so it has no arbitration
+between partitions and no ordering of list table writes. It uses 3 slots
+instead of 1,024 and lists of up to two flits of two lanes. A run holds at most
+two core resets and one network reset, so a second network reset during a
+replay is not checked. It has no address errors and no register reset. Timeout
+and window pressure are one rule that can close any non-empty open half at any
+time, and the ship queues may be served in any order. The outbound FIFO is
+folded into the network port, the inbound FIFO has one entry and credits
+return without delay. Values are checked by ownership instead of per lane.
+There is no clock-domain timing and no four-phase reset handshake.
+
+return_pipe.m models one bucket, 3 slots and 2 banks, with a special-slot queue
+of one entry. Each model lane stands for one tag word, and the pair registers
+and the padded pair of an odd close are not modelled. Other buckets appear only
+as a flit that takes the tag port in a cycle. It has no core reset and one
+network reset, credits return without delay, and the latency bound is left to
+the RTL assertion.
