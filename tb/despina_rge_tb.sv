@@ -1,0 +1,1213 @@
+`timescale 1ns/1ps
+
+module despina_rge_tb;
+
+  import rge_ref_pkg::*;
+  import despina_rge_bench_pkg::*;
+
+  // derived limits, in core cycles
+  localparam int TIMEOUT_SCAN    = 40;
+  localparam int SHIP_SLACK      = 50;
+  localparam int STALL_LIMIT     = 8000;
+  localparam int RUN_LIMIT       = 80000;
+  localparam int NEVER           = 1 << 30;
+
+  // value flit at ni_val to rsp, with no other list in the way: 1 network cycle into the inbound FIFO,
+  // then crossing and read 4, steering and value bus 3, partition 9 with a full tag write buffer,
+  // 3 for earlier flits of its own list and 3 for other lanes of its flit queued ahead in its bank
+  localparam real LATENCY_NETWORK_NS = 1.0;
+  localparam int  LATENCY_CORE       = 4 + 3 + 9 + 3 + 3;
+
+  logic clk_core;
+  logic clk_ni;
+  logic clk_axi;
+  logic rst_core_n;
+  logic rst_ni_n;
+  logic rst_axi_n;
+
+  logic [3:0]        req_valid;
+  logic [3:0]        req_ready;
+  logic [3:0][63:0]  req_addr;
+  logic [3:0]        req_barrier;
+  logic [3:0]        rsp_valid;
+  logic [3:0]        rsp_ready;
+  logic [3:0][63:0]  rsp_data;
+  logic [3:0]        rsp_error;
+
+  logic              ni_lst_valid;
+  logic              ni_lst_ready;
+  logic [127:0]      ni_lst_data;
+  logic [23:0]       ni_lst_hdr;
+  logic              ni_val_valid;
+  logic              ni_val_ready;
+  logic [255:0]      ni_val_data;
+  logic [9:0]        ni_val_hdr;
+  logic [2:0]        ni_engine_id;
+
+  logic              axi_awvalid;
+  logic              axi_awready;
+  logic [11:0]       axi_awaddr;
+  logic              axi_wvalid;
+  logic              axi_wready;
+  logic [31:0]       axi_wdata;
+  logic [3:0]        axi_wstrb;
+  logic              axi_bvalid;
+  logic              axi_bready;
+  logic [1:0]        axi_bresp;
+  logic              axi_arvalid;
+  logic              axi_arready;
+  logic [11:0]       axi_araddr;
+  logic              axi_rvalid;
+  logic              axi_rready;
+  logic [31:0]       axi_rdata;
+  logic [1:0]        axi_rresp;
+
+  logic [19:0]       scan_out;
+
+  // loop bounds set at run time, so that the test loops are compiled as loops and not unrolled
+  int     ports;
+  int     buckets;
+
+  string  test_name;
+  real    period_ns;
+  int     core_high_ps;
+  int     core_low_ps;
+  int     ni_phase_ps;
+  int     seed;
+  int     engine;
+  bit     counters_exact;
+  int     seen_ni_resets;
+  int     expected_duplicates [4];
+  bit     pressure_exact;
+
+  despina_rge dut (
+    .clk_core      (clk_core),
+    .clk_ni        (clk_ni),
+    .clk_axi       (clk_axi),
+    .rst_core_n    (rst_core_n),
+    .rst_ni_n      (rst_ni_n),
+    .rst_axi_n     (rst_axi_n),
+    .req0_valid    (req_valid[0]),
+    .req0_ready    (req_ready[0]),
+    .req0_addr     (req_addr[0]),
+    .req0_barrier  (req_barrier[0]),
+    .rsp0_valid    (rsp_valid[0]),
+    .rsp0_ready    (rsp_ready[0]),
+    .rsp0_data     (rsp_data[0]),
+    .rsp0_error    (rsp_error[0]),
+    .req1_valid    (req_valid[1]),
+    .req1_ready    (req_ready[1]),
+    .req1_addr     (req_addr[1]),
+    .req1_barrier  (req_barrier[1]),
+    .rsp1_valid    (rsp_valid[1]),
+    .rsp1_ready    (rsp_ready[1]),
+    .rsp1_data     (rsp_data[1]),
+    .rsp1_error    (rsp_error[1]),
+    .req2_valid    (req_valid[2]),
+    .req2_ready    (req_ready[2]),
+    .req2_addr     (req_addr[2]),
+    .req2_barrier  (req_barrier[2]),
+    .rsp2_valid    (rsp_valid[2]),
+    .rsp2_ready    (rsp_ready[2]),
+    .rsp2_data     (rsp_data[2]),
+    .rsp2_error    (rsp_error[2]),
+    .req3_valid    (req_valid[3]),
+    .req3_ready    (req_ready[3]),
+    .req3_addr     (req_addr[3]),
+    .req3_barrier  (req_barrier[3]),
+    .rsp3_valid    (rsp_valid[3]),
+    .rsp3_ready    (rsp_ready[3]),
+    .rsp3_data     (rsp_data[3]),
+    .rsp3_error    (rsp_error[3]),
+    .ni_lst_valid  (ni_lst_valid),
+    .ni_lst_ready  (ni_lst_ready),
+    .ni_lst_data   (ni_lst_data),
+    .ni_lst_hdr    (ni_lst_hdr),
+    .ni_val_valid  (ni_val_valid),
+    .ni_val_ready  (ni_val_ready),
+    .ni_val_data   (ni_val_data),
+    .ni_val_hdr    (ni_val_hdr),
+    .ni_engine_id  (ni_engine_id),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (20'd0),
+    .scan_out      (scan_out)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_port
+    rge_requester #(.PORT(k)) u_requester (
+      .clk         (clk_core),
+      .rst_n       (rst_core_n),
+      .req_valid   (req_valid[k]),
+      .req_ready   (req_ready[k]),
+      .req_addr    (req_addr[k]),
+      .req_barrier (req_barrier[k]),
+      .rsp_valid   (rsp_valid[k]),
+      .rsp_ready   (rsp_ready[k]),
+      .rsp_data    (rsp_data[k]),
+      .rsp_error   (rsp_error[k])
+    );
+  end
+
+  rge_network u_network (
+    .clk        (clk_ni),
+    .rst_n      (rst_ni_n),
+    .core_rst_n (rst_core_n),
+    .engine_id  (ni_engine_id),
+    .lst_valid  (ni_lst_valid),
+    .lst_ready  (ni_lst_ready),
+    .lst_data   (ni_lst_data),
+    .lst_hdr    (ni_lst_hdr),
+    .val_valid  (ni_val_valid),
+    .val_ready  (ni_val_ready),
+    .val_data   (ni_val_data),
+    .val_hdr    (ni_val_hdr)
+  );
+
+  rge_axil_master u_axil (
+    .clk     (clk_axi),
+    .rst_n   (rst_axi_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp)
+  );
+
+  // clk_axi is clk_core divided by 2, toggled in the same step so that both see one edge
+  initial begin
+    clk_core = 1'b0;
+    clk_axi  = 1'b0;
+    #(1.0);
+    forever begin
+      clk_core = 1'b1;
+      clk_axi  = ~clk_axi;
+      #(core_high_ps * 1ps);
+      clk_core = 1'b0;
+      #(core_low_ps * 1ps);
+    end
+  end
+
+  initial begin
+    clk_ni = 1'b0;
+    #(1.0);
+    #(ni_phase_ps * 1ps);
+    forever begin
+      clk_ni = 1'b1;
+      #(0.5);
+      clk_ni = 1'b0;
+      #(0.5);
+    end
+  end
+
+  always @(negedge clk_core)
+    core_cycle++;
+
+  function automatic int name_hash(string text);
+    int hash;
+    hash = 17;
+    for (int i = 0; i < text.len(); i++)
+      hash = (hash * 31 + int'(text[i])) & 32'h7FFF_FFFF;
+    return hash;
+  endfunction
+
+  // checks and waits
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic bit traffic_idle();
+    for (int p = 0; p < ports; p++)
+      if (requester_busy[p] || stimulus[p].size() != 0 || gen_remaining[p] != 0 || outstanding(p) != 0)
+        return 1'b0;
+    return net_idle && net_owed == 0;
+  endfunction
+
+  task automatic wait_drained(string what);
+    longint start;
+    start = core_cycle;
+    while (!traffic_idle()) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 30000) begin
+        fail($sformatf("%s: traffic did not drain", what));
+        finish_run();
+      end
+    end
+    core_cycles(8);
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d failures in test %s", fail_count, test_name);
+      $fatal(1, "testbench checks failed");
+    end
+  endtask
+
+  task automatic watchdog();
+    longint last_progress;
+    longint still;
+    last_progress = -1;
+    still         = 0;
+    forever begin
+      core_cycles(500);
+      if (progress != last_progress) begin
+        last_progress = progress;
+        still         = 0;
+      end else begin
+        still += 500;
+      end
+      if (still >= STALL_LIMIT) begin
+        for (int p = 0; p < ports; p++)
+          note($sformatf("port %0d: %0d responses owed, stimulus %0d, ready %b valid %b", p, outstanding(p),
+                         stimulus[p].size(), req_ready[p], rsp_valid[p]));
+        note($sformatf("network: %0d value flits owed, idle %b", net_owed, net_idle));
+        fail($sformatf("no progress for %0d core cycles", still));
+        finish_run();
+      end
+      if (core_cycle > RUN_LIMIT) begin
+        fail($sformatf("run longer than %0d core cycles", RUN_LIMIT));
+        finish_run();
+      end
+      if (fail_count >= MAX_FAILS)
+        finish_run();
+    end
+  endtask
+
+  // stimulus
+
+  function automatic void send(int port, logic barrier, logic [63:0] addr, longint not_before = 0);
+    stimulus_t item;
+    item.barrier    = barrier;
+    item.addr       = addr;
+    item.not_before = not_before;
+    stimulus[port].push_back(item);
+  endfunction
+
+  function automatic void send_index(int port, int node, longint not_before = 0);
+    send(port, 1'b0, index_addr(node, random_offset()), not_before);
+  endfunction
+
+  function automatic void send_barrier(int port);
+    send(port, 1'b1, {$urandom(), $urandom()});
+  endfunction
+
+  function automatic void send_error(int port);
+    send(port, 1'b0, error_addr());
+  endfunction
+
+  function automatic void start_traffic(int port, gen_mode_t mode, int count, int rate,
+                                        int error_rate = 0, int barrier_rate = 0);
+    gen_mode[port]         = mode;
+    gen_remaining[port]    = count;
+    gen_rate[port]         = rate;
+    gen_error_rate[port]   = error_rate;
+    gen_barrier_rate[port] = barrier_rate;
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int p = 0; p < ports; p++)
+      gen_remaining[p] = 0;
+  endfunction
+
+  function automatic void set_rsp_ready_rate(int rate);
+    for (int p = 0; p < ports; p++)
+      rsp_ready_rate[p] = rate;
+  endfunction
+
+  task automatic flush_and_drain(string what);
+    stop_traffic();
+    for (int p = 0; p < ports; p++)
+      send_barrier(p);
+    wait_drained(what);
+  endtask
+
+  task automatic wait_generated();
+    while (gen_remaining[0] + gen_remaining[1] + gen_remaining[2] + gen_remaining[3] > 0)
+      @(posedge clk_core);
+  endtask
+
+  // registers
+
+  // sequential register accesses run in one process, so that the transfer tasks are compiled once
+  int          reg_issued = 0;
+  int          reg_done   = 0;
+  bit          reg_is_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [3:0]  reg_strb;
+  logic [31:0] reg_rdata;
+  logic [1:0]  reg_resp;
+  bit          reg_ok;
+  longint      reg_accept;
+
+  initial begin
+    forever begin
+      wait (reg_issued != reg_done);
+      if (reg_is_write)
+        u_axil.write(reg_addr, reg_wdata, reg_strb, reg_resp, reg_ok, reg_accept);
+      else
+        u_axil.read(reg_addr, reg_rdata, reg_resp, reg_ok, reg_accept);
+      reg_done++;
+    end
+  end
+
+  task automatic reg_access(bit write, logic [11:0] addr, logic [31:0] wdata, logic [3:0] strb,
+                            logic [1:0] expect_resp, output logic [31:0] rdata);
+    reg_is_write = write;
+    reg_addr     = addr;
+    reg_wdata    = wdata;
+    reg_strb     = strb;
+    reg_issued++;
+    wait (reg_done == reg_issued);
+    rdata = reg_rdata;
+    if (!reg_ok)
+      fail($sformatf("%s of 0x%03h aborted", write ? "write" : "read", addr));
+    else if (reg_resp !== expect_resp)
+      fail($sformatf("%s of 0x%03h answered %b, expected %b", write ? "write" : "read", addr, reg_resp, expect_resp));
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                           logic [1:0] expect_resp = RESP_OKAY);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, strb, expect_resp, unused);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = RESP_OKAY);
+    reg_access(1'b0, addr, '0, '0, expect_resp, data);
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected_value, string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected_value)
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, addr, data, expected_value));
+  endtask
+
+  task automatic set_timeout(int cycles);
+    reg_write(REG_TIMEOUT, cycles);
+    reg_expect(REG_TIMEOUT, cycles, "TIMEOUT");
+    core_cycles(4);
+    net_timeout_min = cycles == 0 ? NEVER : cycles;
+    net_timeout_max = 0;
+  endtask
+
+  task automatic wait_link_up();
+    logic [31:0] status;
+    for (int i = 0; i < 100; i++) begin
+      reg_read(REG_STATUS, status);
+      if (status[0])
+        return;
+      core_cycles(10);
+    end
+    fail("STATUS never shows the network link up");
+  endtask
+
+  // the event counters against the bench's own counts
+  logic [11:0] counter_addrs [$];
+  logic [31:0] counter_values [$];
+  bit          counter_bounds [$];
+
+  function automatic void expect_counter(logic [11:0] addr, int unsigned value, bit at_most = 1'b0);
+    counter_addrs.push_back(addr);
+    counter_values.push_back(value);
+    counter_bounds.push_back(at_most);
+  endfunction
+
+  task automatic check_counters(string when);
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          at_most;
+    int unsigned lists_total;
+    int unsigned flits_total;
+    if (!counters_exact) begin
+      fail($sformatf("%s: counters compared after a reset in traffic", when));
+      return;
+    end
+    lists_total = 0;
+    flits_total = 0;
+    for (int p = 0; p < ports; p++) begin
+      expect_counter(part_reg(p, PART_INDICES), seen_indices[p]);
+      expect_counter(part_reg(p, PART_LISTS), net_lists[p]);
+      expect_counter(part_reg(p, PART_FLITS), net_value_flits[p]);
+      expect_counter(part_reg(p, PART_BARRIERS), seen_barriers[p]);
+      expect_counter(part_reg(p, PART_ERRORS), seen_errors[p]);
+      expect_counter(part_reg(p, PART_TIMEOUTS), net_timeout_lists[p]);
+      // urgent partial lists also come from barriers, so this is a bound unless none were sent
+      expect_counter(part_reg(p, PART_PRESSURE), net_urgent_partial[p], !pressure_exact);
+      expect_counter(part_reg(p, PART_DUPLICATES), expected_duplicates[p]);
+      lists_total += net_lists[p];
+      flits_total += net_value_flits[p];
+    end
+    expect_counter(REG_LISTS_SENT, lists_total);
+    expect_counter(REG_VALUES_STEERED, flits_total);
+    expect_counter(REG_STALE_DROPS, net_stale_flits);
+    expect_counter(REG_NI_RESETS, seen_ni_resets);
+
+    while (counter_addrs.size() > 0) begin
+      addr    = counter_addrs.pop_front();
+      value   = counter_values.pop_front();
+      at_most = counter_bounds.pop_front();
+      reg_read(addr, data);
+      if (at_most ? data > value : data !== value)
+        fail($sformatf("%s: %s reads %0d, expected %s%0d", when, register_name(addr), data,
+                       at_most ? "at most " : "", value));
+    end
+  endtask
+
+  // only at rest, so that the counters and the bench agree
+  task automatic clear_counters();
+    reg_write(REG_EVENT_CLEAR, 32'h1);
+    clear_counts();
+    seen_ni_resets = 0;
+    for (int p = 0; p < ports; p++)
+      expected_duplicates[p] = 0;
+    counters_exact = 1'b1;
+  endtask
+
+  // resets, asserted and released between clock edges
+
+  task automatic core_reset_pulse(int cycles);
+    @(posedge clk_core);
+    #(period_ns * (0.2 + 0.6 * $urandom_range(100, 0) / 100.0));
+    rst_core_n = 1'b0;
+    model_core_reset();
+    counters_exact = 1'b0;
+    core_cycles(cycles);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic ni_reset_pulse(int cycles);
+    @(posedge clk_ni);
+    #(0.1 + 0.8 * $urandom_range(100, 0) / 100.0);
+    rst_ni_n = 1'b0;
+    seen_ni_resets++;
+    repeat (cycles) @(posedge clk_ni);
+    #(0.4);
+    rst_ni_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_ni_n   = 1'b0;
+    rst_axi_n  = 1'b0;
+    core_cycles(12);
+    #(0.3);
+    rst_axi_n = 1'b1;
+    #(0.2);
+    rst_ni_n = 1'b1;
+    #(0.1);
+    rst_core_n = 1'b1;
+  endtask
+
+  // runs
+
+  task automatic run_workload(int interleave, string figure);
+    longint responses_start;
+    longint responses_end;
+    longint cycle_start;
+    longint cycle_end;
+    real    start_ns;
+    real    end_ns;
+    real    rate;
+    net_interleave   = interleave;
+    net_lst_low_rate = 4;
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 1 << 20, 256);
+
+    core_cycles(3000);
+    responses_start = 0;
+    for (int p = 0; p < ports; p++)
+      responses_start += index_responses[p];
+    cycle_start = core_cycle;
+    start_ns    = $realtime;
+    core_cycles(6000);
+    responses_end = 0;
+    for (int p = 0; p < ports; p++)
+      responses_end += index_responses[p];
+    cycle_end = core_cycle;
+    end_ns    = $realtime;
+    rate = real'(responses_end - responses_start) / real'(cycle_end - cycle_start);
+
+    flush_and_drain("workload");
+    check_counters("after the workload");
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (interleave == 1) begin
+      $display("FIGURE window_start_ns %0.1f", start_ns);
+      $display("FIGURE window_end_ns %0.1f", end_ns);
+    end
+  endtask
+
+  // indices in time order per port, so a later index can be placed after a close
+  task automatic send_timed(int port, logic [63:0] addr, longint at);
+    stimulus_t item;
+    int        position;
+    item.barrier    = 1'b0;
+    item.addr       = addr;
+    item.not_before = at;
+    position = stimulus[port].size();
+    while (position > 0 && longint'(stimulus[port][position - 1].not_before) > at)
+      position--;
+    stimulus[port].insert(position, item);
+  endtask
+
+  task automatic run_ordering();
+    int     bucket;
+    int     counts [5];
+    longint base;
+    longint accept_33;
+    longint done_first;
+    logic [7:0] id_a;
+    logic [7:0] id_b;
+    int     lists_a;
+    int     lists_b;
+
+    // odd halves closed by barrier, each followed at once by an index to its bucket
+    set_timeout(0);
+    net_expect_urgent = 1;
+    counts = '{1, 3, 5, 7, 15};
+    for (int p = 0; p < ports; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        bucket = (7 * p + 5 * k) % 32;
+        repeat (counts[k])
+          send_index(p, bucket);
+        send_barrier(p);
+        send_index(p, bucket);
+      end
+      send_barrier(p);
+      send_barrier(p);
+    end
+    wait_drained("odd halves closed by barrier");
+
+    // one barrier, 32 odd halves
+    for (int p = 0; p < ports; p++) begin
+      for (int b = 0; b < buckets; b++)
+        repeat (b % 2 == 0 ? 1 : 3)
+          send_index(p, b);
+      send_barrier(p);
+      for (int b = 0; b < buckets; b++)
+        send_index(p, b);
+      send_barrier(p);
+    end
+    wait_drained("barrier closing 32 odd halves");
+
+    // odd halves closed by timeout, with the next index swept across the close cycle
+    set_timeout(64);
+    net_expect_urgent = 0;
+    base = core_cycle + 20;
+    for (int p = 0; p < ports; p++)
+      for (int b = 0; b < buckets; b++) begin
+        repeat (3)
+          send_timed(p, index_addr(b, random_offset()), base + 3 * b);
+        send_timed(p, index_addr(b, random_offset()), base + 3 * b + 64 + (b + 8 * p) % 48 - 2);
+      end
+    core_cycles(600);
+    wait_drained("odd halves closed by timeout");
+
+    // single-index lists on two partitions, reusing their list IDs
+    set_timeout(0);
+    net_expect_urgent = 1;
+    lists_a = net_lists[0];
+    lists_b = net_lists[1];
+    for (int round = 0; round < 12; round++)
+      for (int p = 0; p < 2; p++) begin
+        send_index(p, 9);
+        send_barrier(p);
+      end
+    wait_drained("single-index lists");
+    if (net_lists[0] - lists_a != 12 || net_lists[1] - lists_b != 12)
+      fail($sformatf("single-index lists: %0d and %0d lists seen, expected 12 each",
+                     net_lists[0] - lists_a, net_lists[1] - lists_b));
+
+    // both halves of a bucket outstanding
+    net_delay = 400;
+    id_a      = list_id_of(2, 7, 0);
+    id_b      = list_id_of(2, 7, 1);
+    net_list_done_cycle[id_a] = -1;
+    net_list_done_cycle[id_b] = -1;
+    accept_log[2].delete();
+    log_accepts[2] = 1'b1;
+    for (int i = 0; i < 40; i++)
+      send_index(2, 7);
+    send_barrier(2);
+    // the stalled index and two more may enter the input stages, the next must wait for a return
+    while (accept_log[2].size() < INPUT_BUFFER + 33)
+      @(posedge clk_core);
+    accept_33  = accept_log[2][INPUT_BUFFER + 32];
+    done_first = net_list_done_cycle[id_a];
+    if (done_first < 0 || (net_list_done_cycle[id_b] >= 0 && net_list_done_cycle[id_b] < done_first))
+      done_first = net_list_done_cycle[id_b];
+    for (int i = 1; i < 32; i++)
+      if (accept_log[2][i] != accept_log[2][0] + i)
+        fail($sformatf("port 2: index %0d to bucket 7 accepted %0d cycles after the first, a stall", i,
+                       accept_log[2][i] - accept_log[2][0]));
+    if (done_first < 0 || done_first >= accept_33)
+      fail($sformatf("port 2: index to bucket 7 accepted at cycle %0d while both of its halves were outstanding (first return %0d)",
+                     accept_33, done_first));
+    log_accepts[2] = 1'b0;
+    wait_drained("both halves outstanding");
+    net_delay = 100;
+
+    // mixed requests with response back-pressure
+    set_timeout(200);
+    net_expect_urgent = -1;
+    net_lst_low_rate  = 64;
+    set_rsp_ready_rate(128);
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 700, 160, 10, 6);
+    wait_generated();
+    flush_and_drain("response back-pressure");
+    set_rsp_ready_rate(256);
+    check_counters("after the ordering run");
+  endtask
+
+  task automatic run_timeout();
+    longint written;
+    int     lists_before [4];
+    bit     shipped [4];
+    int     remaining;
+
+    // light traffic, so that a list leaves soon after its half closes
+    set_timeout(120);
+    net_timeout_max   = 120 + TIMEOUT_SCAN + SHIP_SLACK;
+    net_expect_urgent = 0;
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 60, 8);
+    wait_generated();
+    core_cycles(300);
+    wait_drained("TIMEOUT 120");
+    if (net_timeout_lists[0] + net_timeout_lists[1] + net_timeout_lists[2] + net_timeout_lists[3] == 0)
+      fail("TIMEOUT 120: no list was closed by timeout");
+
+    set_timeout(500);
+    net_timeout_max = 500 + TIMEOUT_SCAN + SHIP_SLACK;
+    for (int p = 0; p < ports; p++)
+      for (int i = 0; i < 5; i++)
+        repeat (i + 1)
+          send_timed(p, index_addr(4 * i + p, random_offset()), core_cycle + 50 * i);
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 30, 6);
+    wait_generated();
+    core_cycles(700);
+    wait_drained("TIMEOUT 500");
+
+    // TIMEOUT 0, then a small TIMEOUT closes the old halves
+    set_timeout(0);
+    for (int p = 0; p < ports; p++) begin
+      lists_before[p] = net_lists[p];
+      repeat (3)
+        send_index(p, 20 + p);
+    end
+    core_cycles(1000);
+    for (int p = 0; p < ports; p++)
+      if (net_lists[p] != lists_before[p])
+        fail($sformatf("port %0d shipped a list with TIMEOUT 0", p));
+    reg_write(REG_TIMEOUT, 50);
+    written = core_cycle;
+    net_timeout_min = 50;
+    net_timeout_max = 0;
+    remaining = 4;
+    shipped = '{0, 0, 0, 0};
+    while (remaining > 0 && core_cycle - written < 400) begin
+      @(posedge clk_core);
+      for (int p = 0; p < ports; p++)
+        if (!shipped[p] && net_lists[p] != lists_before[p]) begin
+          shipped[p] = 1'b1;
+          remaining--;
+          if (core_cycle - written > TIMEOUT_SCAN + SHIP_SLACK + 8)
+            fail($sformatf("port %0d: half older than the new TIMEOUT shipped %0d cycles after the write",
+                           p, core_cycle - written));
+        end
+    end
+    if (remaining > 0)
+      fail("halves older than the new TIMEOUT did not ship");
+    wait_drained("TIMEOUT 0 then 50");
+    check_counters("after the timeout run");
+  endtask
+
+  task automatic run_pressure();
+    int          total;
+    logic [31:0] data;
+
+    set_timeout(0);
+    net_delay         = 600;
+    net_expect_urgent = 1;
+    pressure_exact    = 1'b1;
+
+    // the head waits alone in its half while the rest of the window fills
+    for (int p = 0; p < ports; p++) begin
+      send_index(p, p);
+      for (int i = 0; i < 960; i++)
+        send_index(p, (p + 1 + i % 31) % 32);
+    end
+    core_cycles(1500);
+    for (int p = 0; p < ports; p++)
+      if (net_urgent_partial[p] == 0)
+        fail($sformatf("port %0d: no window-pressure list while the head waited in a one-entry half", p));
+
+    reg_write(REG_PRESSURE, 400);
+    reg_expect(REG_PRESSURE, 400, "PRESSURE");
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 2000, 256);
+    wait_generated();
+
+    // drain the open halves by timeout
+    net_expect_urgent = -1;
+    set_timeout(64);
+    wait_drained("window pressure");
+    net_delay = 100;
+    check_counters("after the pressure run");
+    total = 0;
+    for (int p = 0; p < ports; p++) begin
+      reg_read(part_reg(p, PART_PRESSURE), data);
+      total += data;
+    end
+    reg_write(REG_PRESSURE, PRESSURE_RESET);
+    $display("FIGURE pressure_ships %0d", total);
+  endtask
+
+  // lists return with gaps between them, so that a head-of-order flit finds the top's path empty
+  task automatic run_latency();
+    net_list_gap  = 12;
+    latency_check = 1'b1;
+    latency_bound = LATENCY_CORE + LATENCY_NETWORK_NS * 1000.0 / core_period_ps;
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_STRIDE, 1200, 256);
+    wait_generated();
+    flush_and_drain("cyclic-stride load");
+    if (latency_samples == 0)
+      fail("no head-of-order value was measured");
+    note($sformatf("%0d head-of-order values, longest %0.2f core cycles, bound %0.2f", latency_samples, latency_max, latency_bound));
+    $display("FIGURE head_latency_cycles %0.2f", latency_max);
+    check_counters("after the latency run");
+  endtask
+
+  task automatic run_registers();
+    logic [11:0] undefined [14];
+    logic [11:0] readonly [5];
+    logic [31:0] data;
+    logic [31:0] data_old;
+    logic [1:0]  resp_write;
+    logic [1:0]  resp_read;
+    bit          ok_write;
+    bit          ok_read;
+    longint      edge_write;
+    longint      edge_read;
+    longint      done_write;
+    longint      done_read;
+
+    // reset values, read from the first cycle after reset
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_TIMEOUT, TIMEOUT_RESET, "TIMEOUT");
+    reg_expect(REG_PRESSURE, PRESSURE_RESET, "PRESSURE");
+    reg_expect(REG_EVENT_CLEAR, 0, "EVENT_CLEAR");
+    wait_link_up();
+    reg_expect(REG_STATUS, 32'h0000_00F1, "STATUS at rest");
+    check_counters("after reset");
+
+    // byte strobes
+    reg_write(REG_TIMEOUT, 32'hFFFF_FFFF);
+    reg_expect(REG_TIMEOUT, 32'h0000_FFFF, "TIMEOUT");
+    reg_write(REG_TIMEOUT, 32'h1234_5678, 4'b0001);
+    reg_expect(REG_TIMEOUT, 32'h0000_FF78, "TIMEOUT after a byte 0 write");
+    reg_write(REG_TIMEOUT, 32'h0000_AB00, 4'b0010);
+    reg_expect(REG_TIMEOUT, 32'h0000_AB78, "TIMEOUT after a byte 1 write");
+    reg_write(REG_TIMEOUT, 32'hFFFF_FFFF, 4'b1100);
+    reg_expect(REG_TIMEOUT, 32'h0000_AB78, "TIMEOUT after an upper byte write");
+    reg_write(REG_TIMEOUT, 32'h0000_0000, 4'b0000);
+    reg_expect(REG_TIMEOUT, 32'h0000_AB78, "TIMEOUT after a write without strobes");
+    reg_write(REG_PRESSURE, 32'hFFFF_FFFF);
+    reg_expect(REG_PRESSURE, 32'h0000_03FF, "PRESSURE");
+    reg_write(REG_PRESSURE, 32'h0000_0100, 4'b0010);
+    reg_expect(REG_PRESSURE, 32'h0000_01FF, "PRESSURE after a byte 1 write");
+    reg_write(REG_PRESSURE, 32'h0000_0255, 4'b0001);
+    reg_expect(REG_PRESSURE, 32'h0000_0155, "PRESSURE after a byte 0 write");
+
+    // writes to read-only registers
+    readonly = '{REG_ID, REG_STATUS, part_reg(2, PART_INDICES), REG_LISTS_SENT, REG_NI_RESETS};
+    foreach (readonly[i])
+      reg_write(readonly[i], 32'hA5A5_5A5A);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_STATUS, 32'h0000_00F1, "STATUS after a write");
+    reg_expect(part_reg(2, PART_INDICES), 0, "P2_INDICES after a write");
+    reg_expect(REG_LISTS_SENT, 0, "LISTS_SENT after a write");
+    reg_expect(REG_NI_RESETS, 0, "NI_RESETS after a write");
+
+    // undefined addresses
+    undefined = '{12'h014, 12'h018, 12'h020, 12'h0FC, 12'h0F0, 12'h190, 12'h1A0, 12'h1FC,
+                  12'h200, 12'h504, 12'h904, 12'hFFC, 12'h002, 12'h107};
+    foreach (undefined[i]) begin
+      reg_read(undefined[i], data, RESP_SLVERR);
+      if (data !== 32'd0)
+        fail($sformatf("read of undefined 0x%03h returns 0x%08h", undefined[i], data));
+      reg_write(undefined[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    end
+    reg_expect(REG_TIMEOUT, 32'h0000_AB78, "TIMEOUT after writes to undefined addresses");
+    reg_expect(REG_PRESSURE, 32'h0000_0155, "PRESSURE after writes to undefined addresses");
+
+    // read and write of one register together
+    for (int lag = 0; lag < 3; lag++) begin
+      reg_read(REG_TIMEOUT, data_old);
+      fork
+        begin
+          u_axil.write(REG_TIMEOUT, 32'h0000_0300 + lag, 4'hF, resp_write, ok_write, edge_write);
+          done_write = u_axil.edge_count;
+        end
+        begin
+          repeat (lag) @(posedge clk_axi);
+          u_axil.read(REG_TIMEOUT, data, resp_read, ok_read, edge_read);
+        end
+      join
+      if (!ok_write || !ok_read)
+        fail("read and write of TIMEOUT aborted");
+      else if (edge_read <= edge_write && data !== data_old)
+        fail($sformatf("read accepted with the write (lag %0d) returned 0x%08h, expected the old 0x%08h", lag, data, data_old));
+      else if (edge_read > done_write && data !== 32'h0000_0300 + lag)
+        fail($sformatf("read accepted after the write response returned 0x%08h", data));
+    end
+
+    // read during a write
+    u_axil.hold_bready = 14;
+    fork
+      begin
+        u_axil.write(REG_PRESSURE, 32'h0000_00A0, 4'hF, resp_write, ok_write, edge_write);
+        done_write = u_axil.edge_count;
+      end
+      begin
+        repeat (3) @(posedge clk_axi);
+        u_axil.read(REG_ID, data, resp_read, ok_read, edge_read);
+        done_read = u_axil.edge_count;
+      end
+    join
+    u_axil.hold_bready = 0;
+    if (!ok_read || data !== ID_VALUE || done_read >= done_write)
+      fail($sformatf("read of ID during a write returned 0x%08h at edge %0d, write done at %0d", data, done_read, done_write));
+    reg_expect(REG_PRESSURE, PRESSURE_RESET, "PRESSURE");
+
+    // address errors on every port
+    u_axil.response_delay_max = 3;
+    set_timeout(0);
+    set_rsp_ready_rate(180);
+    for (int p = 0; p < ports; p++) begin
+      for (int i = 0; i < 48; i++) begin
+        case (i % 6)
+          1:       send_error(p);
+          4:       send(p, 1'b0, {1'b1, 26'd0, 5'(i), random_offset()});
+          default: send_index(p, (i * 5 + p) % 32);
+        endcase
+        if (i % 16 == 15)
+          send_barrier(p);
+      end
+      send(p, 1'b0, {26'd0, 1'b1, 5'(p), random_offset()});
+      send_barrier(p);
+    end
+    core_cycles(40);
+    wait_drained("address errors");
+    set_rsp_ready_rate(256);
+    check_counters("after address errors");
+
+    // value flits for IDs that are not outstanding
+    net_inject_stale = 3;
+    while (net_inject_stale > 0 || !net_idle)
+      @(posedge clk_core);
+    core_cycles(40);
+    check_counters("after stale value flits");
+
+    // STATUS with open halves
+    send_index(1, 3);
+    send_index(1, 3);
+    send_index(1, 4);
+    core_cycles(60);
+    reg_expect(REG_STATUS, 32'h0000_00D1, "STATUS with open halves in partition 1");
+    send_barrier(1);
+    wait_drained("partial half");
+    reg_expect(REG_STATUS, 32'h0000_00F1, "STATUS at rest");
+
+    // EVENT_CLEAR
+    reg_write(REG_EVENT_CLEAR, 32'h0000_0002);
+    reg_write(REG_EVENT_CLEAR, 32'h0000_0001, 4'b1110);
+    reg_write(REG_EVENT_CLEAR, 32'h0000_0100);
+    check_counters("after EVENT_CLEAR writes without bit 0");
+    clear_counters();
+    check_counters("after EVENT_CLEAR");
+    u_axil.response_delay_max = 0;
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] status;
+    logic [31:0] data;
+    int unsigned padding_before;
+
+    // core reset in traffic
+    net_lst_low_rate = 16;
+    set_rsp_ready_rate(200);
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 1 << 20, 220, 6, 4);
+    core_cycles(1200);
+    fork
+      core_reset_pulse(24);
+      begin
+        core_cycles(4);
+        reg_read(part_reg(0, PART_INDICES), data);
+        if (data !== 0)
+          fail($sformatf("P0_INDICES reads %0d during the core reset", data));
+      end
+    join
+    core_cycles(600);
+    flush_and_drain("core reset in traffic");
+
+    // two core resets within one network round trip
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 1 << 20, 256, 4, 2);
+    core_cycles(700);
+    core_reset_pulse(8);
+    core_cycles(30);
+    if (net_owed == 0)
+      fail("two core resets: no value flit was owed to the engine at the second reset");
+    core_reset_pulse(8);
+    core_cycles(800);
+    flush_and_drain("two core resets");
+
+    // core reset inside a list
+    set_rsp_ready_rate(256);
+    net_lst_low_rate   = 0;
+    net_stall_mid_list = 80;
+    repeat (12)
+      send_index(1, 3);
+    send_barrier(1);
+    while (!net_stalled_mid_list)
+      @(posedge clk_core);
+    core_cycles(3);
+    if (!net_in_list)
+      fail("core reset inside a list: the list was not in progress on the network port");
+    padding_before = net_padding_flits;
+    core_reset_pulse(8);
+    net_stalled_mid_list = 1'b0;
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 300, 128, 8, 4);
+    wait_generated();
+    flush_and_drain("core reset inside a list");
+    note($sformatf("%0d padding flits finished the list cut by the core reset", net_padding_flits - padding_before));
+    reg_read(REG_STATUS, status);
+    if (status[2] !== 1'b0 || status[0] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h after the stale value flits have drained", status));
+
+    // counters after the resets
+    clear_counters();
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 400, 200, 8, 4);
+    wait_generated();
+    flush_and_drain("after core resets");
+    check_counters("after the core resets");
+  endtask
+
+  task automatic run_reset_ni();
+    logic [31:0] status;
+    int          lists_before;
+    int          delivered [4];
+
+    // network reset in traffic
+    net_lst_low_rate = 8;
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 1 << 20, 220, 4, 3);
+    core_cycles(1500);
+    counters_exact = 1'b0;
+    ni_reset_pulse(12);
+    reg_read(REG_STATUS, status);
+    core_cycles(800);
+    flush_and_drain("network reset in traffic");
+    reg_expect(REG_NI_RESETS, 1, "NI_RESETS after one network reset");
+
+    // replayed flits returned out of order: flit 0 last before the reset, first after it
+    clear_counters();
+    net_out_of_order = 1'b1;
+    net_flit0_first  = 1'b0;
+    net_slow_delay   = 400;
+    lists_before     = net_lists[0] + net_lists[1] + net_lists[2] + net_lists[3];
+    for (int p = 0; p < ports; p++)
+      for (int b = 8; b < 16; b++)
+        repeat (16)
+          send_index(p, b);
+    while (net_lists[0] + net_lists[1] + net_lists[2] + net_lists[3] < lists_before + 32)
+      @(posedge clk_core);
+    core_cycles(300);
+    for (int p = 0; p < ports; p++) begin
+      delivered[p]           = net_value_flits[p];
+      expected_duplicates[p] = delivered[p];
+    end
+    ni_reset_pulse(10);
+    net_flit0_first = 1'b1;
+    for (int p = 0; p < ports; p++)
+      for (int b = 8; b < 16; b++)
+        repeat (32)
+          send_index(p, b);
+    wait_drained("replay returned out of order");
+    net_out_of_order = 1'b0;
+    for (int p = 0; p < ports; p++)
+      if (delivered[p] == 0)
+        fail($sformatf("port %0d: no value flit arrived before the network reset", p));
+    check_counters("after the replay");
+    reg_read(REG_STATUS, status);
+    if (status[1:0] !== 2'b01)
+      fail($sformatf("STATUS 0x%08h after the replay", status));
+  endtask
+
+  task automatic run_reset_axi();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok;
+    longint      accept;
+    int          accepted_at_assert;
+    int          accepted_at_read;
+    longint      released;
+
+    set_timeout(100);
+    reg_write(REG_PRESSURE, 200);
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 1 << 20, 64, 4, 2);
+    core_cycles(800);
+
+    // register reset during a write and a read
+    u_axil.hold_bready = 30;
+    fork
+      begin
+        u_axil.write(REG_TIMEOUT, 32'h0000_0777, 4'hF, resp, ok, accept);
+        if (ok)
+          fail("write in progress completed across the register reset");
+      end
+      begin
+        u_axil.read(REG_PRESSURE, data, resp, ok, accept);
+        u_axil.read(REG_PRESSURE, data, resp, ok, accept);
+      end
+      begin
+        core_cycles(6);
+        #(period_ns * 0.4);
+        rst_axi_n          = 1'b0;
+        counters_exact     = 1'b0;
+        accepted_at_assert = seen_indices[0];
+      end
+    join
+    u_axil.hold_bready = 0;
+    core_cycles(14);
+    #(period_ns * 0.6);
+    rst_axi_n = 1'b1;
+    released  = core_cycle;
+    net_timeout_min = 100;
+    net_timeout_max = 0;
+
+    reg_expect(REG_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after the register reset");
+    reg_expect(REG_PRESSURE, PRESSURE_RESET, "PRESSURE after the register reset");
+    accepted_at_read = seen_indices[0];
+    reg_read(part_reg(0, PART_INDICES), data);
+    if (int'(data) > int'(seen_indices[0]) - accepted_at_assert || int'(data) < accepted_at_read - accepted_at_assert - 64)
+      fail($sformatf("P0_INDICES reads %0d after the register reset, %0d indices accepted since it", data,
+                     seen_indices[0] - accepted_at_assert));
+
+    // traffic under the reset values
+    while (core_cycle - released < 100)
+      @(posedge clk_core);
+    net_timeout_min = TIMEOUT_RESET;
+    core_cycles(2200);
+    flush_and_drain("register reset");
+
+    clear_counters();
+    for (int p = 0; p < ports; p++)
+      start_traffic(p, GEN_UNIFORM, 300, 200, 6, 3);
+    wait_generated();
+    flush_and_drain("after the register reset");
+    check_counters("after the register reset");
+  endtask
+
+  initial begin
+    rst_core_n   = 1'b0;
+    rst_ni_n     = 1'b0;
+    rst_axi_n    = 1'b0;
+    period_ns    = 0.909;
+    ni_engine_id = 3'd0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    core_low_ps  = $rtoi(period_ns * 1000.0 + 0.5) - core_high_ps;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = name_hash(test_name);
+    void'($urandom(seed));
+    if (!$value$plusargs("ni_phase_ps=%d", ni_phase_ps))
+      ni_phase_ps = name_hash({test_name, "phase"}) % 1000;
+    if (!$value$plusargs("engine=%d", engine))
+      engine = test_name == "reset_axi" ? 5 : 1 + name_hash({test_name, "engine"}) % 7;
+    ni_engine_id = engine[2:0];
+
+    ports   = NUM_PORTS;
+    buckets = NUM_BUCKETS;
+    bench_init();
+    model_init(ni_engine_id);
+    core_period_ps = real'(core_high_ps + core_low_ps);
+    counters_exact = 1'b1;
+    seen_ni_resets = 0;
+    pressure_exact = 1'b0;
+    for (int p = 0; p < ports; p++)
+      expected_duplicates[p] = 0;
+    $display("test %s: clk_core %0d ps, clk_ni phase %0d ps, engine %0d, seed %0d",
+             test_name, core_high_ps + core_low_ps, ni_phase_ps, engine, seed);
+
+    fork
+      watchdog();
+    join_none
+    power_up();
+
+    case (test_name)
+      "workload":     run_workload(1, "indices_per_cycle");
+      "interleave4":  run_workload(4, "indices_per_cycle_interleave4");
+      "interleave32": run_workload(32, "indices_per_cycle_interleave32");
+      "ordering":     run_ordering();
+      "timeout":      run_timeout();
+      "pressure":     run_pressure();
+      "latency":      run_latency();
+      "registers":    run_registers();
+      "reset_core":   run_reset_core();
+      "reset_ni":     run_reset_ni();
+      "reset_axi":    run_reset_axi();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
