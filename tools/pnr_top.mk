@@ -1,0 +1,89 @@
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+TOP_DESIGN ?= despina_rge
+TOP_BUILD ?= build/$(TOP_DESIGN)
+TOP_NETLIST ?= build/$(TOP_DESIGN)/synth/$(TOP_DESIGN).v
+TOP_SDC ?= constraints/$(TOP_DESIGN).func.sdc
+TOP_THREADS ?= 4
+
+PARTITION_DESIGN ?= rge_partition
+PARTITION_BUILD ?= build/$(PARTITION_DESIGN)
+PARTITION_SDC ?= constraints/$(PARTITION_DESIGN).func.sdc
+PARTITION_VIEWS ?= $(PARTITION_BUILD)/abstract
+PARTITION_CORNERS := SS TT FF
+
+TOP_STAGES := floorplan pdn scan_swap scan_stitch place report
+TOP_COMMON := flow/settings.tcl flow/top/settings.tcl $(wildcard flow/common/*.tcl)
+TOP_VIEWS := $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef $(PARTITION_VIEWS)/$(PARTITION_DESIGN)_SS.lib
+TOP_ENV := PNR_DESIGN=$(TOP_DESIGN) PNR_BUILD=$(abspath $(TOP_BUILD)) PNR_NETLIST=$(abspath $(TOP_NETLIST)) \
+	PNR_SDC=$(abspath $(TOP_SDC)) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) THREADS=$(TOP_THREADS)
+
+# partition views from its placed database, one corner a session; the slow corner's session also writes the LEF
+$(PARTITION_VIEWS)/$(PARTITION_DESIGN)_%.lib: flow/partition/abstract.tcl flow/settings.tcl flow/common/kit.tcl \
+		$(PARTITION_BUILD)/place/place.odb $(PARTITION_SDC)
+	@mkdir -p $(@D)
+	@echo "abstract: $*"
+	@PNR_DESIGN=$(PARTITION_DESIGN) PNR_SDC=$(abspath $(PARTITION_SDC)) ABSTRACT_CORNER=$* \
+	  ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_DB=$(abspath $(PARTITION_BUILD)/place/place.odb) THREADS=$(TOP_THREADS) \
+	  $(LAYPNR) -exit flow/partition/abstract.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef: $(PARTITION_VIEWS)/$(PARTITION_DESIGN)_SS.lib ;
+
+# one laypnr run a stage, each into its own folder with its log and run time
+define top_run
+	@mkdir -p $(TOP_BUILD)/$(1)
+	@echo "top: $(1)"
+	@start=$$(date +%s); \
+	  $(TOP_ENV) $(LAYPNR) -exit flow/top/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee $(TOP_BUILD)/$(1)/time.txt; \
+	  if [ $$status -ne 0 ]; then tail -20 $(TOP_BUILD)/$(1)/$(1).log; rm -f $@; exit $$status; fi
+endef
+
+$(TOP_BUILD)/floorplan/floorplan.odb: flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)
+	$(call top_run,floorplan)
+
+$(TOP_BUILD)/pdn/pdn.odb: flow/top/pdn.tcl $(TOP_COMMON) $(TOP_BUILD)/floorplan/floorplan.odb
+	$(call top_run,pdn)
+
+$(TOP_BUILD)/scan_swap/scan_swap.odb: flow/top/scan_swap.tcl $(TOP_COMMON) $(TOP_BUILD)/pdn/pdn.odb
+	$(call top_run,scan_swap)
+
+$(TOP_BUILD)/scan_stitch/scan_stitch.odb: flow/top/scan_stitch.tcl $(TOP_COMMON) $(TOP_BUILD)/scan_swap/scan_swap.odb
+	$(call top_run,scan_stitch)
+
+$(TOP_BUILD)/place/place.odb: flow/top/place.tcl $(TOP_COMMON) $(TOP_BUILD)/scan_stitch/scan_stitch.odb
+	$(call top_run,place)
+
+$(TOP_BUILD)/report/timing.rpt: flow/top/report.tcl $(TOP_COMMON) $(TOP_BUILD)/place/place.odb
+	$(call top_run,report)
+
+# pictures from the DEF, drawn by OpenROAD without a display
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/picture.tcl $(TOP_VIEWS)
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(basename $@).picture.log 2>&1
+
+TOP_CHECK_ENV = CHECK_DEF=$(abspath $(TOP_BUILD)/place/place.def) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS))
+
+.PHONY: partition-views top-floorplan top-pdn top-scan_swap top-scan_stitch top-place top-report top-pictures \
+	top-check top-check-faults top-clean
+partition-views: $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/$(PARTITION_DESIGN)_$(corner).lib)
+top-floorplan: $(TOP_BUILD)/floorplan/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn/pdn.odb
+top-scan_swap: $(TOP_BUILD)/scan_swap/scan_swap.odb
+top-scan_stitch: $(TOP_BUILD)/scan_stitch/scan_stitch.odb
+top-place: $(TOP_BUILD)/place/place.odb
+top-report: $(TOP_BUILD)/report/timing.rpt
+top-pictures: $(TOP_BUILD)/floorplan/floorplan.png $(TOP_BUILD)/place/place.png
+
+top-check: $(TOP_BUILD)/place/place.odb
+	$(TOP_CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_top_floorplan.tcl
+
+# the same check on a copy with the faults of tests/cases must fail
+top-check-faults: $(TOP_BUILD)/place/place.odb
+	@if $(TOP_CHECK_ENV) CHECK_EDITS=tests/cases/top_floorplan_faults.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_top_floorplan.tcl > $(TOP_BUILD)/place/check_faults.log 2>&1; then \
+	  echo "check_top_floorplan passed a faulty floorplan"; exit 1; \
+	else grep -E '^FAIL' $(TOP_BUILD)/place/check_faults.log; fi
+
+top-clean:
+	rm -rf $(addprefix $(TOP_BUILD)/,$(TOP_STAGES))
