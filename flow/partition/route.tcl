@@ -1,0 +1,80 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/settings.tcl
+source $flow_dir/common/kit.tcl
+
+# corners
+set_thread_count $threads
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [stage_file cts odb]
+set ::clock_tree_built 1
+read_constraints
+source $rc_script
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set out $::env(PNR_BUILD)/route
+file mkdir $out
+
+lassign $route_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_route_layers -]
+set_wire_rc -clock -layers $clock_route_layers
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjustment
+
+# global route, with the overflow read off its congestion table
+proc route_globally {args} {
+  utl::redirectStringBegin
+  global_route -verbose {*}$args
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
+    set overflow 0
+  }
+  return $overflow
+}
+route_globally -allow_congestion -congestion_report_file $out/congestion.rpt
+
+# repair on global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+# a full route again, so that its table gives the overflow that detailed routing starts from
+set overflow [route_globally -allow_congestion -congestion_report_file $out/congestion.rpt]
+estimate_parasitics -global_routing
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+foreach corner $timing_corners {
+  report_check_types -max_delay -min_delay -scenes $corner -digits 1
+}
+report_tns -digits 1
+report_design_area
+puts [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
+write_db $out/global_route.odb
+
+if {[info exists ::env(PNR_ROUTE_STEP)] && $::env(PNR_ROUTE_STEP) eq "global"} {
+  exit
+}
+if {$overflow > 0 || $setup < $route_slack_floor || $hold < $route_slack_floor} {
+  error "detailed routing skipped: overflow $overflow, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+}
+
+# detailed route
+detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -verbose 1
+set report [open $out/drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+set antennas [check_antennas -report_file $out/antenna.rpt]
+puts "detailed route: $violations violations, $antennas antenna violations"
+
+write_stage route

@@ -1,0 +1,236 @@
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+source $root/flow/settings.tcl
+source $root/flow/common/kit.tcl
+source $root/flow/common/scan.tcl
+
+set out_dir $::env(SCAN_OUT)
+file mkdir $out_dir
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(SCAN_DEF)
+set block [ord::get_db_block]
+set top [$block getName]
+
+# a file of edits to the database, which shows the check failing
+if {[info exists ::env(SCAN_EDITS)] && $::env(SCAN_EDITS) ne ""} {
+  source $::env(SCAN_EDITS)
+}
+
+set failures 0
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+# buffers and inverters that a chain or the enable tree may pass: input, output, inverting
+proc repeater {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    return {A Y 0}
+  }
+  if {[regexp {^(INV|CKINV)} $master]} {
+    return {A Y 1}
+  }
+  return ""
+}
+
+# every scan input or scan_out port that a net reaches through repeaters, with the inversions on the way
+proc scan_loads {net inverted depth} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend loads [list port $bterm $inverted]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [is_scan_flop $inst]} {
+      lappend loads [list flop $inst $inverted]
+      continue
+    }
+    lassign [repeater $inst] input output inverting
+    if {$pin eq $input && $depth < 16} {
+      set next [[$inst findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        lappend loads {*}[scan_loads $next [expr {$inverted ^ $inverting}] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $loads
+}
+
+# the port that drives a net through repeaters, with the inversions on the way
+proc net_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    lassign [repeater [$driver getInst]] input output inverting
+    if {$input eq ""} {
+      return {}
+    }
+    set inverted [expr {$inverted ^ $inverting}]
+    set net [[[$driver getInst] findITerm $input] getNet]
+  }
+  return {}
+}
+
+proc bit_index {name} {
+  if {[regexp {\[([0-9]+)\]$} $name -> index]} {
+    return $index
+  }
+  return 0
+}
+
+# chains, followed from each scan_in through SI and QN to a scan_out port
+set scan_in_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [string match scan_in* [$bterm getName]]} {
+    lappend scan_in_ports [list [bit_index [$bterm getName]] $bterm]
+  }
+}
+set scan_in_ports [lsort -integer -index 0 $scan_in_ports]
+
+set on_chain [dict create]
+set chains {}
+set clock_ports {}
+set report [open $out_dir/chains.txt w]
+foreach entry $scan_in_ports {
+  lassign $entry index bterm
+  set start [$bterm getName]
+  set net [$bterm getNet]
+  set inverted 0
+  set length 0
+  set end ""
+  set enable_faults 0
+  while {$end eq ""} {
+    set loads [expr {$net eq "NULL" ? {} : [scan_loads $net $inverted 0]}]
+    if {[llength $loads] != 1} {
+      fail "chain from $start: [llength $loads] scan loads after $length flops"
+      break
+    }
+    lassign [lindex $loads 0] kind object inverted
+    if {$kind eq "port"} {
+      set end [$object getName]
+      break
+    }
+    if {[dict exists $on_chain [$object getName]]} {
+      fail "chain from $start: [$object getName] is reached twice"
+      break
+    }
+    incr length
+    dict set on_chain [$object getName] $start
+    puts $report [list $start $length [$object getName]]
+
+    lassign [net_source [[$object findITerm SE] getNet]] enable enable_inverted
+    if {$enable ne $scan_enable || $enable_inverted} {
+      incr enable_faults
+      if {$enable_faults <= 5} {
+        fail "chain from $start: SE of [$object getName] is not driven by $scan_enable"
+      }
+    }
+    set clock [clock_source $object]
+    if {$clock eq ""} {
+      fail "chain from $start: no clock port found for [$object getName]"
+    } elseif {$clock ni $clock_ports} {
+      lappend clock_ports $clock
+    }
+
+    # the scan flop's only output is QN, so each flop inverts
+    set inverted [expr {!$inverted}]
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$end eq ""} {
+    continue
+  }
+  if {[bit_index $end] != $index} {
+    fail "chain from $start ends at $end"
+    continue
+  }
+  puts "chain $start to $end: $length flops, [expr {$inverted ? "inverting" : "not inverting"}]"
+  lappend chains [list $index $length $inverted]
+}
+close $report
+
+set loose 0
+foreach inst [scan_flops $block] {
+  if {![dict exists $on_chain [$inst getName]]} {
+    incr loose
+  }
+}
+if {$loose > 0} {
+  fail "$loose scan flops are on no chain"
+}
+if {[llength $chains] == 0} {
+  fail "no chain found"
+}
+if {[llength $clock_ports] > 1} {
+  puts "chains are clocked from [join $clock_ports {, }], which the bench drives as one clock"
+}
+if {$failures > 0} {
+  error "$failures faults in the chains of $top"
+}
+
+# bench parameters
+set handle [open $out_dir/scan_chains.svh w]
+set scan_msb [lindex $scan_in_ports end 0]
+puts $handle "localparam int SCAN_WIDTH = [expr {$scan_msb + 1}];"
+puts $handle "localparam int CHAINS = [llength $chains];"
+puts $handle "localparam int CHAIN_INDEX \[CHAINS\] = '{[join [lmap chain $chains { lindex $chain 0 }] {, }]};"
+puts $handle "localparam int LENGTH \[CHAINS\] = '{[join [lmap chain $chains { lindex $chain 1 }] {, }]};"
+puts $handle "localparam bit INVERTED \[CHAINS\] = '{[join [lmap chain $chains { lindex $chain 2 }] {, }]};"
+close $handle
+
+# the design in shift mode: scan enable and test mode high, every other input low
+set directions [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    dict set directions [regsub {\[[0-9]+\]$} [$bterm getName] ""] [$bterm getIoType]
+  }
+}
+set connections {}
+foreach base [lsort [dict keys $directions]] {
+  if {$base in $clock_ports} {
+    lappend connections ".$base\(clock\)"
+  } elseif {$base eq "scan_in"} {
+    lappend connections ".scan_in\(scan_in\)"
+  } elseif {$base eq "scan_out"} {
+    lappend connections ".scan_out\(scan_out\)"
+  } elseif {$base eq $scan_enable || $base eq "test_mode"} {
+    lappend connections ".$base\(1'b1\)"
+  } elseif {[dict get $directions $base] eq "INPUT"} {
+    lappend connections ".$base\('0\)"
+  } else {
+    lappend connections ".$base\(\)"
+  }
+}
+set handle [open $out_dir/scan_dut.sv w]
+puts $handle "module scan_dut (
+  input  logic clock,
+  input  logic \[$scan_msb:0\] scan_in,
+  output logic \[$scan_msb:0\] scan_out
+);
+
+  $top u_design (
+    [join $connections ",\n    "]
+  );
+
+endmodule"
+close $handle
+
+write_verilog $out_dir/netlist.v
+puts "scan chains of $top: [llength $chains] chains, [dict size $on_chain] flops"
