@@ -117,7 +117,7 @@ Request stalls
 requests behind it. ``req_ready`` falls when the skid buffer starts to fill,
 which happens when the request at the head of the port cannot proceed because:
 
-* the window is full, with 1,024 requests accepted and not yet responded
+* the window is full, with all 1,024 sequence slots taken
 * the addressed bucket has no open half, because both halves are outstanding
 * it is an address error or a barrier, and six or more address errors and
   barriers are waiting in the special-slot queue
@@ -128,6 +128,15 @@ which happens when the request at the head of the port cannot proceed because:
 * the core logic is in reset
 
 Indices to one bucket on consecutive cycles do not stall for any other reason.
+
+Because ``req_ready`` reflects a stall one cycle late, up to three requests
+past the one that stalls (the input register, the two skid entries) can be
+accepted and wait without a sequence slot. A sequence slot is freed when its
+response enters the partition's output buffer, which holds three responses.
+The number of requests of one port that are accepted and not yet answered at
+the port is therefore at most 1,024 + 3 + 3 = 1,030. After an index whose
+bucket has no open half, at most two more requests are accepted before one of
+that bucket's halves returns.
 
 
 Network port

@@ -5,9 +5,10 @@ package rge_ref_pkg;
   localparam int HALF_SIZE   = 16;
   localparam int WINDOW      = 1024;
   // req_ready is registered: three requests past a stall wait in the input stages without a sequence slot,
-  // and the response register holds one response whose slot is already free
-  localparam int INPUT_BUFFER = 3;
-  localparam int PORT_LIMIT  = WINDOW + INPUT_BUFFER + 1;
+  // and the response register and its skid hold three responses whose slots are already free
+  localparam int INPUT_BUFFER  = 3;
+  localparam int OUTPUT_BUFFER = 3;
+  localparam int PORT_LIMIT    = WINDOW + INPUT_BUFFER + OUTPUT_BUFFER;
 
   // register map
   localparam logic [11:0] REG_ID             = 12'h000;
