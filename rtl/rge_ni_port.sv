@@ -158,13 +158,22 @@ module rge_ni_port (
   always_ff @(posedge clk) begin
     if (out_fifo_pop) begin
       ni_lst_data <= out_fifo_data[127:0];
-      ni_lst_hdr <= {ni_engine_id, out_fifo_data[148:128]};
       last_header <= out_fifo_data[148:130];
       last_urgent <= out_fifo_data[128];
     end else if (pad) begin
       ni_lst_data <= '0;
-      ni_lst_hdr <= {ni_engine_id, pad_header};
       last_header <= pad_header[20:2];
+    end
+  end
+
+  // the header holds the last-flit flag, so it leaves reset known
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ni_lst_hdr <= '0;
+    end else if (out_fifo_pop) begin
+      ni_lst_hdr <= {ni_engine_id, out_fifo_data[148:128]};
+    end else if (pad) begin
+      ni_lst_hdr <= {ni_engine_id, pad_header};
     end
   end
 

@@ -215,9 +215,10 @@ module rge_reorder (
   assign skid_count_free = skid_count == 2'd0 ? 2'd0 : skid_count - 2'd1 + 2'(enqueue_valid);
   assign skid_count_held = skid_count + 2'(enqueue_valid);
 
+  // the gate opens in reset so that the error flag leaves reset known
   rge_clock_gate u_output_gate (
     .clk        (clk),
-    .enable     (output_load),
+    .enable     (output_load | !rst_n),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
@@ -225,9 +226,17 @@ module rge_reorder (
   always_ff @(posedge output_clk) begin
     if (skid_count != 2'd0) begin
       rsp_data <= skid_data[skid_head];
-      rsp_error <= skid_error[skid_head];
     end else begin
       rsp_data <= enqueue_data;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      rsp_error <= 1'b0;
+    end else if (skid_count != 2'd0) begin
+      rsp_error <= skid_error[skid_head];
+    end else begin
       rsp_error <= enqueue_error;
     end
   end
