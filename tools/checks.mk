@@ -1,0 +1,74 @@
+POPPY ?= poppy
+OPENROAD ?= openroad
+PNR_BUILD ?= build/rge_partition
+
+CHECKS_BUILD ?= build/checks
+# run-time copy of the kit's cell models, kept outside the repository
+KIT_MODELS ?= /var/cache/rge/kit_models
+KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
+CHECK_RTL := $(sort $(wildcard rtl/*.sv))
+CLOCK_GATE_MODEL := tb/cells/ICGx1_ASAP7_75t_L.sv
+
+SCAN_DEF ?= $(PNR_BUILD)/place/place.def
+SCAN_FAULTS := tests/cases/scan_cut_chain.tcl tests/cases/scan_gate_off.tcl
+VT_INPUT ?= $(PNR_BUILD)/place/place.def
+VT_FAULT := tests/cases/vt_share_slvt_heavy.v
+RESET_X_FAULT := tests/cases/reset_x_bvalid_no_reset.patch
+RESET_X_FAULT_OUTPUT := axi_bvalid
+
+.PHONY: checks check-scan check-scan-faults check-reset-x check-reset-x-faults check-vt check-vt-faults
+checks: check-scan check-scan-faults check-reset-x check-reset-x-faults check-vt check-vt-faults
+
+$(KIT_MODELS)/cells.f: scripts/scan_shift/kit_models.tcl
+	tclsh $< $(KIT_VERILOG) $(KIT_MODELS)
+
+# scan shift: chains traced from a stitched DEF, then shifted in the netlist: folder, edits
+scan_shift = mkdir -p $(1) \
+	&& SCAN_DEF=$(abspath $(SCAN_DEF)) SCAN_OUT=$$(realpath -m $(1)) SCAN_EDITS=$(if $(2),$$(realpath $(2))) \
+	  $(OPENROAD) -no_init -exit scripts/scan_shift/chains.tcl > $(1)/chains.log 2>&1 \
+	&& $(POPPY) sim -f $(KIT_MODELS)/cells.f $(CHECK_MACRO_MODELS) $(1)/netlist.v $(1)/scan_dut.sv \
+	  scripts/scan_shift/scan_shift_tb.sv +incdir+$(1) --top scan_shift_tb -nospecify --seed 1 > $(1)/sim.log 2>&1
+
+check-scan: $(KIT_MODELS)/cells.f
+	@rm -rf $(CHECKS_BUILD)/scan
+	@$(call scan_shift,$(CHECKS_BUILD)/scan,) \
+	  || { grep -hE '^(FAIL|Error|ERROR)|bits wrong' $(CHECKS_BUILD)/scan/chains.log $(CHECKS_BUILD)/scan/sim.log; exit 1; }
+	@grep -h '^chain ' $(CHECKS_BUILD)/scan/sim.log
+	@grep -h 'scan shift: PASS' $(CHECKS_BUILD)/scan/sim.log
+
+# each faulty netlist must fail, in the tracing or in the shift
+check-scan-faults: $(KIT_MODELS)/cells.f
+	@for fault in $(SCAN_FAULTS); do \
+	  folder=$(CHECKS_BUILD)/scan_faults/$$(basename $$fault .tcl); rm -rf $$folder; \
+	  if $(call scan_shift,$$folder,$$fault); then echo "scan shift passed with $$fault"; exit 1; fi; \
+	  echo "$$fault:"; grep -hE '^(edit|FAIL)|bits wrong' $$folder/chains.log $$folder/sim.log 2>/dev/null; \
+	done
+
+# unknown control outputs after reset, on the RTL: folder, RTL folder
+reset_x = mkdir -p $(1) \
+	&& $(POPPY) sim $(2)/*.sv $(CHECK_MACRO_MODELS) $(CLOCK_GATE_MODEL) scripts/reset_x/reset_x_tb.sv \
+	  --top reset_x_tb --timescale 1ns/1ps --seed 1 --no-assert > $(1)/sim.log 2>&1
+
+# the design's own assertions are left to the testbench, because here they also see the unknown state before the first reset edge
+check-reset-x:
+	@rm -rf $(CHECKS_BUILD)/reset_x
+	@$(call reset_x,$(CHECKS_BUILD)/reset_x,rtl) || { grep -hE 'unknown in|reset x: FAIL|error:' $(CHECKS_BUILD)/reset_x/sim.log; exit 1; }
+	@grep -h 'reset x: PASS' $(CHECKS_BUILD)/reset_x/sim.log
+
+# a copy of the RTL with one control register's reset removed must fail on that output
+check-reset-x-faults:
+	@rm -rf $(CHECKS_BUILD)/reset_x_fault
+	@mkdir -p $(CHECKS_BUILD)/reset_x_fault
+	@cp -r rtl $(CHECKS_BUILD)/reset_x_fault/rtl
+	@patch -s -p1 -d $(CHECKS_BUILD)/reset_x_fault < $(RESET_X_FAULT)
+	@if $(call reset_x,$(CHECKS_BUILD)/reset_x_fault,$(CHECKS_BUILD)/reset_x_fault/rtl); then \
+	  echo "reset x passed with $(RESET_X_FAULT)"; exit 1; fi
+	@grep -h '^$(RESET_X_FAULT_OUTPUT): unknown' $(CHECKS_BUILD)/reset_x_fault/sim.log \
+	  || { echo "$(RESET_X_FAULT) did not make $(RESET_X_FAULT_OUTPUT) unknown"; exit 1; }
+
+check-vt:
+	@tclsh scripts/vt_share.tcl $(VT_INPUT)
+
+check-vt-faults:
+	@if tclsh scripts/vt_share.tcl $(VT_FAULT); then echo "vt share passed $(VT_FAULT)"; exit 1; fi
