@@ -2,10 +2,12 @@ THREADS ?= 4
 PNR_THREADS ?= 8
 
 .DEFAULT_GOAL := help
+EQCHECK_NETLIST_rge_partition := build/rge_partition/place/rge_partition.v
 
 include tools/tools.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/checks.mk
 include model/murphi/model.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -27,12 +29,11 @@ help:
 lint:
 	verilator --lint-only -Wall --top-module despina_rge $(RTL) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv
 
-# netlist of the placed partition, for the equivalence check
+# netlist of the placed partition, for the equivalence check (named before tools.mk reads it)
 build/rge_partition/place/rge_partition.v: build/rge_partition/place/place.odb flow/partition/netlist.tcl
 	NETLIST_ODB=$< NETLIST_V=$@ $(LAYPNR) -exit flow/partition/netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
 
-EQCHECK_NETLIST_rge_partition := build/rge_partition/place/rge_partition.v
 
 # function checks of both levels: lock, design, bench and mutants
 ci-function:
@@ -50,7 +51,7 @@ ci-early: build/rge_partition/place/place.odb $(SYNTH_NETLIST_despina_rge)
 	signoff run signoff/rge_partition.toml --early build/rge_partition/place/place.def --out $(SIGNOFF_OUT)/early_rge_partition
 	signoff run signoff/despina_rge.toml --early $(SYNTH_NETLIST_despina_rge) --out $(SIGNOFF_OUT)/early_despina_rge
 
-CI_STEPS := lint ci-function ci-flow ci-early
+CI_STEPS := lint ci-function ci-flow checks ci-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -1,6 +1,3 @@
-# usage: tclsh vt_share.tcl DEF_OR_NETLIST [LIMIT_PERCENT]
-# Standard cells are counted by the threshold voltage in their name. Fill, tap and
-# decap cells carry no logic and macros have no threshold voltage, so both stay out.
 set limit_percent 25.0
 lassign $argv path limit
 if {$limit ne ""} {
@@ -12,15 +9,28 @@ set text [read $handle]
 close $handle
 
 # instance masters of a DEF's components or of a Verilog netlist's cells
-if {[regexp {\nCOMPONENTS [0-9]+ ;(.*?)\nEND COMPONENTS} $text -> components]} {
-  set masters [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} $components]
+set masters {}
+if {[string first "\nCOMPONENTS " $text] >= 0} {
+  set inside 0
+  foreach line [split $text "\n"] {
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
+      lappend masters $master
+    }
+  }
 } else {
-  set masters [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(} $text]
+  foreach {match master} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(} $text] {
+    lappend masters $master
+  }
 }
 
+# standard cells by the threshold voltage in their names, without macros and physical cells
 set counts [dict create SLVT 0 LVT 0 RVT 0]
 set physical 0
-foreach {match master} $masters {
+foreach master $masters {
   if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> suffix]} {
     continue
   }

@@ -1,7 +1,3 @@
-# usage: tclsh kit_models.tcl KIT_VERILOG_DIR OUT_DIR
-# The kit's behavioural models name only the RVT cells. The LVT and SLVT cells
-# share their functions and pins, so their modules are copies under the other
-# suffixes. The user-defined primitives stay in the RVT copy alone.
 lassign $argv source_dir out_dir
 file mkdir $out_dir
 
@@ -24,6 +20,8 @@ foreach path $files {
   append modules [join [regexp -all -inline {`timescale[^\n]*\n`celldefine\nmodule .*?\nendmodule\n`endcelldefine\n} $text] ""]
 }
 
+# the kit models only the rvt cells, and the lvt and slvt cells have the same functions and pins,
+# so their modules are renamed copies and the primitives stay in the rvt files alone
 foreach vt {L SL} {
   set copy $out_dir/asap7sc7p5t_${vt}VT_from_RVT.v
   set handle [open $copy w]
