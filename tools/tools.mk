@@ -38,7 +38,7 @@ build/$(1)/eqcheck/verdict.txt: $$(EQCHECK_NETLIST_$(1)) build/$(1)/synth/$(1).v
 	    --findings build/$(1)/eqcheck/in/reference.findings \
 	    -o build/$(1)/eqcheck/in/reference.v $(RTL_SOURCES) > build/$(1)/eqcheck/reference.log 2>&1 \
 	    || { tail -n 20 build/$(1)/eqcheck/reference.log; exit 1; }
-	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^\s*output\s+(\[\d+:0\]\s*)?scan_out\s*;/  wire $$$$1scan_out;/m' \
+	perl -0pe 's/^\s*scan_out,\n//m; s/,\s*scan_out\s*\)\s*;/);/; s/^\s*output\s+(\[\d+:0\]\s*)?scan_out\s*;/  wire $$$$1scan_out;/m' \
 	    $$(EQCHECK_NETLIST_$(1)) > build/$(1)/eqcheck/in/netlist.v
 	! grep -q '^ *output .*scan_out *;' build/$(1)/eqcheck/in/netlist.v
 	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
