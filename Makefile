@@ -47,9 +47,11 @@ bench:
 ci-flow: pnr-report pnr-check pnr-check-faults eqcheck
 
 # constraints and taps of each level before routing
-ci-early: build/rge_partition/place/place.odb $(SYNTH_NETLIST_despina_rge)
+# the top reads the placed partition's abstract, so paths into the partitions are judged too
+ci-early: build/rge_partition/place/place.odb $(SYNTH_NETLIST_despina_rge) partition-abstract
 	signoff run signoff/rge_partition.toml --early build/rge_partition/place/place.def --out $(SIGNOFF_OUT)/early_rge_partition
-	signoff run signoff/despina_rge.toml --early $(SYNTH_NETLIST_despina_rge) --out $(SIGNOFF_OUT)/early_despina_rge
+	signoff run signoff/despina_rge.toml --early $(SYNTH_NETLIST_despina_rge) -D partition_views=$(PARTITION_ABSTRACT) \
+	  --out $(SIGNOFF_OUT)/early_despina_rge
 
 CI_STEPS := lint ci-function ci-flow checks ci-early
 

@@ -1,6 +1,10 @@
 include = "signoff/despina_rge.limits.toml"
 design = "design.json"
 
+[vars]
+# the routed partition's views; CI points this at the placed abstract
+partition_views = "build/rge_partition/views"
+
 [files]
 synth = "build/despina_rge/synth/despina_rge.v"
 def = "build/despina_rge/final/despina_rge.def"
@@ -16,9 +20,9 @@ sdc = ["constraints/despina_rge.shift.sdc"]
 
 [[macro]]
 name = "rge_partition"
-lef = "build/rge_partition/views/rge_partition.lef"
+lef = "$partition_views/rge_partition.lef"
 gds = "build/rge_partition/final/rge_partition.gds"
-lib = { slow = "build/rge_partition/views/rge_partition_SS.lib", typical = "build/rge_partition/views/rge_partition_TT.lib", fast = "build/rge_partition/views/rge_partition_FF.lib" }
+lib = { slow = "$partition_views/rge_partition_SS.lib", typical = "$partition_views/rge_partition_TT.lib", fast = "$partition_views/rge_partition_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
