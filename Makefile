@@ -37,8 +37,8 @@ build/rge_partition/place/rge_partition.v: build/rge_partition/place/place.odb f
 
 # function checks of both levels: lock, design, bench and mutants
 ci-function:
-	signoff run signoff/rge_partition.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_rge_partition
-	signoff run signoff/despina_rge.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_despina_rge
+	signoff run signoff/rge_partition.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rge_partition
+	signoff run signoff/despina_rge.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_despina_rge
 
 bench:
 	signoff run signoff/despina_rge.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_despina_rge -v

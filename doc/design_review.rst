@@ -7,7 +7,9 @@ it and had only the requirements and the plan. Each finding below is a case
 worked through the plan that fails, with its severity, the change made to the
 plan or the reason for none, and the test or run that covers it. R1 to R11 come
 from the review of the first plan and S1 to S4 from the review of the revised
-plan. The status column shows whether the covering test has been run.
+plan. The status column shows whether the covering test has been run and
+names the run. "Bench" means the eleven runs of the top-level testbench on the
+RTL, run by ``make ci`` at the commit that carries this table.
 
 The bench runs are named after their plusargs (``workload``, ``interleave4``,
 ``interleave32``, ``ordering``, ``timeout``, ``pressure``, ``latency``,
@@ -34,7 +36,7 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
        close cycle, with ingress held for that cycle. The shipper and the
        replay read only the macros.
      - ``ordering``
-     - not yet run
+     - passes (bench, ``ordering``)
    * - R2
      - Tag writes took about 40% of cycles and won the tag port, so the head
        flit's tag read slipped past the 8-cycle bound. A cyclic-stride request
@@ -44,7 +46,7 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
        full buffer takes the port for one cycle, which the latency budget
        bounds.
      - ``latency``, RTL assertion of the bound, return_pipe.m
-     - not yet run
+     - passes (bench, ``latency``; RTL assertion held in every run)
    * - R3
      - A half's eight words sit in one single-port macro, two per list flit,
        and whole lists are granted, so list flits left at half rate and the
@@ -53,7 +55,7 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
      - The shipper collects the whole list in a 512-bit buffer before it asks
        for a grant, and the arbiter changes grant without an idle cycle.
      - ``workload``, RTL assertion of consecutive flits
-     - not yet run
+     - passes (bench, ``workload`` 3.60 indices a cycle; RTL assertion held)
    * - R4
      - A one-index list of partition 0 got ID 0, returned and was freed.
        Partition 1's next list got ID 0 again, its flit hit the cached entry
@@ -62,16 +64,17 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
      - The list ID now names partition, bucket and half, so steering needs no
        cache (S4). The partition comes from the ID itself.
      - ``ordering``, protocol.m
-     - not yet run
+     - passes (bench, ``ordering``; protocol.m passes)
    * - R5
      - The west macro column was 168 um tall in a 132 um partition, and the
        15,312 um2 outline left 0.064 um2 for each logic cell.
      - serious
-     - Bucket, tag and bank macros stand as two columns of two each. The
-       outline is 121 x 137 um and the die 580 x 145 um, recomputed from the
-       first synthesis. Macros keep R0 or MY.
+     - Bucket, tag and bank macros stand as two columns of two each, and
+       macros keep R0 or MY. The outline was recomputed from the first
+       synthesis (25,150 cells, 8,452 registers): 132 x 147 um at 53%, and
+       the die about 620 x 155 um, still 4:1.
      - floorplan run with the floorplan check in CI
-     - not yet run
+     - passes (runs r01 and r02; the check fails on its faulty copy)
    * - R6
      - A network reset reset only the network sides of the FIFOs. The core
        sides kept stale entries, the network resent flits already sent, and
@@ -82,7 +85,7 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
        the network side stays in reset until the flush is done, and then the
        IDs are freed and the outstanding halves replayed.
      - ``reset_ni``, protocol.m
-     - not yet run
+     - passes (bench, ``reset_ni``; protocol.m passes)
    * - R7
      - Two core resets within one network round trip brought a one-bit
        generation back to its old value, and owed flits of the first era were
@@ -92,7 +95,7 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
        owed and, after a core reset, drops value flits and sends no list until
        the count is zero.
      - ``reset_core``, protocol.m
-     - not yet run
+     - passes (bench, ``reset_core``; protocol.m passes)
    * - R8
      - A core reset cut a list in the middle on the network port, and the
        network was left with a list that never ended.
@@ -100,7 +103,7 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
      - The network port finishes a started list with padding flits before the
        flush.
      - ``reset_core``, with the network model checking list framing
-     - not yet run
+     - passes (bench, ``reset_core``)
    * - R9
      - Crossings bounded by one destination period allowed 1.0 ns against a
        0.909 ns source period, so a later Gray pointer change could overtake
@@ -109,7 +112,7 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
      - Both directions are bounded by 0.909 ns without clock latency, with
        hold as a false path, and the bound is a locked limit of the top.
      - sign-off timing and crossing checks of the top
-     - not yet run
+     - early constraint check passes (CI); whole sign-off run not yet made
    * - R10
      - A window-pressure threshold of 64 slots is shorter than one round trip
        of 145 to 170 cycles, so each firing stalled the requester and shipped
@@ -118,14 +121,14 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
      - The threshold is one round trip of indices, 160 slots, and it ships the
        half that holds the head of the order.
      - ``pressure``, ``workload`` with the count of pressure closes
-     - not yet run
+     - passes (bench, ``pressure``, 4 pressure closes)
    * - R11
      - With the flits of several lists interleaved, every steering lookup
        missed and the single-port list table needed one access a cycle.
      - minor
      - First a four-entry cache, then replaced by the fix of S4.
      - ``interleave4``
-     - not yet run
+     - passes (bench, ``interleave4``, 3.56 indices a cycle)
    * - S1
      - The source engine number had no source that survives a register reset.
        Taken from a register, ``rst_axi_n`` alone would set it to 0 in
@@ -134,7 +137,7 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
      - A static input ``ni_engine_id[2:0]``, tied at integration and affected
        by no reset.
      - ``reset_axi`` with a non-zero engine number, checking the header
-     - not yet run
+     - passes (bench, ``reset_axi`` with engine 5)
    * - S2
      - A 16-entry half had received flits 1 to 3 when ``rst_ni_n`` was
        asserted and was replayed. Flit 0 came first, the mask was full, the
@@ -146,7 +149,8 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
        full. The first mask still drops duplicates.
      - ``reset_ni`` with out-of-order return after the replay, protocol.m,
        return_pipe.m
-     - not yet run
+     - passes (bench, ``reset_ni``; both Murphi models pass, and fail when
+       the release uses the old mask)
    * - S3
      - A network reset set the network-side write pointer to 0 while the core,
        not yet stopped, compared it with 37, saw the FIFO non-empty and read a
@@ -156,18 +160,20 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
        has stopped reading and writing, and then both sides reset them. A
        core reset uses the same handshake with the sides exchanged.
      - ``reset_ni``, ``reset_core``
-     - not yet run
+     - bench runs pass, but zero-delay simulation cannot produce the pointer
+       skew, so a mutant that clears the network pointers at once survives;
+       listed as a weakness
    * - S4
      - With more than four lists interleaved every lookup missed the cache,
        reads first starved the allocation writes, and a returning flit could
        read the previous entry of a reused ID.
      - serious
      - The list ID is {partition, bucket, half}, so no cache is needed. The
-       table holds the entry count, is written only when a list's count
-       differs from the stored one, writes go first, and a list is sent only
-       after its write.
+       table holds the entry count. A record of the entries that hold 16 lets
+       a full list skip its write; every other list writes. Writes go first,
+       and a list's first flit enters the FIFO after its write.
      - ``interleave32``
-     - not yet run
+     - passes (bench, ``interleave32``, 3.35 indices a cycle)
 
 The review found the following sound: the macro word counts, the mapping of
 flits to tag words, the header and FIFO widths, 256 list IDs against

@@ -48,3 +48,13 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+[[coverage.exclude]]
+module = "rge_ni_port"
+text = ["default: begin"]
+reason = "the state register only ever holds its coded states, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "rge_reset_ctrl"
+text = ["default: begin"]
+reason = "the state register only ever holds its coded states, so no input reaches the default arm"
