@@ -72,6 +72,7 @@ package rge_ref_pkg;
     logic [9:0]  seq;
     logic [63:0] accept_cycle;
     logic [63:0] arrival_ps;
+    logic [31:0] list_serial;
   } address_info_t;
 
   logic [2:0] engine_id;
@@ -185,6 +186,7 @@ package rge_ref_pkg;
       info.seq          = record.seq;
       info.accept_cycle = cycle;
       info.arrival_ps   = '0;
+      info.list_serial  = '0;
       known[address_key(port, record.node, record.offset)] = info;
     end
     accepted[port]++;
@@ -210,6 +212,22 @@ package rge_ref_pkg;
     key = address_key(port, node, offset);
     if (known.exists(key) && known[key].arrival_ps == 0)
       known[key].arrival_ps = time_ps;
+  endfunction
+
+  // the first list that carried an index, numbered in the order lists reach the network
+  function automatic void note_shipped(int port, logic [4:0] node, logic [31:0] offset, int unsigned serial);
+    bit [38:0] key;
+    key = address_key(port, node, offset);
+    if (known.exists(key) && known[key].list_serial == 0)
+      known[key].list_serial = serial;
+  endfunction
+
+  function automatic int unsigned list_serial_of(int port, logic [4:0] node, logic [31:0] offset);
+    bit [38:0] key;
+    key = address_key(port, node, offset);
+    if (!known.exists(key))
+      return 0;
+    return int'(known[key].list_serial);
   endfunction
 
   function automatic longint arrival_of(int port, logic [4:0] node, logic [31:0] offset);

@@ -74,6 +74,12 @@ package despina_rge_bench_pkg;
   bit          net_idle;
   bit          net_in_list;
   longint      net_list_done_cycle  [256];
+  int unsigned net_list_serial;
+
+  // halves that the engine owes the network again after a network reset
+  bit          replay_due   [256];
+  int          replay_count [256];
+  int          replays_due;
 
   function automatic void fail(string message);
     fail_count++;
@@ -154,8 +160,13 @@ package despina_rge_bench_pkg;
     net_owed           = 0;
     net_idle           = 1'b1;
     net_in_list        = 1'b0;
-    for (int i = 0; i < 256; i++)
+    net_list_serial    = 0;
+    replays_due        = 0;
+    for (int i = 0; i < 256; i++) begin
       net_list_done_cycle[i] = -1;
+      replay_due[i]          = 1'b0;
+      replay_count[i]        = 0;
+    end
     clear_counts();
   endfunction
 

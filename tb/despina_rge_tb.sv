@@ -264,6 +264,10 @@ module despina_rge_tb;
       end
     end
     core_cycles(8);
+    if (replays_due != 0)
+      fail($sformatf("%s: %0d halves outstanding at a network reset were never shipped again", what, replays_due));
+    // all halves released, link up
+    reg_expect(REG_STATUS, 32'h0000_00F1, $sformatf("STATUS at rest after %s", what));
   endtask
 
   task automatic finish_run();
@@ -596,6 +600,63 @@ module despina_rge_tb;
     logic [7:0] id_b;
     int     lists_a;
     int     lists_b;
+    int     slots [4];
+    int     padding;
+    int unsigned flits_before;
+    longint started;
+
+    // slot reuse after a head value taken from its bank write queue
+    // The index that takes the slot again is held back by the network, so an early answer shows.
+    set_timeout(0);
+    slots = '{300, 557, 42, 811};
+    for (int p = 0; p < ports; p++) begin
+      padding = (slots[p] - int'(accepted[p] % WINDOW) + WINDOW) % WINDOW;
+      repeat (padding)
+        send_error(p);
+      send_index(p, 30);
+      send_barrier(p);
+    end
+    wait_drained("index answered at the head");
+    for (int p = 0; p < ports; p++) begin
+      for (int b = 0; b < buckets; b++)
+        repeat (16)
+          send_index(p, b);
+      repeat (WINDOW - 2 - 16 * 32)
+        send_error(p);
+      send_index(p, 31);
+      send_barrier(p);
+    end
+    for (int p = 0; p < ports; p++)
+      while (stimulus[p].size() > 2)
+        @(posedge clk_core);
+    net_delay = 600;
+    core_cycles(40);
+    wait_drained("slot reused behind a held list");
+    net_delay = 100;
+
+    // odd halves returned at once while tag reads are busy
+    // Sixteen full lists of partition 0 wait for the link and return together, and buckets 29 to 31 fill
+    // during that burst.
+    net_lst_low_rate = 256;
+    for (int b = 0; b < 16; b++)
+      repeat (16)
+        send_index(0, b);
+    core_cycles(400);
+    net_delay        = 150;
+    net_lst_low_rate = 0;
+    flits_before     = net_value_flits[0];
+    started          = core_cycle;
+    while (net_value_flits[0] < flits_before + 4 && core_cycle - started < 2000)
+      @(posedge clk_core);
+    net_delay = 0;
+    send_index(0, 29);
+    repeat (3)
+      send_index(0, 30);
+    repeat (5)
+      send_index(0, 31);
+    send_barrier(0);
+    wait_drained("odd halves returned at once");
+    net_delay = 100;
 
     // odd halves closed by barrier, each followed at once by an index to its bucket
     set_timeout(0);
@@ -697,6 +758,12 @@ module despina_rge_tb;
   endtask
 
   task automatic run_timeout();
+    localparam int EARLY_TIMEOUT = 68;
+    logic [31:0] first_offset  [4][32];
+    logic [31:0] second_offset [4][32];
+    longint base;
+    longint gap;
+    int     checked;
     longint written;
     int     lists_before [4];
     bit     shipped [4];
@@ -757,12 +824,44 @@ module despina_rge_tb;
     if (remaining > 0)
       fail("halves older than the new TIMEOUT did not ship");
     wait_drained("TIMEOUT 0 then 50");
+
+    // second index just before TIMEOUT
+    // It must join the half of the first, which is not yet TIMEOUT cycles old. Trials 44 cycles apart meet the
+    // scan at every phase, and no close of another bucket can hold the binner when a second index arrives.
+    set_timeout(EARLY_TIMEOUT);
+    net_timeout_max = EARLY_TIMEOUT + TIMEOUT_SCAN + SHIP_SLACK;
+    base = core_cycle + 20;
+    for (int p = 0; p < ports; p++)
+      for (int b = 0; b < buckets; b++) begin
+        first_offset[p][b]  = random_offset();
+        second_offset[p][b] = random_offset();
+        send_timed(p, index_addr(b, first_offset[p][b]), base + 44 * b + p);
+        send_timed(p, index_addr(b, second_offset[p][b]), base + 44 * b + p + EARLY_TIMEOUT - 1);
+      end
+    core_cycles(44 * 32 + 200);
+    wait_drained("second index just before TIMEOUT");
+    checked = 0;
+    for (int p = 0; p < ports; p++)
+      for (int b = 0; b < buckets; b++) begin
+        gap = accept_cycle_of(p, 5'(b), second_offset[p][b]) - accept_cycle_of(p, 5'(b), first_offset[p][b]);
+        if (gap > EARLY_TIMEOUT - 1)
+          continue;
+        checked++;
+        if (list_serial_of(p, 5'(b), first_offset[p][b]) != list_serial_of(p, 5'(b), second_offset[p][b]))
+          fail($sformatf("port %0d bucket %0d: index accepted %0d cycles after the first entry did not join its half, TIMEOUT %0d",
+                         p, b, gap, EARLY_TIMEOUT));
+      end
+    if (checked < ports * buckets / 2)
+      fail($sformatf("only %0d of %0d second indices came in time to test an early timeout", checked, ports * buckets));
     check_counters("after the timeout run");
   endtask
 
   task automatic run_pressure();
     int          total;
     logic [31:0] data;
+    longint      started;
+    longint      written;
+    int unsigned pressure_before [4];
 
     set_timeout(0);
     net_delay         = 600;
@@ -779,6 +878,27 @@ module despina_rge_tb;
     for (int p = 0; p < ports; p++)
       if (net_urgent_partial[p] == 0)
         fail($sformatf("port %0d: no window-pressure list while the head waited in a one-entry half", p));
+
+    // second pressure close after the first half has shipped
+    // The 464 indices left sit in open halves of 14 or 15, with the head first in its half, and 560 slots are free.
+    started = core_cycle;
+    for (int p = 0; p < ports; p++)
+      while (outstanding(p) > 464 && core_cycle - started < 3000)
+        @(posedge clk_core);
+    for (int p = 0; p < ports; p++) begin
+      pressure_before[p] = net_urgent_partial[p];
+      if (outstanding(p) != 464)
+        fail($sformatf("port %0d: %0d responses owed before the second pressure close, expected 464", p, outstanding(p)));
+    end
+    reg_write(REG_PRESSURE, 600);
+    written = core_cycle;
+    for (int p = 0; p < ports; p++) begin
+      while (net_urgent_partial[p] == pressure_before[p] && core_cycle - written < TIMEOUT_SCAN + SHIP_SLACK + 8)
+        @(posedge clk_core);
+      if (net_urgent_partial[p] == pressure_before[p])
+        fail($sformatf("port %0d: no second window-pressure list within %0d cycles of PRESSURE 600", p,
+                       TIMEOUT_SCAN + SHIP_SLACK + 8));
+    end
 
     reg_write(REG_PRESSURE, 400);
     reg_expect(REG_PRESSURE, 400, "PRESSURE");
@@ -935,6 +1055,15 @@ module despina_rge_tb;
       end
       send(p, 1'b0, {26'd0, 1'b1, 5'(p), random_offset()});
       send_barrier(p);
+      // each of bits 63:37 alone
+      // With TIMEOUT 0 the barriers keep the special-slot queue from filling behind open halves.
+      for (int bit_index = 37; bit_index < 64; bit_index++) begin
+        send(p, 1'b0, (64'd1 << bit_index) | index_addr((bit_index + p) % 32, random_offset()));
+        send_index(p, (bit_index + p) % 32);
+        if (bit_index % 4 == 3)
+          send_barrier(p);
+      end
+      send_barrier(p);
     end
     core_cycles(40);
     wait_drained("address errors");
@@ -973,6 +1102,7 @@ module despina_rge_tb;
     logic [31:0] status;
     logic [31:0] data;
     int unsigned padding_before;
+    int          cut_counts [2];
 
     // core reset in traffic
     net_lst_low_rate = 16;
@@ -1004,29 +1134,33 @@ module despina_rge_tb;
     core_cycles(800);
     flush_and_drain("two core resets");
 
-    // core reset inside a list
+    // core reset inside a list of three and of four flits
     set_rsp_ready_rate(256);
-    net_lst_low_rate   = 0;
-    net_stall_mid_list = 80;
-    repeat (12)
-      send_index(1, 3);
-    send_barrier(1);
-    while (!net_stalled_mid_list)
-      @(posedge clk_core);
-    core_cycles(3);
-    if (!net_in_list)
-      fail("core reset inside a list: the list was not in progress on the network port");
-    padding_before = net_padding_flits;
-    core_reset_pulse(8);
-    net_stalled_mid_list = 1'b0;
-    for (int p = 0; p < ports; p++)
-      start_traffic(p, GEN_UNIFORM, 300, 128, 8, 4);
-    wait_generated();
-    flush_and_drain("core reset inside a list");
-    note($sformatf("%0d padding flits finished the list cut by the core reset", net_padding_flits - padding_before));
-    reg_read(REG_STATUS, status);
-    if (status[2] !== 1'b0 || status[0] !== 1'b1)
-      fail($sformatf("STATUS 0x%08h after the stale value flits have drained", status));
+    net_lst_low_rate = 0;
+    cut_counts = '{12, 16};
+    foreach (cut_counts[k]) begin
+      net_stall_mid_list = 80;
+      repeat (cut_counts[k])
+        send_index(1, 3);
+      send_barrier(1);
+      while (!net_stalled_mid_list)
+        @(posedge clk_core);
+      core_cycles(3);
+      if (!net_in_list)
+        fail($sformatf("core reset inside a list of %0d: the list was not in progress on the network port", cut_counts[k]));
+      padding_before = net_padding_flits;
+      core_reset_pulse(8);
+      net_stalled_mid_list = 1'b0;
+      for (int p = 0; p < ports; p++)
+        start_traffic(p, GEN_UNIFORM, k == 0 ? 300 : 100, 128, 8, 4);
+      wait_generated();
+      flush_and_drain($sformatf("core reset inside a list of %0d", cut_counts[k]));
+      note($sformatf("%0d padding flits finished the list of %0d cut by the core reset", net_padding_flits - padding_before,
+                     cut_counts[k]));
+      reg_read(REG_STATUS, status);
+      if (status[2] !== 1'b0 || status[0] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h after the stale value flits have drained", status));
+    end
 
     // counters after the resets
     clear_counters();
@@ -1041,8 +1175,75 @@ module despina_rge_tb;
     logic [31:0] status;
     int          lists_before;
     int          delivered [4];
+    longint      started;
+    int unsigned flits_before;
+
+    // replay of every outstanding half
+    // 63 halves of each partition are out with flit 0 held back, and half 1 of bucket 25 fills while the link is
+    // down, so that its grant comes first after the replay pulse.
+    net_out_of_order = 1'b1;
+    net_flit0_first  = 1'b0;
+    net_slow_delay   = 3000;
+    for (int p = 0; p < ports; p++) begin
+      for (int b = 0; b < buckets; b++)
+        send_index(p, b);
+      send_barrier(p);
+      for (int b = 0; b < buckets; b++)
+        if (b != 17 && b != 25)
+          send_index(p, b);
+      repeat (16)
+        send_index(p, 17);
+      send_barrier(p);
+    end
+    started = core_cycle;
+    while (net_lists[0] + net_lists[1] + net_lists[2] + net_lists[3] < 4 * 63 && core_cycle - started < 3000)
+      @(posedge clk_core);
+    core_cycles(300);
+    for (int p = 0; p < ports; p++) begin
+      if (net_lists[p] != 63)
+        fail($sformatf("port %0d: %0d lists before the network reset, expected 63", p, net_lists[p]));
+      expected_duplicates[p] = net_value_flits[p];
+    end
+    fork
+      ni_reset_pulse(60);
+      begin
+        core_cycles(2);
+        net_out_of_order = 1'b0;
+        for (int p = 0; p < ports; p++)
+          repeat (16)
+            send_index(p, 25);
+      end
+    join
+    started = core_cycle;
+    while (replays_due > 0 && core_cycle - started < 2000)
+      @(posedge clk_core);
+    if (replays_due > 0) begin
+      fail($sformatf("%0d halves outstanding at the network reset were not shipped again", replays_due));
+      finish_run();
+    end
+    wait_drained("replay of every half");
+    check_counters("after the replay of every half");
+
+    // network reset with the value queue of partition 0 full
+    // Sixteen full lists wait for the link and return together, so the top runs out of credits.
+    counters_exact   = 1'b0;
+    net_lst_low_rate = 256;
+    for (int b = 0; b < 16; b++)
+      repeat (16)
+        send_index(0, b);
+    core_cycles(400);
+    net_delay        = 150;
+    net_lst_low_rate = 0;
+    flits_before     = net_value_flits[0];
+    started          = core_cycle;
+    while (net_value_flits[0] < flits_before + 12 && core_cycle - started < 2000)
+      @(posedge clk_core);
+    ni_reset_pulse(10);
+    net_delay = 100;
+    wait_drained("network reset inside a burst of value flits");
 
     // network reset in traffic
+    clear_counters();
     net_lst_low_rate = 8;
     for (int p = 0; p < ports; p++)
       start_traffic(p, GEN_UNIFORM, 1 << 20, 220, 4, 3);

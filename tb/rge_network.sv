@@ -52,6 +52,7 @@ module rge_network (
   return_list_t offer_list;
   int           offer_flit;
   int           owed_by_id [256];
+  int           count_by_id [256];
 
   bit           lst_waiting;
   logic [127:0] held_data;
@@ -88,8 +89,10 @@ module rge_network (
     stall_left       = 0;
     reset_edges      = 0;
     powered          = 1'b0;
-    for (int i = 0; i < 256; i++)
-      owed_by_id[i] = 0;
+    for (int i = 0; i < 256; i++) begin
+      owed_by_id[i]  = 0;
+      count_by_id[i] = 0;
+    end
   end
 
   always @(negedge core_rst_n)
@@ -101,6 +104,22 @@ module rge_network (
     if (powered && (lst_valid !== 1'b0 || val_ready !== 1'b0))
       fail($sformatf("ni_lst_valid %b ni_val_ready %b just after rst_ni_n asserted", lst_valid, val_ready));
   end
+
+  // every half with a flit still owed must be shipped again, whole and urgent
+  function automatic void expect_replays();
+    for (int i = 0; i < 256; i++)
+      if (owed_by_id[i] > 0 && !replay_due[i]) begin
+        replay_due[i]   = 1'b1;
+        replay_count[i] = count_by_id[i];
+        replays_due++;
+      end
+  endfunction
+
+  function automatic void cancel_replays();
+    for (int i = 0; i < 256; i++)
+      replay_due[i] = 1'b0;
+    replays_due = 0;
+  endfunction
 
   function automatic void discard_all();
     waiting.delete();
@@ -164,6 +183,17 @@ module rge_network (
       fail($sformatf("list 0x%02h of %0d entries urgent with no barrier or window pressure", header.list_id, count));
     if (count < HALF_SIZE && net_expect_urgent == 1 && !header.urgent)
       fail($sformatf("list 0x%02h of %0d entries not urgent", header.list_id, count));
+    if (replay_due[header.list_id]) begin
+      replay_due[header.list_id] = 1'b0;
+      replays_due--;
+      if (!header.urgent)
+        fail($sformatf("replay of list 0x%02h not urgent", header.list_id));
+      if (count != replay_count[header.list_id])
+        fail($sformatf("replay of list 0x%02h has %0d entries, the list had %0d", header.list_id, count,
+                       replay_count[header.list_id]));
+    end
+    net_list_serial++;
+    count_by_id[header.list_id] = count;
     in_list          = 1'b1;
     list_head        = header;
     may_pad          = ni_cycle <= cut_deadline;
@@ -227,6 +257,7 @@ module rge_network (
           accept = accept_cycle_of(port, header.node, offset);
           if (oldest_accept < 0 || accept < oldest_accept)
             oldest_accept = accept;
+          note_shipped(port, header.node, offset, net_list_serial);
         end
       end
     end
@@ -349,8 +380,10 @@ module rge_network (
 
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges == 1 && powered)
+      if (reset_edges == 1 && powered) begin
         net_resets++;
+        expect_replays();
+      end
       if ((powered || reset_edges >= 4) && (lst_valid !== 1'b0 || val_ready !== 1'b0))
         fail($sformatf("ni_lst_valid %b ni_val_ready %b during rst_ni_n", lst_valid, val_ready));
       discard_all();
@@ -371,6 +404,7 @@ module rge_network (
       if (core_reset_ps != handled_reset_ps) begin
         handled_reset_ps = core_reset_ps;
         if (powered && core_rst_n == 1'b0) begin
+          cancel_replays();
           cut_deadline      = ni_cycle + CUT_GRACE;
           stale_rule        = 1'b1;
           core_reset_active = 1'b1;

@@ -72,6 +72,9 @@ module rge_requester #(
       fail($sformatf("port %0d: response for %s seq %0d node %0d offset 0x%08h is data 0x%016h error %b, expected 0x%016h error %b",
                      PORT, kind_name, expect_head.seq, expect_head.node, expect_head.offset,
                      rsp_data, rsp_error, expect_head.data, expect_head.error));
+    if (expect_head.kind == KIND_INDEX && arrival_of(PORT, expect_head.node, expect_head.offset) == 0)
+      fail($sformatf("port %0d: index seq %0d node %0d offset 0x%08h answered before its value flit arrived",
+                     PORT, expect_head.seq, expect_head.node, expect_head.offset));
   endfunction
 
   // head-of-order latency: the value arrived after the previous response left
