@@ -18,6 +18,8 @@ if {$::clock_tree_built} {
 
 # shift mode holds the scan enable on and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+# the tester holds every reset off while it shifts, so the synchronizers' asynchronous pins see no edge
+set_case_analysis 1 [get_ports {rst_core_n rst_ni_n rst_axi_n}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
