@@ -16,10 +16,10 @@ PNR_ENV := PNR_DESIGN=$(PNR_DESIGN) PNR_BUILD=$(abspath $(PNR_BUILD)) PNR_NETLIS
 # the folder where it differs from the script's name, and a third the corner of a stage run once a corner
 define pnr_run
 	@mkdir -p $(PNR_BUILD)/$(or $(2),$(1))
-	@echo "pnr: $(1) $(3)"
+	@echo "pnr: $(strip $(1) $(3))"
 	@start=$$(date +%s); log=$(PNR_BUILD)/$(or $(2),$(1))/$(1)$(if $(3),_$(3)).log; \
 	  $(PNR_ENV) PNR_CORNER=$(3) $(LAYPNR) -exit flow/partition/$(1).tcl > $$log 2>&1; status=$$?; \
-	  echo "$(1) $(3): $$(( $$(date +%s) - start )) s, exit $$status" \
+	  echo "$(strip $(1) $(3)): $$(( $$(date +%s) - start )) s, exit $$status" \
 	    | tee $(PNR_BUILD)/$(or $(2),$(1))/time$(if $(3),_$(3)).txt; \
 	  if [ $$status -ne 0 ]; then tail -20 $$log; rm -f $@; exit $$status; fi
 endef
@@ -51,11 +51,11 @@ $(PNR_BUILD)/route/route.odb: flow/partition/route.tcl $(PNR_COMMON) $(PNR_BUILD
 $(PNR_BUILD)/eco/eco.odb: flow/partition/eco.tcl $(PNR_COMMON) $(PNR_BUILD)/route/route.odb
 	$(call pnr_run,eco)
 
-# fill, the final database and DEF, and the merged GDS
-$(PNR_BUILD)/final/$(PNR_DESIGN).gds: flow/partition/finish.tcl $(PNR_COMMON) $(PNR_BUILD)/eco/eco.odb
+# fill, the final database and DEF, and the merged GDS, written in that order
+$(PNR_BUILD)/final/$(PNR_DESIGN).odb: flow/partition/finish.tcl $(PNR_COMMON) $(PNR_BUILD)/eco/eco.odb
 	$(call pnr_run,finish,final)
 
-$(PNR_BUILD)/final/$(PNR_DESIGN).odb $(PNR_BUILD)/final/$(PNR_DESIGN).def: $(PNR_BUILD)/final/$(PNR_DESIGN).gds ;
+$(PNR_BUILD)/final/$(PNR_DESIGN).def $(PNR_BUILD)/final/$(PNR_DESIGN).gds: $(PNR_BUILD)/final/$(PNR_DESIGN).odb ;
 
 # hand-off views, one corner a session; the first corner's session also writes the LEF and the netlist
 $(PNR_BUILD)/views/$(PNR_DESIGN)_%.lib: flow/partition/views.tcl $(PNR_COMMON) $(PNR_BUILD)/final/$(PNR_DESIGN).odb $(PNR_SDC)

@@ -9,17 +9,22 @@ TOP_THREADS ?= 4
 PARTITION_DESIGN ?= rge_partition
 PARTITION_BUILD ?= build/$(PARTITION_DESIGN)
 PARTITION_SDC ?= constraints/$(PARTITION_DESIGN).func.sdc
-PARTITION_VIEWS ?= $(PARTITION_BUILD)/abstract
+# the routed partition's hand-off views; PARTITION_VIEWS=$(PARTITION_ABSTRACT) starts the top from the placed partition
+PARTITION_VIEWS ?= $(PARTITION_BUILD)/views
+PARTITION_ABSTRACT ?= $(PARTITION_BUILD)/abstract
+PARTITION_GDS ?= $(PARTITION_BUILD)/final/$(PARTITION_DESIGN).gds
 PARTITION_CORNERS := SS TT FF
 
-TOP_STAGES := floorplan pdn scan_swap scan_stitch place report
-TOP_COMMON := flow/settings.tcl flow/top/settings.tcl $(wildcard flow/common/*.tcl)
+TOP_STAGES := floorplan pdn scan_swap scan_stitch place report cts route eco final
+TOP_COMMON := flow/settings.tcl flow/top/settings.tcl flow/top/buses.tcl flow/top/timing.tcl $(wildcard flow/common/*.tcl)
 TOP_VIEWS := $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef $(PARTITION_VIEWS)/$(PARTITION_DESIGN)_SS.lib
+TOP_LIBS := $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/$(PARTITION_DESIGN)_$(corner).lib)
 TOP_ENV := PNR_DESIGN=$(TOP_DESIGN) PNR_BUILD=$(abspath $(TOP_BUILD)) PNR_NETLIST=$(abspath $(TOP_NETLIST)) \
-	PNR_SDC=$(abspath $(TOP_SDC)) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) THREADS=$(TOP_THREADS)
+	PNR_SDC=$(abspath $(TOP_SDC)) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) PNR_PARTITION_GDS=$(abspath $(PARTITION_GDS)) \
+	THREADS=$(TOP_THREADS)
 
 # partition views from its placed database, one corner a session; the slow corner's session also writes the LEF
-$(PARTITION_VIEWS)/$(PARTITION_DESIGN)_%.lib: flow/partition/abstract.tcl flow/settings.tcl flow/common/kit.tcl \
+$(PARTITION_ABSTRACT)/$(PARTITION_DESIGN)_%.lib: flow/partition/abstract.tcl flow/settings.tcl flow/common/kit.tcl \
 		$(PARTITION_BUILD)/place/place.odb $(PARTITION_SDC)
 	@mkdir -p $(@D)
 	@echo "abstract: $*"
@@ -27,16 +32,17 @@ $(PARTITION_VIEWS)/$(PARTITION_DESIGN)_%.lib: flow/partition/abstract.tcl flow/s
 	  ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_DB=$(abspath $(PARTITION_BUILD)/place/place.odb) THREADS=$(TOP_THREADS) \
 	  $(LAYPNR) -exit flow/partition/abstract.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
-$(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef: $(PARTITION_VIEWS)/$(PARTITION_DESIGN)_SS.lib ;
+$(PARTITION_ABSTRACT)/$(PARTITION_DESIGN).lef: $(PARTITION_ABSTRACT)/$(PARTITION_DESIGN)_SS.lib ;
 
-# one laypnr run a stage, each into its own folder with its log and run time
+# one laypnr run a stage, each into its own folder with its log and run time; a second argument names
+# the folder where it differs from the script's name
 define top_run
-	@mkdir -p $(TOP_BUILD)/$(1)
+	@mkdir -p $(TOP_BUILD)/$(or $(2),$(1))
 	@echo "top: $(1)"
 	@start=$$(date +%s); \
-	  $(TOP_ENV) $(LAYPNR) -exit flow/top/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1; status=$$?; \
-	  echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee $(TOP_BUILD)/$(1)/time.txt; \
-	  if [ $$status -ne 0 ]; then tail -20 $(TOP_BUILD)/$(1)/$(1).log; rm -f $@; exit $$status; fi
+	  $(TOP_ENV) $(LAYPNR) -exit flow/top/$(1).tcl > $(TOP_BUILD)/$(or $(2),$(1))/$(1).log 2>&1; status=$$?; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee $(TOP_BUILD)/$(or $(2),$(1))/time.txt; \
+	  if [ $$status -ne 0 ]; then tail -20 $(TOP_BUILD)/$(or $(2),$(1))/$(1).log; rm -f $@; exit $$status; fi
 endef
 
 $(TOP_BUILD)/floorplan/floorplan.odb: flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)
@@ -57,6 +63,21 @@ $(TOP_BUILD)/place/place.odb: flow/top/place.tcl $(TOP_COMMON) $(TOP_BUILD)/scan
 $(TOP_BUILD)/report/timing.rpt: flow/top/report.tcl $(TOP_COMMON) $(TOP_BUILD)/place/place.odb
 	$(call top_run,report)
 
+$(TOP_BUILD)/cts/cts.odb: flow/top/cts.tcl $(TOP_COMMON) $(TOP_BUILD)/place/place.odb $(TOP_LIBS)
+	$(call top_run,cts)
+
+$(TOP_BUILD)/route/route.odb: flow/top/route.tcl $(TOP_COMMON) $(TOP_BUILD)/cts/cts.odb
+	$(call top_run,route)
+
+$(TOP_BUILD)/eco/eco.odb: flow/top/eco.tcl $(TOP_COMMON) $(TOP_BUILD)/route/route.odb
+	$(call top_run,eco)
+
+# fill, the final database and DEF, and the GDS with the partition's own layout merged in
+$(TOP_BUILD)/final/$(TOP_DESIGN).gds: flow/top/finish.tcl $(TOP_COMMON) $(TOP_BUILD)/eco/eco.odb $(PARTITION_GDS)
+	$(call top_run,finish,final)
+
+$(TOP_BUILD)/final/$(TOP_DESIGN).odb $(TOP_BUILD)/final/$(TOP_DESIGN).def: $(TOP_BUILD)/final/$(TOP_DESIGN).gds ;
+
 # pictures from the DEF, drawn by OpenROAD without a display
 $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/picture.tcl $(TOP_VIEWS)
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) QT_QPA_PLATFORM=offscreen \
@@ -64,16 +85,21 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/picture.tcl $(TOP_VIEWS)
 
 TOP_CHECK_ENV = CHECK_DEF=$(abspath $(TOP_BUILD)/place/place.def) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS))
 
-.PHONY: partition-views top-floorplan top-pdn top-scan_swap top-scan_stitch top-place top-report top-pictures \
-	top-check top-check-faults top-clean
-partition-views: $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/$(PARTITION_DESIGN)_$(corner).lib)
+.PHONY: partition-abstract top-floorplan top-pdn top-scan_swap top-scan_stitch top-place top-report top-cts top-route \
+	top-eco top-final top-pictures top-check top-check-faults top-clean
+partition-abstract: $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_ABSTRACT)/$(PARTITION_DESIGN)_$(corner).lib)
 top-floorplan: $(TOP_BUILD)/floorplan/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn/pdn.odb
 top-scan_swap: $(TOP_BUILD)/scan_swap/scan_swap.odb
 top-scan_stitch: $(TOP_BUILD)/scan_stitch/scan_stitch.odb
 top-place: $(TOP_BUILD)/place/place.odb
 top-report: $(TOP_BUILD)/report/timing.rpt
-top-pictures: $(TOP_BUILD)/floorplan/floorplan.png $(TOP_BUILD)/place/place.png
+top-cts: $(TOP_BUILD)/cts/cts.odb
+top-route: $(TOP_BUILD)/route/route.odb
+top-eco: $(TOP_BUILD)/eco/eco.odb
+top-final: $(TOP_BUILD)/final/$(TOP_DESIGN).gds
+top-pictures: $(TOP_BUILD)/floorplan/floorplan.png $(TOP_BUILD)/place/place.png $(TOP_BUILD)/route/route.png \
+	$(TOP_BUILD)/final/$(TOP_DESIGN).png
 
 top-check: $(TOP_BUILD)/place/place.odb
 	$(TOP_CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_top_floorplan.tcl
