@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/checks.mk
+include tools/flat.mk
 include model/murphi/model.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -57,3 +58,15 @@ CI_STEPS := lint ci-function ci-flow checks ci-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# every level from a clean checkout to GDS, the sign-off command at each level, then the own checks
+.PHONY: signoff signoff-partition signoff-top signoff-own
+signoff: signoff-partition signoff-top signoff-own
+
+signoff-partition: pnr-final pnr-views
+	signoff run signoff/rge_partition.toml -j $(PNR_THREADS)
+
+signoff-top: top-final
+	signoff run signoff/despina_rge.toml -j $(PNR_THREADS)
+
+signoff-own: pnr-check top-check checks flat-timing clock-tree

@@ -47,6 +47,9 @@ set placement_growth 0.06
 # macros
 set macro_halo 2.0
 set pin_channel 6.0
+# stacked macros stand apart by more than the wide-metal spacing of M4 (0.072 um), as a bottom pin of the
+# upper macro otherwise lies 0.048 um from the lower one's obstruction
+set macro_stack_gap 0.096
 # each column is two macros stacked, listed from the core edge inwards
 # the tag macros stand outside because they have fewer pins to lead out of the channel
 set macro_columns {
@@ -103,25 +106,30 @@ set clock_port clk
 set macro_clock_pin clk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-# in ps, below the limits of 50 ps skew and 60 ps clock slew at TT
-set clock_max_skew 30
+# in ps; routing added about 20 ps to the tree's skew, whose limit is 50, and clock slew stays under 60 ps at TT
+set clock_max_skew 20
 set clock_max_slew 50
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 # ungated clock nets nearest each sram that are tried as its clock feed
 set macro_clock_feeds 12
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 5
+# flat timing at the top reads hold inside a block up to 6 ps worse than the block alone
+set hold_margin 12
 set max_utilization 70
 
 # routing
-set layer_adjustment 0.05
-# detailed routing starts only from a global route with no overflow and a setup miss under this many ps
+set layer_adjustment 0.0
+# only a global route with no overflow, and setup and hold misses under this many ps, goes on to detailed routing
 set route_slack_floor -20
 
 # eco on the routed database
 set eco_rounds 2
 
 # finishing
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-
+# each flavour needs its own fillers, so that implants stay continuous along the rows
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -24,7 +24,7 @@ set_wire_rc -clock -layers $clock_route_layers
 buffer_ports -inputs -outputs
 detailed_placement
 
-# the tree builder would put the srams on a macro tree of their own, so they are taken off the clock until it is built
+# srams are taken off the clock while the tree is built, so that the builder makes no macro tree of their own
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -40,11 +40,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # port budgets count from the built tree
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
 
-# each sram gets a buffer of its own, fed from the ungated register tree.
-# the pin takes as much as 40 flops, so a register leaf that drove it would come late.
-# the buffer stands at the feed's terminal nearest the sram, so the long wire is its own and slows no register.
+# each sram gets a clock buffer of its own, fed from the ungated register tree. its pin loads as much
+# as 40 flops, so a register leaf that drove it would come late. the buffer stands at the feed's
+# terminal nearest the sram, so the long wire to the pin is its own and slows no register.
 proc ungated_feeds {net} {
   set feeds {}
   while {[llength [$net getBTerms]] == 0} {
@@ -75,14 +74,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# of the ungated nets that pass near the sram, the feed is the one that brings it nearest to the
-# registers' mean arrival at every corner. wire is a larger share of the delay at the fast corner,
-# so a feed from far away arrives later there.
+# of the ungated nets nearest the sram, the feed is the one that brings it closest to the registers'
+# mean arrival at every corner. wire is a larger share of the delay at the fast corner, so a feed from
+# far away arrives late there. arrivals are taken on global routes: a wire into the channel between
+# macro columns runs round them, over twice as long as a placement estimate has it.
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
 set targets {}
 foreach corner $timing_corners {
   dict set targets $corner [mean_clock_arrival $clock_port $corner]
 }
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 foreach iterm $macro_clocks {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -115,9 +118,11 @@ foreach iterm $macro_clocks {
   set error Inf
   foreach candidate [lrange [lsort -real -index 0 $nearby] 0 $macro_clock_feeds-1] {
     lassign $candidate distance feed location
+    global_route -start_incremental
     $buffer setLocation {*}$location
     $input connect $feed
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     set arrivals {}
     set worst 0
     dict for {corner target} $targets {
@@ -129,11 +134,15 @@ foreach iterm $macro_clocks {
       set error $worst
       set chosen [list $feed $location $arrivals]
     }
+    global_route -start_incremental
     $input disconnect
+    global_route -end_incremental
   }
   lassign $chosen feed location arrivals
+  global_route -start_incremental
   $buffer setLocation {*}$location
   $input connect $feed
+  global_route -end_incremental
   puts "[$macro getName]: clock from [$feed getName] at $arrivals ps,\
     registers' mean [lmap target [dict values $targets] { format %.1f $target }] ps"
 }

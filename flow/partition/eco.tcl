@@ -103,8 +103,12 @@ set drc_report [expr {[file exists $out/drc.rpt] ? "$out/drc.rpt" : "$::env(PNR_
 set report [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d routing violations" \
-  [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
+set summary [format "eco: %d rounds, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d routing violations" \
+  [expr {$round - 1}] [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] $violations]
+puts $summary
+set file [open $out/summary.txt w]
+puts $file $summary
+close $file
 
 write_stage eco

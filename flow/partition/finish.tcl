@@ -49,15 +49,20 @@ write_spef $out/$design.spef
 read_spef $out/$design.spef
 set summary {}
 
+proc corner_slack {corner side} {
+  set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [list $worst $total]
+}
 foreach corner $timing_corners {
-  set setup [lindex [find_timing_paths -path_delay max -scenes $corner] 0]
-  set hold [lindex [find_timing_paths -path_delay min -scenes $corner] 0]
-  lappend summary [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [get_property $setup slack] [get_property $hold slack]]
+  lappend summary [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+    {*}[corner_slack $corner max] {*}[corner_slack $corner min]]
   report_check_types -max_delay -min_delay -scenes $corner -digits 1
 }
-lappend summary [format "setup TNS %.1f ps, hold TNS %.1f ps over the corners" \
-  [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
 lappend summary [format "slew violations %d, capacitance violations %d" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 

@@ -68,7 +68,7 @@ foreach column $macro_columns {
     error "macro column $patterns matched [llength $macros] macros"
   }
   set width [microns [[[lindex $macros 0] getMaster] getWidth]]
-  set height 0.0
+  set height [expr {$macro_stack_gap * ([llength $macros] - 1)}]
   foreach inst $macros {
     set height [expr {$height + [microns [[$inst getMaster] getHeight]]}]
   }
@@ -83,7 +83,7 @@ foreach column $macro_columns {
   foreach inst $macros {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $macro_stack_gap}]
   }
 }
 

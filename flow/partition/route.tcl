@@ -31,7 +31,7 @@ proc route_globally {args} {
   set messages [utl::redirectStringEnd]
   puts -nonewline $messages
   if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
-    set overflow 0
+    error "the global route printed no congestion table"
   }
   return $overflow
 }
@@ -58,14 +58,15 @@ foreach corner $timing_corners {
 }
 report_tns -digits 1
 report_design_area
-puts [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
+set summary [list [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]]
+puts [lindex $summary 0]
 write_db $out/global_route.odb
 
 if {[info exists ::env(PNR_ROUTE_STEP)] && $::env(PNR_ROUTE_STEP) eq "global"} {
   exit
 }
 if {$overflow > 0 || $setup < $route_slack_floor || $hold < $route_slack_floor} {
-  error "detailed routing skipped: overflow $overflow, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+  error "detailed routing skipped after [lindex $summary 0]"
 }
 
 # detailed route
@@ -75,6 +76,10 @@ set report [open $out/drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 set antennas [check_antennas -report_file $out/antenna.rpt]
-puts "detailed route: $violations violations, $antennas antenna violations"
+lappend summary "detailed route: $violations violations, $antennas antenna violations"
+puts [lindex $summary end]
+set file [open $out/summary.txt w]
+puts $file [join $summary \n]
+close $file
 
 write_stage route

@@ -122,7 +122,7 @@ foreach column $top_macro_columns {
     lappend macros [lindex $found 0]
   }
   set width 0.0
-  set height 0.0
+  set height [expr {([llength $macros] - 1) * $top_macro_gap}]
   foreach inst $macros {
     set width [expr {max($width, [microns [[$inst getMaster] getWidth]])}]
     set height [expr {$height + [microns [[$inst getMaster] getHeight]]}]
@@ -134,6 +134,7 @@ foreach column $top_macro_columns {
     set y [expr {floor(($y - [microns [[$inst getMaster] getHeight]]) / $pitch_y) * $pitch_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+    set y [expr {$y - $top_macro_gap}]
   }
   set edge [expr {$x - $gap}]
 }

@@ -29,13 +29,13 @@ foreach layer $mesh_layers {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
-add_pdn_connect -grid core -layers [list $strap_layer $mesh_low] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers [list $strap_layer $mesh_low] -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch $mesh_cut_pitch
 
 # partitions: their M5 straps are their supply pins, joined to M8 by via stacks through M6 and M7
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -orient {R0 MY} \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid partitions -layers [list $strap_layer $mesh_low] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid partitions -layers [list $strap_layer $mesh_low] -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 
 # fifo register files and list table take the top's M5 straps on their M4 supply stripes
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \

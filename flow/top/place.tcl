@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/common/kit.tcl
+source $flow_dir/top/buses.tcl
 
 read_stage scan_stitch
 set block [ord::get_db_block]
@@ -34,89 +35,25 @@ foreach tie [list $tie_high $tie_low] {
   repair_tie_fanout $library/$cell/$pin
 }
 
-# scan enable, the long buses and other wide nets get buffer trees here
+# repeaters of the buses between the partitions and the top region
+plan_bus_repeaters $block
+spread_buses $block
+
+# scan enable and other wide nets get buffer trees here
 set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement
-
-# the buses leave the partitions on their north edges and would crowd M6 along the top of the strip,
-# where global routing overflowed 6,000 gcell edges: each bit gets a height of its own, the same in
-# every channel, by the register or pin that drives it, and its repeaters move to that height
-proc bus_source {inst} {
-  set net [[$inst findITerm A] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        return [$bterm getName]
-      }
-      return [$net getName]
-    }
-    set cell [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
-      return [$cell getName]/[[$driver getMTerm] getName]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return [$inst getName]
-}
-
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $partition_master} {
-    lappend partitions [list [[$inst getBBox] xMin] $inst]
-  }
-}
-set partitions [lmap item [lsort -integer -index 0 $partitions] { lindex $item 1 }]
-
-proc spread_buses {block partitions} {
-  set south [[[lindex $partitions 0] getBBox] yMin]
-  set north [[[lindex $partitions 0] getBBox] yMax]
-  set repeaters {}
-  set heights [dict create]
-  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
-    set west_edge [[$west getBBox] xMax]
-    set east_edge [[$east getBBox] xMin]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {![$inst isFixed] && [$box xMin] >= $west_edge && [$box xMax] <= $east_edge && [$box yMin] >= $south} {
-        set source [expr {[$inst findITerm A] eq "NULL" ? [$inst getName] : [bus_source $inst]}]
-        if {[string match $::scan_source_pattern $source]} {
-          continue
-        }
-        dict set heights $source 0
-        lappend repeaters [list $inst $source]
-      }
-    }
-  }
-  set sources [lsort -dictionary [dict keys $heights]]
-  set rank 0
-  foreach source $sources {
-    dict set heights $source [expr {round($north - ($north - $south) * ($rank + 0.5) / [llength $sources])}]
-    incr rank
-  }
-  foreach item $repeaters {
-    lassign $item inst source
-    $inst setLocation [[$inst getBBox] xMin] [dict get $heights $source]
-  }
-  puts "[llength $repeaters] cells in the channels, on [llength $sources] bus heights"
-  detailed_placement
-}
-spread_buses $block $partitions
 
 # setup repair at the slow corner with ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
-# repair adds repeaters along the straight routes, so they are spread once more; the last setup repair
-# only sizes cells, since its buffers would fall back onto the straight routes
-spread_buses $block $partitions
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
-detailed_placement
+spread_buses $block
 optimize_mirroring
 check_placement -verbose
 global_connect

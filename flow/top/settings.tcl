@@ -25,6 +25,9 @@ set top_macro_columns {
   {R0 {*u_fifo_ram3* *u_fifo_ram4* *u_fifo_ram5* *u_fifo_ram6* *u_fifo_ram7*}}
   {R0 {*u_fifo_ram0* *u_fifo_ram1* *u_fifo_ram2* *u_list_table*}}
 }
+# macros stacked in a column stand apart by this gap, since their M4 pins and obstructions at abutting
+# edges break the M4 spacing rule
+set top_macro_gap 0.5
 
 # pins: requesters under their partition, clk_core in the channel between the two middle partitions
 set requester_patterns {req%d_* rsp%d_*}
@@ -46,9 +49,13 @@ set mesh_layers {M8 M9}
 set mesh_width 1.0
 set mesh_spacing 1.0
 set mesh_pitch 4.0
-set mesh_offset 2.0
+# the first strap pair lies wholly inside the core: at 2.0 a strap cut by the core edge broke M8 spacing
+set mesh_offset 3.0
 # wider cut pitches than pdngen's, to meet via spacing on V6 and between the M8 and M9 straps
 set stack_cut_pitch 0.078
+# the via stacks from the M5 straps to M8 are cut to two rows: a full stack under a 1 um M8 strap
+# closes about fifteen M6 tracks, and with one stack every 1.5 um the buses over the partitions lost half of M6
+set stack_rows 2
 set mesh_cut_pitch 0.114
 # M8 and M9 carry no resistance in the platform's values
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
@@ -69,6 +76,27 @@ set partition_chains 4
 set signal_estimate_layers {M6 M7}
 # the scan nets from the partitions run straight to the east edge, as their functional-mode budget is the tightest
 set scan_source_pattern {*scan_*}
+# the buses run over the partitions on M6, and their repeaters in the channels take heights that fill
+# this share of its tracks in a band under the north edge
+set bus_layer M6
+set bus_track_share 0.6
+# nets of a partition pin with at most this many loads get one repeater in each channel that they cross
+set bus_repeater BUFx12f_ASAP7_75t_L
+set bus_repeater_fanout 6
 set route_layers {M2 M7}
 set clock_route_layers {M4 M7}
 set place_density 0.60
+# setup repair keeps this much in hand, in ps, since two runs of one layout were 30 ps apart at global route
+set setup_margin 15
+
+# clock tree: one tree a clock, the core clock's balanced by the tree builder against the partitions'
+# own insertion, which their views carry as the clock tree paths of the clk pin
+set partition_clock_pin clk
+set top_macro_clock_pins {clk wclk rclk}
+# in ps, the slew at a partition's clk pin at which its own tree is read from the views for the reports
+set partition_clock_slew 20
+# the register clock is timed as synchronous with the core clock, so its small tree is delayed at the
+# root until its registers meet the partitions' registers; the buffers are LVT as every clock buffer
+set delayed_clock clk_axi
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer_limit 32

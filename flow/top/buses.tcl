@@ -1,0 +1,196 @@
+# the buses leave the partitions on their north edges and would crowd M6 along the top of the strip,
+# where global routing overflowed 6,000 gcell edges: each bit gets a height of its own, the same in
+# every channel, by the register or pin that drives it, and its repeaters move to that height
+proc bus_source {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+      return [$cell getName]/[[$driver getMTerm] getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return [$inst getName]
+}
+
+proc partitions_west_to_east {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::partition_master} {
+      lappend found [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
+}
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# repair leaves its repeaters near the pins on the north edge, so this runs after every repair that buffers.
+# the heights fill a band under the north edge at the set share of the M6 tracks, and the buses that reach
+# farthest west lie nearest the pins
+proc spread_buses {block} {
+  set partitions [partitions_west_to_east $block]
+  set south [[[lindex $partitions 0] getBBox] yMin]
+  set north [[[lindex $partitions 0] getBBox] yMax]
+  set repeaters {}
+  set reach [dict create]
+  set channel 0
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    set west_edge [[$west getBBox] xMax]
+    set east_edge [[$east getBBox] xMin]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst isFixed] || [$box xMin] < $west_edge || [$box xMax] > $east_edge || [$box yMin] < $south} {
+        continue
+      }
+      if {[on_clock_net $inst]} {
+        continue
+      }
+      set source [expr {[$inst findITerm A] eq "NULL" ? [$inst getName] : [bus_source $inst]}]
+      if {[string match $::scan_source_pattern $source]} {
+        continue
+      }
+      if {![dict exists $reach $source]} {
+        dict set reach $source $channel
+      }
+      lappend repeaters [list $inst $source]
+    }
+    incr channel
+  }
+
+  set tech_layer [[[ord::get_db] getTech] findLayer $::bus_layer]
+  set grid [$block findTrackGrid $tech_layer]
+  lassign [lrange [$grid getGridY] 0 1] first second
+  set depth [expr {min($north - $south, [dict size $reach] * ($second - $first) / $::bus_track_share)}]
+  set order [lsort -integer -stride 2 -index 1 [lsort -dictionary -stride 2 -index 0 $reach]]
+  set heights [dict create]
+  set rank 0
+  foreach {source channel} $order {
+    dict set heights $source [expr {round($north - $depth * ($rank + 0.5) / [dict size $reach])}]
+    incr rank
+  }
+  foreach item $repeaters {
+    lassign $item inst source
+    $inst setLocation [[$inst getBBox] xMin] [dict get $heights $source]
+  }
+  puts [format "%d cells in the channels, on %d bus heights in %.1f um under the north edge" [llength $repeaters] \
+    [dict size $reach] [microns $depth]]
+  detailed_placement
+}
+
+# a net of a partition pin gets one repeater in each channel that it crosses, and repair keeps them.
+# left to repair, such a net was buffered along its route over the partitions, and legalizing dropped
+# the buffers into the nearest channel in chains of up to four, which cost up to 200 ps from u_part0
+proc terminal_x {term} {
+  set box [$term getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc plan_bus_repeaters {block} {
+  set partitions [partitions_west_to_east $block]
+  set channels {}
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    lappend channels [list [[$west getBBox] xMax] [[$east getBBox] xMin]]
+  }
+  set master [[ord::get_db] findMaster $::bus_repeater]
+  set strip [[lindex $partitions 0] getBBox]
+  set height [expr {([$strip yMin] + [$strip yMax]) / 2}]
+  set kept {}
+  set segments {}
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set terms [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $terms] - 1 > $::bus_repeater_fanout} {
+      continue
+    }
+    set on_partition 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::partition_master} {
+        set on_partition 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {!$on_partition || $driver eq "NULL"} {
+      continue
+    }
+
+    # on each side of the driver, the channels crossed in order away from it
+    set driver_x [terminal_x $driver]
+    set loads {}
+    foreach term $terms {
+      if {$term ne $driver && !([string match *dbBTerm* $term] && [$term getIoType] eq "INPUT")} {
+        lappend loads [list $term [terminal_x $term]]
+      }
+    }
+    foreach sign {1 -1} {
+      set crossed {}
+      foreach channel $channels {
+        lassign $channel low high
+        set middle [expr {($low + $high) / 2}]
+        set beyond 0
+        foreach load $loads {
+          incr beyond [expr {$sign * ([lindex $load 1] - $middle) > 0}]
+        }
+        if {$sign * ($middle - $driver_x) > 0 && $beyond > 0} {
+          lappend crossed [list [expr {$sign * ($middle - $driver_x)}] $middle]
+        }
+      }
+
+      # each repeater takes over the loads beyond its channel
+      set feed $net
+      foreach item [lsort -real -index 0 $crossed] {
+        lassign $item distance middle
+        set repeater [odb::dbInst_create $block $master bus_repeater_$count]
+        set segment [odb::dbNet_create $block bus_segment_$count]
+        incr count
+        foreach load $loads {
+          lassign $load term x
+          if {$sign * ($x - $middle) > 0} {
+            $term disconnect
+            $term connect $segment
+          }
+        }
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $segment
+        $repeater setLocation [expr {$middle - [$master getWidth] / 2}] $height
+        $repeater setPlacementStatus PLACED
+        lappend kept [$repeater getName]
+        lappend segments $segment
+        set feed $segment
+      }
+    }
+  }
+  # a segment that ends at the top's own cells stays free, so that repair can buffer it in the top region
+  foreach segment $segments {
+    set inner 1
+    foreach iterm [$segment getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$load getMaster] getName] ni [list $::partition_master $::bus_repeater]} {
+        set inner 0
+      }
+    }
+    if {$inner} {
+      lappend kept [$segment getName]
+    }
+  }
+  puts "[llength $segments] bus repeaters in the channels"
+  set_dont_touch $kept
+}

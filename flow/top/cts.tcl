@@ -1,0 +1,91 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/settings.tcl
+source $flow_dir/top/settings.tcl
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/top/buses.tcl
+source $flow_dir/top/timing.tcl
+
+read_corner_stage place
+set block [ord::get_db_block]
+set out $::env(PNR_BUILD)/cts
+file mkdir $out
+lassign $route_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_route_layers -]
+set_wire_rc -clock -layers $clock_route_layers
+set_wire_rc -signal -layers $signal_estimate_layers
+
+# a tree for each clock; the core clock's reaches the partitions' clk pins early by their own insertion,
+# which their views give as the clock tree paths of the pin
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# delay at the root of the register clock: buffers go in one at a time next to its port until its
+# registers' mean arrival at the slow corner is within half a buffer of the partitions' registers
+proc registers_mean {block clock corner} {
+  return [mean [dict get [clock_groups $block $corner] "$clock registers"]]
+}
+set corner [lindex $timing_corners 0]
+set pins [dict get [clock_groups $block $corner] "partition pins"]
+set target [expr {[mean $pins] + [lindex [partition_insertion $corner] 1]}]
+set port [$block findBTerm $delayed_clock]
+set location [bterm_center $port]
+set master [[ord::get_db] findMaster $delay_buffer]
+set arrival [registers_mean $block $delayed_clock $corner]
+set step 0.0
+set delay_cells {}
+while {$arrival + $step / 2 < $target} {
+  set count [llength $delay_cells]
+  if {$count == $delay_buffer_limit} {
+    error [format "%s reaches %.1f ps with %d buffers, short of %.1f ps" $delayed_clock $arrival $count $target]
+  }
+  set root [$port getNet]
+  set buffer [odb::dbInst_create $block $master ${delayed_clock}_delay_$count]
+  set net [odb::dbNet_create $block ${delayed_clock}_delay_$count]
+  $net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  lappend delay_cells [$buffer getName] [$net getName]
+  detailed_placement
+  estimate_parasitics -placement
+  set before $arrival
+  set arrival [registers_mean $block $delayed_clock $corner]
+  set step [expr {$arrival - $before}]
+}
+puts [format "%s: %d delay buffers, registers at %.1f ps against %.1f ps in the partitions" $delayed_clock \
+  [expr {[llength $delay_cells] / 2}] $arrival $target]
+# repair would size or remove them
+set_dont_touch $delay_cells
+global_connect
+
+# repair at every corner with the trees as built
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+# delay cells are barred from placement repair and freed here for hold. the partitions fill most of
+# the core, so a limit on its use would say nothing of the top's own rows and is left out
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+spread_buses $block
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach corner $timing_corners {
+  report_check_types -max_delay -min_delay -scenes $corner -digits 1
+}
+report_tns -digits 1
+report_design_area
+report_clocks $block $out/clocks.txt
+
+write_stage cts
