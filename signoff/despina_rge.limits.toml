@@ -93,6 +93,15 @@ load_ff = 5
 figure = "bench_indices_per_cycle"
 min = 3.2
 
+[[goal]]
+figure = "bench_partition_head_latency_cycles"
+max = 8
+
+# outline of four partitions at 53% utilization, channels and the east region, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 97000
+
 [power]
 macro_mw.fakeram7_256x32 = 1.5
 macro_mw.fakeregfile_64x64 = 1.2
