@@ -1,5 +1,6 @@
 THREADS ?= 4
 PNR_THREADS ?= 8
+PYTHON_EXE ?= python3
 
 .DEFAULT_GOAL := help
 # the equivalence check judges the placed partition's netlist
@@ -57,10 +58,22 @@ CI_STEPS := lint ci-function ci-flow checks ci-early
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# hand-off views of both levels, in build/rge_partition/views and build/despina_rge/views, with each level's
-# GDS in its final folder
+# hand-off views of both levels, in build/rge_partition/views and build/despina_rge/views: GDS without date
+# stamps, LEF, Liberty, netlist and SPEF a corner, the SDC of each mode, and a list of sizes and checksums
 .PHONY: views
-views: pnr-views top-views
+views: pnr-views top-views views-extras
+
+# GDS, SDC by mode and manifest of one level's views: final folder, views folder, design
+view_extras = $(PYTHON_EXE) scripts/gds_nodate.py $(1)/$(3).gds $(2)/$(3).gds \
+	&& cp constraints/$(3).func.sdc $(2)/$(3).func.sdc && cp constraints/$(3).shift.sdc $(2)/$(3).shift.sdc \
+	&& (cd $(2) && for file in $$(ls $(3).* $(3)_* | sort); do \
+	  printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done) > $(2)/manifest.txt \
+	&& cat $(2)/manifest.txt
+
+.PHONY: views-extras
+views-extras: pnr-views top-views
+	$(call view_extras,$(PNR_BUILD)/final,$(PNR_BUILD)/views,$(PNR_DESIGN))
+	$(call view_extras,$(TOP_BUILD)/final,$(TOP_BUILD)/views,$(TOP_DESIGN))
 
 # the bump pads' source points for the top's IR-drop analysis, written by the top's grid stage
 signoff/despina_rge_bumps.toml: $(TOP_BUILD)/pdn/pdn.odb
