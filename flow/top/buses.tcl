@@ -194,3 +194,67 @@ proc plan_bus_repeaters {block} {
   puts "[llength $segments] bus repeaters in the channels"
   set_dont_touch $kept
 }
+
+# an output of a partition whose load on the present parasitics passes the limit gets a repeater under
+# the north edge, at the nearest end of a channel or of the top region, so that it drives only the wire to
+# there. the bus heights can put the first repeater of a net 90 um down its channel, which the partition
+# otherwise sees as load
+proc buffer_partition_outputs {block} {
+  set partitions [partitions_west_to_east $block]
+  set spans {}
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    lappend spans [list [[$west getBBox] xMax] [[$east getBBox] xMin]]
+  }
+  lappend spans [list [[[lindex $partitions end] getBBox] xMax] [[$block getCoreArea] xMax]]
+  set master [[ord::get_db] findMaster $::bus_repeater]
+  set scene [sta::cmd_scene]
+  set kept {}
+  set count 0
+  foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set load [expr {([[get_nets -of_objects $pin] capacitance $scene max] \
+        - [[$pin liberty_port] capacitance NULL max]) * 1e15}]
+      if {$load <= $::partition_output_limit} {
+        continue
+      }
+
+      set pin_x [terminal_x $iterm]
+      set nearest {}
+      foreach span $spans {
+        lassign $span low high
+        set x [expr {min(max($pin_x, $low), $high - [$master getWidth])}]
+        lappend nearest [list [expr {abs($x - $pin_x)}] $x]
+      }
+      set x [lindex [lsort -real -index 0 $nearest] 0 1]
+      set y [expr {[[$inst getBBox] yMax] - [$master getHeight]}]
+
+      set repeater [odb::dbInst_create $block $master partition_output_repeater_$count]
+      set segment [odb::dbNet_create $block partition_output_$count]
+      incr count
+      foreach term [$net getITerms] {
+        if {$term ne $iterm} {
+          $term disconnect
+          $term connect $segment
+        }
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $segment
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      lappend kept [$repeater getName] [$net getName]
+      puts [format "%s/%s: %.1f fF, repeater at %.1f %.1f um" [$inst getName] [[$iterm getMTerm] getName] $load \
+        [microns $x] [microns $y]]
+    }
+  }
+  puts "$count partition outputs over $::partition_output_limit fF buffered at their pins"
+  if {$count > 0} {
+    detailed_placement
+    set_dont_touch $kept
+  }
+  return $count
+}

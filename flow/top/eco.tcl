@@ -3,6 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/top/buses.tcl
 source $flow_dir/top/timing.tcl
 
 read_corner_stage route
@@ -168,6 +169,30 @@ if {$count > 0} {
   report_corners
 }
 report_clocks $block $out/clocks.txt
+
+# partition outputs over their limit on extracted wires get a repeater near the pin, and only the nets
+# that this changed are routed again
+set before [net_terminals $block]
+global_route -start_incremental
+set buffered [buffer_partition_outputs $block]
+global_connect
+dict for {name terms} [net_terminals $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if {$buffered > 0} {
+  set drc_report $out/drc_outputs.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+  extract $out/outputs.spef
+  report_corners
+}
 
 # each round repairs on extracted wires and routes again only what it changed
 for {set round 1} {$round <= $eco_rounds && [failing_checks] > 0} {incr round} {
