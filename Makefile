@@ -11,6 +11,7 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/checks.mk
 include tools/flat.mk
+include tools/loads.mk
 include model/murphi/model.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -97,7 +98,8 @@ signoff-top: top-final top-views signoff/despina_rge_bumps.toml
 	signoff run signoff/despina_rge.toml -j $(PNR_THREADS)
 
 signoff-own: pnr-check pnr-check-faults top-check top-check-faults checks check-scan-top check-scan-top-faults \
-	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-partition ir-partition-faults
+	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-partition ir-partition-faults \
+	partition-loads partition-loads-faults worst-paths
 
 # SLVT share of each level as routed; check-vt-faults shows the script failing
 .PHONY: check-vt-final
