@@ -952,7 +952,7 @@ protocol.m       1 partition, 2 buckets of 2 halves,   2,848,914  41 s
                  3 slots, inbound FIFO 1, value
                  queue 2, up to 2 core resets and
                  1 network reset
-return_pipe.m    1 bucket of 2 halves, lists of 1 or   628,836    26 s
+return_pipe.m    1 bucket of 2 halves, lists of 1 or   622,712    23 s
                  2 flits of 2 lanes, 3 slots, 2
                  banks, value queue 2, tag write
                  buffers of 2, bank write queues of
@@ -995,7 +995,7 @@ The design follows these rules, which the models check:
    stage, so ``STALE_DROPS`` stays 0. The arbiter asserts that it does not grant
    an ID that is still outstanding.
 
-Two points of the built design differ from the pipeline model:
+One point of the built design differs from the pipeline model:
 
 * The model forwards a buffered tag write to a tag read of the same row. With
   a tag read in every cycle, which the model allows, a write can wait in a
@@ -1004,10 +1004,10 @@ Two points of the built design differ from the pipeline model:
   on the shortest round trip of a list, as described under Binning. Its
   assertion that a tag read never meets a buffered write of its row is
   exercised by the test for p1 below.
-* The model gives bank writes priority over drain reads, and the RTL gives the
-  drain read priority. Consecutive heads fall in different banks, so in the
-  RTL a write waits at most one cycle for a drain read. The RTL order has not
-  been model-checked.
+
+As in the RTL, a drain read goes ahead of a bank write at the bank's port, and
+the write waits in its queue. Consecutive heads fall in different banks, so a
+write waits at most one cycle for a drain read.
 
 Counterexamples and tests
 -------------------------

@@ -257,7 +257,7 @@ ruleset action: action_t; arrival: 0..HALVES*FLITS+1; ready: boolean; network_re
       undefine drain_value;
     end;
 
-    -- bank writes go ahead of drain reads
+    -- drain reads go ahead of bank writes, so a write waits while its bank is read
     for b: bank_t do
       writing[b] := write_count[b] > 0;
     end;
@@ -278,12 +278,11 @@ ruleset action: action_t; arrival: 0..HALVES*FLITS+1; ready: boolean; network_re
         drain_value := seq;
         found := true;
       elsif scoreboard[seq] then
-        if !writing[bank_of(seq)] then
-          drain_value := bank[seq];
-          scoreboard[seq] := false;
-          undefine bank[seq];
-          found := true;
-        end;
+        drain_value := bank[seq];
+        scoreboard[seq] := false;
+        undefine bank[seq];
+        writing[bank_of(seq)] := false;
+        found := true;
       else
         for k := 0 to WRITE_DEPTH-1 do
           if !found & k < write_count[bank_of(seq)] then
