@@ -47,6 +47,21 @@ package despina_rge_bench_pkg;
   real    latency_max;
   int     latency_samples;
 
+  // head-of-order latency at the partition ports, in core cycles
+  int     port_latency_bound;
+  int     port_monitors;
+  int     port_latency_max;
+  int     port_latency_idle_max;
+  int     port_latency_samples;
+  int     port_latency_idle_samples;
+  int     head_latency_antecedents;
+  int     head_latency_stalled_antecedents;
+  int     head_latency_met;
+  int     head_latency_stalled_met;
+
+  // list offsets of the latest shipment of each list ID, by flit
+  logic [3:0][127:0] list_offsets [256];
+
   // network model settings
   int  net_delay;
   int  net_interleave;
@@ -142,6 +157,15 @@ package despina_rge_bench_pkg;
     latency_bound      = 0.0;
     latency_max        = 0.0;
     latency_samples    = 0;
+    port_latency_bound        = 8;
+    port_latency_max          = 0;
+    port_latency_idle_max     = 0;
+    port_latency_samples      = 0;
+    port_latency_idle_samples = 0;
+    head_latency_antecedents         = 0;
+    head_latency_stalled_antecedents = 0;
+    head_latency_met                 = 0;
+    head_latency_stalled_met         = 0;
     net_delay          = 100;
     net_interleave     = 1;
     net_list_gap       = 0;

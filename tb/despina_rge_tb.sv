@@ -586,6 +586,22 @@ module despina_rge_tb;
     $asserton;
   endtask
 
+  // head-of-order latency at the partition ports, where the monitors are bound
+  task automatic report_port_latency();
+    if (port_monitors == 0) begin
+      note("no partition port monitor is bound, so partition_head_latency_cycles is not measured");
+      return;
+    end
+    if (port_latency_samples == 0)
+      fail("no head-of-order value was measured at a partition port");
+    $display("FIGURE partition_head_latency_cycles %0d", port_latency_max);
+    $display("partition head latency: %0d samples from %0d monitors, %0d of them on an idle return path (longest %0d)",
+             port_latency_samples, port_monitors, port_latency_idle_samples, port_latency_idle_max);
+    $display("a_head_latency antecedent held %0d times, consequent met %0d", head_latency_antecedents, head_latency_met);
+    $display("a_head_latency_stalled antecedent held %0d times, consequent met %0d", head_latency_stalled_antecedents,
+             head_latency_stalled_met);
+  endtask
+
   // runs
 
   task automatic run_workload(int interleave, string figure);
@@ -617,6 +633,7 @@ module despina_rge_tb;
 
     flush_and_drain("workload");
     check_counters("after the workload");
+    report_port_latency();
     $display("FIGURE %s %0.3f", figure, rate);
     if (interleave == 1) begin
       $display("FIGURE window_start_ns %0.1f", start_ns);
@@ -982,6 +999,7 @@ module despina_rge_tb;
     note($sformatf("%0d head-of-order values, longest %0.2f core cycles, bound %0.2f", latency_samples, latency_max, latency_bound));
     $display("FIGURE head_latency_cycles %0.2f", latency_max);
     check_counters("after the latency run");
+    report_port_latency();
   endtask
 
   task automatic run_registers();
@@ -1575,6 +1593,7 @@ module despina_rge_tb;
     buckets = NUM_BUCKETS;
     bench_init();
     model_init(ni_engine_id);
+    void'($value$plusargs("partition_latency_bound=%d", port_latency_bound));
     core_period_ps = real'(core_high_ps + core_low_ps);
     counters_exact = 1'b1;
     seen_ni_resets = 0;

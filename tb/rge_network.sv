@@ -263,6 +263,7 @@ module rge_network (
     end
 
     building.offsets[header.flit] = data;
+    list_offsets[header.list_id][header.flit] = data;
     net_owed++;
     owed_by_id[header.list_id]++;
     progress++;
