@@ -12,6 +12,7 @@ include tools/pnr_top.mk
 include tools/checks.mk
 include tools/flat.mk
 include tools/loads.mk
+include tools/latency.mk
 include model/murphi/model.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
