@@ -42,6 +42,45 @@ proc serpentine {members band descending} {
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# the gate, or the port, whose clock a flop takes, through clock buffers
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+# flops of one clock gate follow each other in a chain, so that a shift path mostly stays under one
+# clock leaf. across gates the capture clock can come 30 ps after the launch clock, and every such
+# path took a hold buffer. the gates are visited in the serpentine of their centres, each gate's flops
+# in the serpentine of their own places.
+proc gate_order {members band descending} {
+  set gates [dict create]
+  foreach member $members {
+    dict lappend gates [clock_gate [lindex $member 0]] $member
+  }
+  set centres {}
+  dict for {gate flops} $gates {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 2 }]] / [llength $flops]}]
+    lappend centres [list $gate $x $y]
+  }
+  set order {}
+  foreach gate [serpentine $centres $band $descending] {
+    lappend order {*}[serpentine [dict get $gates $gate] $band $descending]
+  }
+  return $order
+}
+
 set band [dbu $scan_band_height]
 set orders {}
 foreach group $groups {
@@ -55,7 +94,7 @@ foreach group $groups {
       lappend east $member
     }
   }
-  set order [concat [serpentine $west $band 1] [serpentine $east $band 0]]
+  set order [concat [gate_order $west $band 1] [gate_order $east $band 0]]
 
   # a chain must not end on the first stage of a synchronizer
   set end [lindex $order end]
