@@ -7,6 +7,10 @@ source $flow_dir/top/buses.tcl
 source $flow_dir/top/timing.tcl
 
 read_corner_stage cts
+# settings of the router's own, kept with the tools
+if {[info exists ::env(PNR_ROUTE_HOOK)]} {
+  source $::env(PNR_ROUTE_HOOK)
+}
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
