@@ -21,7 +21,7 @@ TOP_VIEWS := $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef $(PARTITION_VIEWS)/$(PAR
 TOP_LIBS := $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/$(PARTITION_DESIGN)_$(corner).lib)
 TOP_ENV := PNR_DESIGN=$(TOP_DESIGN) PNR_BUILD=$(abspath $(TOP_BUILD)) PNR_NETLIST=$(abspath $(TOP_NETLIST)) \
 	PNR_SDC=$(abspath $(TOP_SDC)) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) PNR_PARTITION_GDS=$(abspath $(PARTITION_GDS)) \
-	THREADS=$(TOP_THREADS)
+	PNR_ROUTE_HOOK=$(abspath tools/top_route_hook.tcl) THREADS=$(TOP_THREADS)
 
 # partition views from its placed database, one corner a session; the slow corner's session also writes the LEF
 $(PARTITION_ABSTRACT)/$(PARTITION_DESIGN)_%.lib: flow/partition/abstract.tcl flow/settings.tcl flow/common/kit.tcl \
