@@ -11,9 +11,13 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/checks.mk
 include tools/flat.mk
+include tools/eco.mk
 include tools/loads.mk
 include tools/latency.mk
+include scripts/eco_kit/eco_kit.mk
 include model/murphi/model.mk
+# last, since it turns on second expansion for the rules after it
+include tools/cell_classes.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
@@ -88,9 +92,10 @@ run-pictures: $(PNR_BUILD)/final/$(PNR_DESIGN).png $(TOP_BUILD)/final/$(TOP_DESI
 	convert $(PNR_BUILD)/final/$(PNR_DESIGN).png -resize 600x -colors 64 runs/images/$(PNR_DESIGN)_final.png
 	convert $(TOP_BUILD)/final/$(TOP_DESIGN).png -resize 1400x -colors 64 runs/images/$(TOP_DESIGN)_final.png
 
-# every level from a clean checkout to GDS, the sign-off command at each level, then the own checks
-.PHONY: signoff signoff-partition signoff-top signoff-own
-signoff: signoff-partition signoff-top signoff-own
+# every level from a clean checkout to GDS, the kit-update ECO of each, the sign-off command on all four
+# configurations, then the own checks
+.PHONY: signoff signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
+signoff: signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
 
 signoff-partition: pnr-final pnr-views
 	signoff run signoff/rge_partition.toml -j $(PNR_THREADS)
@@ -98,9 +103,36 @@ signoff-partition: pnr-final pnr-views
 signoff-top: top-final top-views signoff/despina_rge_bumps.toml
 	signoff run signoff/despina_rge.toml -j $(PNR_THREADS)
 
+# the ECO starts from the signed-off databases, so those are built first
+signoff-partition-eco: pnr-final kit-eco eco-partition
+	signoff run signoff/rge_partition_eco.toml -j $(PNR_THREADS)
+
+signoff-top-eco: top-final kit-eco eco-top signoff/despina_rge_bumps.toml
+	signoff run signoff/despina_rge_eco.toml -j $(PNR_THREADS)
+
 signoff-own: pnr-check pnr-check-faults top-check top-check-faults checks check-scan-top check-scan-top-faults \
 	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-partition ir-partition-faults \
-	partition-loads partition-loads-faults worst-paths
+	partition-loads partition-loads-faults bench-latency bench-latency-fault bench-latency-unmatched \
+	cell-classes cell-classes-faults worst-paths
+
+# the ECO's own results: no banned cell, macros and partition pins in place, the derived kit as specified,
+# and flat timing and the clock through the hierarchy on the ECO levels with the derived parasitics
+signoff-own-eco: kit-eco kit-eco-faults check-banned check-banned-faults check-frozen-macros check-frozen-macros-faults \
+	eco-faults flat-timing-eco views-eco
+	$(MAKE) worst-paths WORST_LEVELS="rge_partition_eco despina_rge_eco" WORST_BUILD=build/worst_paths_eco
+
+.PHONY: flat-timing-eco
+flat-timing-eco: eco
+	$(MAKE) flat-timing flat-timing-faults clock-tree clock-tree-faults FLAT_BUILD=build/flat_eco \
+	  FLAT_TOP_ODB=$(ECO_TOP_BUILD)/final/despina_rge.odb FLAT_TOP_SPEF=$(ECO_TOP_BUILD)/final/despina_rge.spef \
+	  FLAT_PARTITION_ODB=$(ECO_PARTITION_BUILD)/final/rge_partition.odb \
+	  FLAT_PARTITION_SPEF=$(ECO_PARTITION_BUILD)/final/rge_partition.spef
+
+# hand-off views of the ECO design, as make views gives those of the signed-off design
+.PHONY: views-eco
+views-eco: eco
+	$(call view_extras,$(ECO_PARTITION_BUILD)/final,$(ECO_PARTITION_BUILD)/views,rge_partition)
+	$(call view_extras,$(ECO_TOP_BUILD)/final,$(ECO_TOP_BUILD)/views,despina_rge)
 
 # SLVT share of each level as routed; check-vt-faults shows the script failing
 .PHONY: check-vt-final

@@ -8,7 +8,7 @@ PNR_THREADS ?= 8
 
 PNR_STAGES := floorplan pdn scan_swap scan_stitch place report cts route eco final views
 PNR_CORNERS := SS TT FF
-PNR_COMMON := flow/settings.tcl $(wildcard flow/common/*.tcl)
+PNR_COMMON := flow/settings.tcl $(filter-out flow/common/kit_eco.tcl,$(wildcard flow/common/*.tcl))
 PNR_ENV := PNR_DESIGN=$(PNR_DESIGN) PNR_BUILD=$(abspath $(PNR_BUILD)) PNR_NETLIST=$(abspath $(PNR_NETLIST)) \
 	PNR_SDC=$(abspath $(PNR_SDC)) THREADS=$(PNR_THREADS)
 
