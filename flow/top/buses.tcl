@@ -236,12 +236,20 @@ proc buffer_partition_outputs {block} {
       set repeater [odb::dbInst_create $block $master partition_output_repeater_$count]
       set segment [odb::dbNet_create $block partition_output_$count]
       incr count
+      # the loads can be bus repeaters held by dont_touch, which is lifted while they move to the new net
+      set held_net [$net isDoNotTouch]
+      $net setDoNotTouch 0
       foreach term [$net getITerms] {
         if {$term ne $iterm} {
+          set sink [$term getInst]
+          set held [$sink isDoNotTouch]
+          $sink setDoNotTouch 0
           $term disconnect
           $term connect $segment
+          $sink setDoNotTouch $held
         }
       }
+      $net setDoNotTouch $held_net
       [$repeater findITerm A] connect $net
       [$repeater findITerm Y] connect $segment
       $repeater setLocation $x $y
