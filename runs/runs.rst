@@ -14,6 +14,7 @@ r03   despina_rge            placement    +52.1      0         not run    584 (t
 r04   rge_partition          sign-off     +42.1      0         +8.3       0            pass      19,416 die   r04_partition_signoff
 r05   despina_rge            sign-off     +76.6      0         +10.6      0            pass      96,816 die   r05_top_signoff
 r06   both, flat             routed       +48.1      0         +6.7       --           --        --           r06_flat_timing
+r09   both, flat             routed       --         --        --         --           --        --           r09_top_ir
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
