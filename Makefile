@@ -111,7 +111,7 @@ signoff-top-eco: top-final kit-eco eco-top signoff/despina_rge_bumps.toml
 	signoff run signoff/despina_rge_eco.toml -j $(PNR_THREADS)
 
 signoff-own: pnr-check pnr-check-faults top-check top-check-faults checks check-scan-top check-scan-top-faults \
-	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-partition ir-partition-faults \
+	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-die ir-die-faults \
 	partition-loads partition-loads-faults bench-latency bench-latency-fault bench-latency-unmatched \
 	cell-classes cell-classes-faults worst-paths
 

@@ -121,37 +121,39 @@ check-vt:
 check-vt-faults:
 	@if tclsh scripts/vt_share.tcl $(VT_FAULT); then echo "vt share passed $(VT_FAULT)"; exit 1; fi
 
-# static drop of the partition under the top's mesh, fed at the top's bumps over one copy
+# static drop of the whole die, with each partition's cells and grid in place under the top's mesh
 IR_PARTITION_DEF ?= $(PARTITION_BUILD)/final/$(PARTITION_DESIGN).def
 IR_TOP_DEF ?= $(TOP_BUILD)/final/$(TOP_DESIGN).def
-IR_SIGNOFF_REPORT ?= build/signoff/$(PARTITION_DESIGN)/report.json
-IR_INSTANCE ?= u_part3
+IR_SIGNOFF ?= build/signoff
+IR_BUMPS ?= signoff/$(TOP_DESIGN)_bumps.toml
 IR_THREADS ?= 4
-IR_FAULT := tests/cases/ir_partition_middle_stacks.tcl
+IR_FAULT := tests/cases/ir_die_middle_stacks.tcl
 
-# cell powers in one session, the grid and its analysis in another: folder, edits
-ir_partition = mkdir -p $(1) \
-	&& export IR_DEF=$(abspath $(IR_PARTITION_DEF)) IR_TOP_DEF=$(abspath $(IR_TOP_DEF)) IR_INSTANCE=$(IR_INSTANCE) \
-	  IR_SDC=$(abspath $(PARTITION_SDC)) IR_SIGNOFF_REPORT=$(abspath $(IR_SIGNOFF_REPORT)) \
-	  PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) THREADS=$(IR_THREADS) IR_OUT=$$(realpath -m $(1)) \
-	  IR_EDITS=$(if $(2),$$(realpath $(2))) \
-	&& IR_STEP=power $(OPENROAD) -no_init -threads $(IR_THREADS) -exit scripts/ir_partition.tcl > $(1)/power.log 2>&1 \
-	&& IR_STEP=grid $(OPENROAD) -no_init -threads $(IR_THREADS) -exit scripts/ir_partition.tcl > $(1)/grid.log 2>&1
+# folder, edits
+ir_die = mkdir -p $(1) \
+	&& IR_TOP_DEF=$(abspath $(IR_TOP_DEF)) IR_PARTITION_DEF=$(abspath $(IR_PARTITION_DEF)) \
+	  IR_TOP_POWER=$(abspath $(IR_SIGNOFF)/$(TOP_DESIGN)/power/instances.tsv) \
+	  IR_TOP_REPORT=$(abspath $(IR_SIGNOFF)/$(TOP_DESIGN)/report.json) \
+	  IR_PARTITION_POWER=$(abspath $(IR_SIGNOFF)/$(PARTITION_DESIGN)/power/instances.tsv) \
+	  IR_PARTITION_REPORT=$(abspath $(IR_SIGNOFF)/$(PARTITION_DESIGN)/report.json) \
+	  IR_BUMPS=$(abspath $(IR_BUMPS)) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) THREADS=$(IR_THREADS) \
+	  IR_OUT=$$(realpath -m $(1)) IR_EDITS=$(if $(2),$$(realpath $(2))) \
+	  $(OPENROAD) -no_init -threads $(IR_THREADS) -exit scripts/ir_die.tcl > $(1)/ir_die.log 2>&1
 
-.PHONY: ir-partition ir-partition-faults
+.PHONY: ir-die ir-die-faults
 
-ir-partition:
-	@rm -rf $(CHECKS_BUILD)/ir_partition
-	@$(call ir_partition,$(CHECKS_BUILD)/ir_partition,) \
-	  || { grep -shE '^(Error|\[ERROR)' $(CHECKS_BUILD)/ir_partition/power.log $(CHECKS_BUILD)/ir_partition/grid.log; \
-	    cat $(CHECKS_BUILD)/ir_partition/ir_partition.rpt 2>/dev/null; exit 1; }
-	@cat $(CHECKS_BUILD)/ir_partition/ir_partition.rpt
+ir-die:
+	@rm -rf $(CHECKS_BUILD)/ir_die
+	@$(call ir_die,$(CHECKS_BUILD)/ir_die,) \
+	  || { grep -shE '^(Error|\[ERROR)' $(CHECKS_BUILD)/ir_die/ir_die.log; \
+	    cat $(CHECKS_BUILD)/ir_die/ir_die.rpt 2>/dev/null; exit 1; }
+	@cat $(CHECKS_BUILD)/ir_die/ir_die.rpt
 
-# stacks kept in one band must fail on the drop
-ir-partition-faults:
-	@rm -rf $(CHECKS_BUILD)/ir_partition_faults
-	@if $(call ir_partition,$(CHECKS_BUILD)/ir_partition_faults,$(IR_FAULT)); then \
-	  echo "ir partition passed with $(IR_FAULT)"; exit 1; fi
-	@grep -h '^edit' $(CHECKS_BUILD)/ir_partition_faults/grid.log
-	@grep -E '^ir partition: FAIL, .* over ' $(CHECKS_BUILD)/ir_partition_faults/ir_partition.rpt \
+# stacks kept in one band over the partitions must fail on the drop
+ir-die-faults:
+	@rm -rf $(CHECKS_BUILD)/ir_die_faults
+	@if $(call ir_die,$(CHECKS_BUILD)/ir_die_faults,$(IR_FAULT)); then \
+	  echo "ir die passed with $(IR_FAULT)"; exit 1; fi
+	@grep -h '^edit' $(CHECKS_BUILD)/ir_die_faults/ir_die.log
+	@grep -E '^ir die: FAIL, .* over ' $(CHECKS_BUILD)/ir_die_faults/ir_die.rpt \
 	  || { echo "$(IR_FAULT) failed for another cause"; exit 1; }
