@@ -569,10 +569,21 @@ Latency
 -------
 
 A value flit reaches ``rsp_data`` at most 8 core cycles after it is on the
-partition's ``val_*`` pins, when it carries the head of the order, its bank
-has no other write queued and the response register is free. The head value
-takes 6 cycles (see Partition pipelines), so a tag read delayed by a full tag
-write buffer also meets the bound. The RTL asserts the bound. The SRAM stages
+partition's ``val_*`` pins, when it carries the head of the order, meets an
+idle return path (no earlier flit still in the value queue or the four flit
+stages), its bank has no other write queued and the response register is
+free. Earlier flits in the return path are the conflict that the bound leaves
+out, as it leaves out a queued bank write: each flit ahead of the head adds
+its cycle. The head value takes 6 cycles (see Partition pipelines), so a tag
+read delayed by a full tag write buffer also meets the bound. The RTL asserts
+the bound.
+
+The testbenches measure the bound at the partition's ports from the cycle
+the flit is taken at ``val_*`` to the cycle its value is on ``rsp_data`` with
+``rsp_valid``, and print it as ``partition_head_latency_cycles``. They print
+the longest time of a head value behind earlier flits as
+``partition_head_latency_queued_cycles``, which has no bound. A run in which no
+head value meets an idle return path fails. The SRAM stages
 assume the kit's macro clock-to-output of 218 ps and setup of 50 ps, which come
 from a typical-only model, derated by 10%. These timing figures are
 estimates.

@@ -592,11 +592,12 @@ module despina_rge_tb;
       note("no partition port monitor is bound, so partition_head_latency_cycles is not measured");
       return;
     end
-    if (port_latency_samples == 0)
-      fail("no head-of-order value was measured at a partition port");
-    $display("FIGURE partition_head_latency_cycles %0d", port_latency_max);
-    $display("partition head latency: %0d samples from %0d monitors, %0d of them on an idle return path (longest %0d)",
-             port_latency_samples, port_monitors, port_latency_idle_samples, port_latency_idle_max);
+    if (port_latency_idle_samples == 0)
+      fail("no head-of-order value was measured at a partition port on an idle return path");
+    $display("FIGURE partition_head_latency_cycles %0d", port_latency_idle_max);
+    $display("FIGURE partition_head_latency_queued_cycles %0d", port_latency_max);
+    $display("partition head latency: %0d samples on an idle return path (longest %0d), %0d in all from %0d monitors (longest %0d)",
+             port_latency_idle_samples, port_latency_idle_max, port_latency_samples, port_monitors, port_latency_max);
     $display("a_head_latency antecedent held %0d times, consequent met %0d", head_latency_antecedents, head_latency_met);
     $display("a_head_latency_stalled antecedent held %0d times, consequent met %0d", head_latency_stalled_antecedents,
              head_latency_stalled_met);

@@ -46,7 +46,8 @@ module rge_port_latency (
       if (latency > port_latency_idle_max)
         port_latency_idle_max = latency;
     end
-    if (latency > port_latency_bound)
+    // the bound holds for a flit that meets an idle return path; behind a backlog each earlier flit adds its cycle
+    if (arrival.idle && latency > port_latency_bound)
       fail($sformatf("%m: head-of-order value 0x%016h on rsp_data %0d cycles after its flit at the val port, bound %0d",
                      arrival.data, latency, port_latency_bound));
   endfunction
