@@ -14,6 +14,7 @@ include tools/flat.mk
 include tools/eco.mk
 include tools/loads.mk
 include tools/latency.mk
+include tools/partition_bench.mk
 include scripts/eco_kit/eco_kit.mk
 include model/murphi/model.mk
 # last, since it turns on second expansion for the rules after it
