@@ -298,6 +298,16 @@ proc eco_extract {file} {
   read_spef $file
 }
 
+# the margins that the base flow repairs to, read on the derived parasitics
+proc below_margins {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach corner $::timing_corners {
+    incr count [expr {[lindex [corner_slack $corner max] 0] < $::setup_margin}]
+    incr count [expr {[lindex [corner_slack $corner min] 0] < $::hold_margin}]
+  }
+  return $count
+}
+
 proc failing_checks {} {
   return [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)
     + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -358,7 +368,7 @@ proc repair_round {block out name} {
   repair_design
   repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $::hold_margin -max_utilization $::max_utilization
+  repair_timing -hold -hold_margin $::hold_margin {*}$::eco_hold_options
   set_dont_use $::hold_cells
   legalize_changed $block $snapshot
   global_connect

@@ -9,6 +9,8 @@ source $flow_dir/common/kit_eco.tcl
 set design $::env(PNR_DESIGN)
 set step $::env(ECO_STEP)
 set eco_steps {swap repair fix}
+# the top's core area counts the partitions and macros, so a utilization limit stops hold repair at once
+set eco_hold_options {}
 set inputs [dict create swap $::env(ECO_START) repair [stage_file eco_swap odb] fix [stage_file eco_repair odb] \
   final [stage_file eco_fix odb] views $::env(PNR_BUILD)/final/$design.odb]
 set out $::env(PNR_BUILD)/[expr {$step in $eco_steps ? "eco_$step" : $step}]
@@ -111,7 +113,10 @@ if {$step in {repair fix}} {
   eco_extract $out/start.spef
   set lines [concat [slack_lines] [bus_lines $block]]
   set drc_report ""
-  for {set round 1} {$round <= $eco_rounds && [failing_checks] > 0} {incr round} {
+  # repair takes the design back to the base flow's margins, which the higher capacitance erodes;
+  # fix acts only on what still fails
+  set below [expr {$step eq "repair" ? "below_margins" : "failing_checks"}]
+  for {set round 1} {$round <= $eco_rounds && [$below] > 0} {incr round} {
     lappend lines "round $round: [repair_round $block $out round_$round]"
     set drc_report $out/drc_round_$round.rpt
   }
