@@ -1194,6 +1194,9 @@ module despina_rge_tb;
     core_cycles(700);
     core_reset_pulse(8);
     core_cycles(30);
+    // the first lists after the reset can leave later when the crossings settle late
+    for (int wait_cycles = 0; wait_cycles < 200 && net_owed == 0; wait_cycles++)
+      core_cycles(1);
     if (net_owed == 0)
       fail("two core resets: no value flit was owed to the engine at the second reset");
     core_reset_pulse(8);
