@@ -15,6 +15,7 @@ include tools/eco.mk
 include tools/loads.mk
 include tools/latency.mk
 include tools/partition_bench.mk
+include tools/sync_jitter.mk
 include scripts/eco_kit/eco_kit.mk
 include model/murphi/model.mk
 # last, since it turns on second expansion for the rules after it
@@ -114,7 +115,8 @@ signoff-top-eco: top-final kit-eco eco-top signoff/despina_rge_bumps.toml
 signoff-own: pnr-check pnr-check-faults top-check top-check-faults checks check-scan-top check-scan-top-faults \
 	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-die ir-die-faults \
 	partition-loads partition-loads-faults bench-latency bench-latency-fault bench-latency-unmatched \
-	cell-classes cell-classes-faults worst-paths
+	partition-bench partition-bench-stages partition-bench-unmatched \
+	sync-jitter sync-jitter-verilator sync-jitter-faults sync-jitter-mutants cell-classes cell-classes-faults worst-paths
 
 # the ECO's own results: no banned cell, macros and partition pins in place, the derived kit as specified,
 # and flat timing and the clock through the hierarchy on the ECO levels with the derived parasitics
