@@ -16,9 +16,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-# the top-facing outputs drive the wire to the first repeater in the nearest channel, which the top places
-# so that none sees more than 30 fF; the scan outputs reach the top's chain buffers there too
-set_load 30 [get_ports -filter "direction == output" {lst_* rel_* val_credit evt_* sts_* scan_out*}]
+# the top-facing outputs drive the wire to the first repeater in the nearest channel. a pin 95 um from the
+# channel, as u_part0's lst_data[17] is, sees 29 to 31 fF on the routed top, and the derived kit adds to it
+set_load 35 [get_ports -filter "direction == output" {lst_* rel_* val_credit evt_* sts_* scan_out*}]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -16,7 +16,7 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-set_load 30 [get_ports scan_out*]
+set_load 35 [get_ports scan_out*]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -90,7 +90,7 @@ set bus_repeater BUFx12f_ASAP7_75t_L
 set bus_repeater_fanout 6
 # in fF, on extracted wires: 1 fF under the load that the partition's constraints give its top-facing
 # outputs, since routing the repeaters again moves other wires
-set partition_output_limit 29.0
+set partition_output_limit 34.0
 set route_layers {M2 M7}
 set clock_route_layers {M4 M7}
 set place_density 0.60
