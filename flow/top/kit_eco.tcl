@@ -113,10 +113,10 @@ if {$step in {repair fix}} {
   eco_extract $out/start.spef
   set lines [concat [slack_lines] [bus_lines $block]]
   set drc_report ""
-  # repair takes the design back to the base flow's margins, which the higher capacitance erodes;
-  # fix acts only on what still fails
+  # repair always runs one round, which takes the design back to the base flow's margins and takes slew
+  # 10% under its limits, since the higher capacitance erodes both; fix acts only on what still fails
   set below [expr {$step eq "repair" ? "below_margins" : "failing_checks"}]
-  for {set round 1} {$round <= $eco_rounds && [$below] > 0} {incr round} {
+  for {set round 1} {$round <= $eco_rounds && (($step eq "repair" && $round == 1) || [$below] > 0)} {incr round} {
     lappend lines "round $round: [repair_round $block $out round_$round]"
     set drc_report $out/drc_round_$round.rpt
   }
