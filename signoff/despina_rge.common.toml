@@ -10,6 +10,7 @@ sdc = ["constraints/despina_rge.shift.sdc"]
 name = "rge_partition"
 lef = "$partition_views/rge_partition.lef"
 gds = "$partition_gds"
+report = "$partition_report"
 lib = { slow = "$partition_views/rge_partition_SS.lib", typical = "$partition_views/rge_partition_TT.lib", fast = "$partition_views/rge_partition_FF.lib" }
 
 [[macro]]

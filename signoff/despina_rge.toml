@@ -5,6 +5,7 @@ design = "design.json"
 # the routed partition's views; CI points this at the placed abstract
 partition_views = "build/rge_partition/views"
 partition_gds = "build/rge_partition/final/rge_partition.gds"
+partition_report = "build/signoff/rge_partition/report.json"
 
 [files]
 synth = "build/despina_rge/synth/despina_rge.v"

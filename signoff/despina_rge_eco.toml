@@ -5,6 +5,7 @@ design = "design.json"
 [vars]
 partition_views = "build/rge_partition_eco/views"
 partition_gds = "build/rge_partition_eco/final/rge_partition.gds"
+partition_report = "build/signoff/rge_partition_eco/report.json"
 
 # the ECO changes no function, so the signed-off synthesis netlist stays the reference for equivalence
 [files]
