@@ -95,22 +95,24 @@ run-pictures: $(PNR_BUILD)/final/$(PNR_DESIGN).png $(TOP_BUILD)/final/$(TOP_DESI
 	convert $(TOP_BUILD)/final/$(TOP_DESIGN).png -resize 1400x -colors 64 runs/images/$(TOP_DESIGN)_final.png
 
 # every level from a clean checkout to GDS, the kit-update ECO of each, the sign-off command on all four
-# configurations, then the own checks
+# configurations, then the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release
+# applies the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
 signoff: signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
 
 signoff-partition: pnr-final pnr-views
-	signoff run signoff/rge_partition.toml -j $(PNR_THREADS)
+	signoff run signoff/rge_partition.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-final top-views signoff/despina_rge_bumps.toml
-	signoff run signoff/despina_rge.toml -j $(PNR_THREADS)
+	signoff run signoff/despina_rge.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
 
 # the ECO starts from the signed-off databases, so those are built first
 signoff-partition-eco: pnr-final kit-eco eco-partition
-	signoff run signoff/rge_partition_eco.toml -j $(PNR_THREADS)
+	signoff run signoff/rge_partition_eco.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-eco: top-final kit-eco eco-top signoff/despina_rge_bumps.toml
-	signoff run signoff/despina_rge_eco.toml -j $(PNR_THREADS)
+	signoff run signoff/despina_rge_eco.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-own: pnr-check pnr-check-faults top-check top-check-faults checks check-scan-top check-scan-top-faults \
 	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-die ir-die-faults \
@@ -122,6 +124,8 @@ signoff-own: pnr-check pnr-check-faults top-check top-check-faults checks check-
 # and flat timing and the clock through the hierarchy on the ECO levels with the derived parasitics
 signoff-own-eco: kit-eco kit-eco-faults check-banned check-banned-faults check-frozen-macros check-frozen-macros-faults \
 	eco-faults flat-timing-eco views-eco
+	$(MAKE) partition-loads LOADS_BUILD=build/loads_eco LOADS_DEF=$(ECO_TOP_BUILD)/final/despina_rge.def \
+	  LOADS_SPEF=$(ECO_TOP_BUILD)/final/despina_rge.spef LOADS_VIEWS=$(ECO_PARTITION_BUILD)/views
 	$(MAKE) worst-paths WORST_LEVELS="rge_partition_eco despina_rge_eco" WORST_BUILD=build/worst_paths_eco
 
 .PHONY: flat-timing-eco

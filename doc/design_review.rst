@@ -4,8 +4,8 @@ Despina-RGE Design Review
 
 Each finding below is a case worked through the plan that fails, with its
 severity, the change made to the plan or the reason for none, and the test or
-run that covers it. R1 to R11 concern the first plan and S1 to S4 the revised
-plan. The status column shows whether the covering test has been run and
+run that covers it. R1 to R11 concern the first plan, S1 to S4 the revised
+plan and C1 to C8 the first full pass. The status column shows whether the covering test has been run and
 names the run. "Bench" means the eleven runs of the top-level testbench on the
 RTL, run by ``make ci`` at the commit that carries this table.
 
@@ -158,9 +158,10 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
        has stopped reading and writing, and then both sides reset them. A
        core reset uses the same handshake with the sides exchanged.
      - ``reset_ni``, ``reset_core``
-     - bench runs pass, but zero-delay simulation cannot produce the pointer
-       skew, so a mutant that clears the network pointers at once survives;
-       listed as a weakness
+     - bench runs pass in zero delay and with the synchronizer model that
+       settles late (C6); the network side clearing its pointers at once
+       still survives, since the core's link falls two cycles before a stale
+       entry could be sent, against one cycle of skew
    * - S4
      - With more than four lists interleaved every lookup missed the cache,
        reads first starved the allocation writes, and a returning flit could
@@ -172,6 +173,128 @@ models are model/murphi/protocol.m and model/murphi/return_pipe.m.
        and a list's first flit enters the FIFO after its write.
      - ``interleave32``
      - passes (bench, ``interleave32``, 3.35 indices a cycle)
+
+Review of the first full pass
+-----------------------------
+
+C1 to C8 come from a review of the sign-off records, constraints, flow
+scripts and layout pictures of the first full pass (partition r04, top r05,
+flat timing r06). Each row names the test or run added for it. The runs r10
+to r13 are the whole sign-off runs of both levels and of their ECO, made by
+``make signoff`` at the commit that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The locked limits gained the outline fixed at RTL freeze (die area at
+       most 19,500 um2 for the partition and 97,000 um2 for the top) and the
+       partition-port latency goal, so the lock check failed at both levels.
+     - serious
+     - The limits files were copied unchanged.
+     - sign-off lock and goals checks
+     - lock passes; die area 19,416 and 96,816 um2 (r10, r11)
+   * - C2
+     - The command reads 2.94% VDD and 2.31% VSS of static drop at the top
+       (limit 2.0%), at one node in the middle of each partition. It loads a
+       partition's 79.7 mA at one node per pin shape, in the middle of each
+       of its 44 M5 straps a rail, so 86% of u_part0's current rises through
+       the stacks between y = 70 and 90 um. The abstract's supply pins equal
+       the layout's (44 + 44 shapes, same extents), and an abstract written
+       again gives the same figure.
+     - serious
+     - No metal was added to move the point load. The stand-in that analysed
+       one partition alone was replaced by a whole-die analysis with every
+       partition's cells and grid in place, which passes, so the grid was
+       left as it is and the pending rows stay with their cause.
+     - ``make ir-die``, ``make ir-die-faults``, run r09
+     - own check passes: 1.67% / 1.53% at the top's cells, 0.96% / 0.98% at
+       the worst partition cell; fails at 7.80% / 6.23% on its faulty grid;
+       command's figure pending as a tool limit
+   * - C3
+     - The 8-cycle bound from the partition's ``val_*`` pins to ``rsp_data``
+       was shown only by an RTL assertion whose antecedent count was not
+       reported. Measured at the ports, a head value that meets an idle
+       return path takes 5 cycles, one behind up to three earlier flits 10.
+     - moderate
+     - Monitors at the partition ports print
+       ``partition_head_latency_cycles`` and fail a run with no sample, and a
+       bench of the partition alone measures it at its own ports. The
+       specification now states that the bound holds on an idle return path,
+       as the assertion does; the queued figure is recorded without a bound.
+       The command takes no figure from either bench, so the goal is pending
+       at each level with this bench as its stand-in.
+     - ``make bench-latency``, ``make partition-bench`` and its faults
+     - 5 cycles (top monitors: 277 and 71 samples, antecedent held 277 and
+       72 times, all met; partition bench: 116 and 24 samples); one more
+       return stage gives 6 and four give 9, which fails the bound
+   * - C4
+     - The partition grew from 24,942 synthesized to 36,327 placed cells and
+       the top's own logic from 15,059 to 26,592. 4,894 of the partition's
+       hold buffers fed only scan inputs, because chains ordered by place
+       passed between clock gates whose leaves differ by up to 30 ps, and the
+       router added 2,867 buffers at the top against coupling noise, which no
+       limit asks for.
+     - moderate
+     - The chains are stitched clock gate by clock gate, and the router's
+       noise buffering is off at the top. The other classes (SRAM input hold,
+       functional hold, port buffers, the scan-enable tree, ties) are called
+       for and stay. The specification's planned counts follow the run.
+     - ``make cell-classes``, run r08
+     - partition 31,975 and top 24,105 placed cells (r10, r11)
+   * - C5
+     - One partition output drove 30.8 fF against the 30 fF that the
+       partition is closed with, and an own check on the routed top found 15
+       scan outputs at 6 to 18 fF against 5 fF. A repeater at the nearest
+       channel mouth cannot help the farthest pins: u_part0's lst_data[17]
+       lies 95 um from the channel and sees 29 to 31 fF of wire.
+     - moderate
+     - The partition's top-facing outputs, the scan outputs among them, are
+       closed with 35 fF, and the top's last stage adds a repeater next to
+       the pin end of the channel for any output over 34 fF on extracted
+       wires.
+     - ``make partition-loads``, ``make partition-loads-faults``
+     - passes on the signed-off top and the ECO top; fails on a tighter
+       budget, an unmatched port and a SPEF with nets removed
+   * - C6
+     - The zero-delay bench cannot create the pointer skew of the network
+       reset race, and the synchronizer and handshake mutants survived.
+     - moderate
+     - A model of the two-stage synchronizer holds a changed bit for one more
+       destination edge at random when the change comes within the
+       crossings' maximum delay. Mutant 104 (``state == RUN`` stuck at 1 in
+       ``rge_ni_port``) writes only in the cycle after leaving RUN, with the
+       core's link already down, and mutant 108 (the flush request
+       synchronizer's second stage without reset) differs only with
+       ``test_mode`` high, so both are equivalent at the ports in functional
+       mode.
+     - ``make sync-jitter sync-jitter-verilator sync-jitter-faults
+       sync-jitter-mutants``
+     - 120 jitter runs pass; the copy without the pointer hold fails in 3 of
+       40 seeds; mutants 104, 108 and the network side clearing at once
+       survive, for the reasons given
+   * - C7
+     - The return-pipeline model gave bank writes priority at the bank port,
+       and the RTL gives drain reads priority.
+     - minor
+     - The model now takes the RTL's order.
+     - ``make model``
+     - passes (return_pipe.m, 622,712 states); no counterexample
+   * - C8
+     - The run records gave only the worst slack of each check, so they did
+       not show where the margin goes.
+     - minor
+     - Each sign-off record lists the worst paths of each group with logic
+       depth and the wire's share of the delay, and what would be tried next.
+     - ``make worst-paths``
+     - in r10 to r13
 
 The review found the following sound: the macro word counts, the mapping of
 flits to tag words, the header and FIFO widths, 256 list IDs against

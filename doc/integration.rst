@@ -4,52 +4,177 @@ Despina-RGE Integration Notes
 
 Despina-RGE is delivered as one hardened block, ``despina_rge``, which contains
 four copies of the hardened partition ``rge_partition``. The die carries eight
-engines, one beside each compute cluster, each in a strip of 580 x 145 um
-between its cluster and the memory-controller row. The cluster abuts the south
-edge and the memory-controller row the north edge.
+engines, one beside each compute cluster. Each engine stands in a strip between
+its cluster, which abuts the south edge, and the memory-controller row, which
+abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r05), inside
+the 97,000 um2 fixed at RTL freeze.
 
 The ports and registers are given in *Despina-RGE Interface*, and the function,
-budgets and floorplan in *Despina-RGE Specification*.
+budgets and floorplan in *Despina-RGE Specification*. The block is not signed
+off. The items that remain open are listed at the end of these notes.
 
 
-Placement and pins
-==================
+Outline and pins
+================
 
-==========================  ========  ======================================================
-ports                       edge      position
-==========================  ========  ======================================================
-``req0_*``, ``rsp0_*``      south     beside ``u_part0``, x from 2 to 123 um
-``req1_*``, ``rsp1_*``      south     beside ``u_part1``, x from 135 to 256 um
-``req2_*``, ``rsp2_*``      south     beside ``u_part2``, x from 268 to 389 um
-``req3_*``, ``rsp3_*``      south     beside ``u_part3``, x from 401 to 522 um
-``clk_core``                south     middle of the strip, x from 256 to 268 um
-``ni_*``, ``axi_*``         east      whole edge
-clocks, resets, test        east      ``clk_ni``, ``clk_axi``, the resets and the scan ports
-==========================  ========  ======================================================
+The partitions stand in a row from west to east, with 12 um channels between
+them and the top's own logic and macros at the east end. Every partition spans
+y = 6.0 to 153.0 um.
 
-Requester ports are timed with 0.36 ns outside the block, because the cluster
-abuts. Network ports have 0.45 ns outside the block and AXI4-Lite ports 1.0 ns.
-The block routes on M1 to M7. M8 and M9 carry its power mesh only.
+==============  ===========  =====================
+region          orientation  x (um)
+==============  ===========  =====================
+``u_part0``     R0           1.968 to 134.052
+``u_part1``     MY           146.052 to 278.136
+``u_part2``     R0           290.112 to 422.196
+``u_part3``     MY           434.196 to 566.280
+top region                   566.280 to 624.618
+==============  ===========  =====================
+
+The pins below are read from the block's abstract
+(``build/despina_rge/views/despina_rge.lef``). Each pin is a 0.024 x 0.084 um
+shape on the block's edge. Requester pins and ``clk_core`` are on M5, and the
+east-edge pins on M4. Positions are pin centres in the block's coordinates.
+
+=================================================  =====  =====  =====  ==============================
+ports                                              edge   layer  pins   position (um)
+=================================================  =====  =====  =====  ==============================
+``req0_*``, ``rsp0_*``                             south  M5     134    x 40.428 to 113.388
+``req1_*``, ``rsp1_*``                             south  M5     134    x 166.668 to 239.628
+``req2_*``, ``rsp2_*``                             south  M5     134    x 328.620 to 401.580
+``req3_*``, ``rsp3_*``                             south  M5     134    x 454.764 to 527.724
+``clk_core``                                       south  M5     1      x 284.124
+``ni_val_*``                                       east   M4     268    y 14.124 to 77.484
+``axi_*``                                          east   M4     106    y 78.732 to 102.252
+``clk_ni``, ``clk_axi``                            east   M4     2      y 83.436 and 92.364
+``rst_ni_n``, ``rst_core_n``, ``rst_axi_n``        east   M4     3      y 85.452, 90.252 and 94.092
+``scan_*``, ``test_mode``                          east   M4     42     y 77.580 to 100.044
+``ni_engine_id``                                   east   M4     3      y 100.140 to 101.004
+``ni_lst_*``                                       east   M4     154    y 102.348 to 119.436
+=================================================  =====  =====  =====  ==============================
+
+The block has 1,115 signal pins and the two supply pins. Each requester port
+lies under its own partition. In the mirrored partitions ``u_part1`` and
+``u_part3`` the response pins are west of the request pins. ``clk_core`` is in
+the middle of the channel between ``u_part1`` and ``u_part2``, from which the
+clock trunk runs the same length to both clock branch channels. The east edge
+is set out in bands of its height: the value direction of the network port
+from 2% to 50%, the register port, the other clocks, the resets and the test
+ports from 50% to 66%, and the list direction from 66% to 98%. The placer
+chose the order inside a band, so the ports of the middle band interleave.
+
+The block routes its signals on M1 to M7, and M8 and M9 carry its power mesh
+only. The abstract obstructs M1 to M9 over the whole outline, so no die-level
+wire can cross the block.
 
 
 Clocks
 ======
 
-============  ==========  ==============================================================
-clock         frequency   requirement at the block's pins
-============  ==========  ==============================================================
-``clk_core``  1.1 GHz     core clock of the cluster
-``clk_ni``    1.0 GHz     network interface clock, with no phase relation to
-                          ``clk_core``
-``clk_axi``   550 MHz     ``clk_core`` divided by 2, with its rising edges aligned to
-                          rising edges of ``clk_core`` at the pins
-============  ==========  ==============================================================
+============  =========  ============  ==============  ====================================
+clock         frequency  period (ns)   uncertainty,    definition at the block's pins
+                                       setup / hold
+============  =========  ============  ==============  ====================================
+``clk_core``  1.1 GHz    0.909         27 / 8 ps       core clock of the cluster
+``clk_axi``   550 MHz    1.818         27 / 8 ps       generated from ``clk_core``, divided
+                                                       by 2, rising edges aligned with
+                                                       those of ``clk_core``
+``clk_ni``    1.0 GHz    1.000         30 / 8 ps       network clock, asynchronous to
+                                                       ``clk_core`` and ``clk_axi``
+============  =========  ============  ==============  ====================================
 
-The block times ``clk_axi`` as a clock generated from ``clk_core``, so the
-divider and the two clock routes to the block must be balanced as for one
-clock. In shift mode all three clocks run at 200 MHz. ``clk_core`` and
-``clk_ni`` must run while any reset is asserted and released, because the
-flush handshake between the two domains runs on both clocks.
+``clk_axi`` is divided from ``clk_core`` outside the block, and the block times
+every path between the two as synchronous. The divider and the two clock
+routes to the block must therefore be balanced as for one clock, with the
+rising edges of both clocks aligned at the pins. Inside the block the tree of
+``clk_axi`` is delayed at its root so that its registers meet the partitions'
+registers.
+
+``clk_core`` and ``clk_ni`` meet only in the two network FIFOs and the reset
+handshake, both through two-stage synchronizers. These crossings are bounded
+by a maximum delay of 0.909 ns without clock latency, so that the bits of a
+Gray-coded pointer keep their order, and have no hold check. The die needs no
+phase relation between the two clocks.
+
+Setup and hold are checked at SS (0.63 V, 100 C) and FF in both modes, with
+5% derates early and late. The list table and the FIFO register files have only
+typical views and take 10% each way.
+
+In shift mode the three clocks run at 200 MHz (5 ns) with the same
+uncertainties. The constraints define each on its own port with one waveform,
+so the tester must drive the three clock pins in phase.
+
+The block's clock arrival at SS is given below, from
+``build/despina_rge/final/summary.txt`` of the r05 layout, and the tree through
+the hierarchy from r06. The port budgets count from the mean arrivals.
+
+=======================================  =================  ==========
+sinks                                    arrival (ps)       mean (ps)
+=======================================  =================  ==========
+``clk_core``, the four partition pins    87.1 to 87.5
+``clk_core``, partition registers        353.9 to 409.1     381.5
+``clk_core``, top registers (3,252)      365.9 to 387.6     375.0
+``clk_axi``, registers (113)             395.2 to 397.3     396.4
+``clk_ni``, registers (539)              109.9 to 114.7     111.9
+=======================================  =================  ==========
+
+The insertion of ``clk_core`` to its latest sink is 401.2 ps at SS, 312.5 ps
+at TT and 268.5 ps at FF, and its skew over every sink 45.2 ps at SS and
+49.1 ps at FF (r06), against the specification's limits of 595 ps and 100 ps
+(*Despina-RGE Specification*, section Clock tree).
+
+
+Port budgets and loads
+======================
+
+The delays outside the block are given against the clock of each port. They
+count from the mean arrival of that clock at the block's registers, as listed
+under Clocks, and not from the clock pin. The cluster's registers at the
+requester ports must therefore be clocked close to that arrival for the
+0.36 ns to hold, and the registers of the network and of the register port
+likewise.
+
+==================================  ============  ==================  ============
+ports                               clock         outside, max / min  output load
+==================================  ============  ==================  ============
+``req*``, ``rsp*``                  ``clk_core``  0.36 / 0 ns         5 fF
+``ni_*``                            ``clk_ni``    0.45 / 0 ns         10 fF
+``axi_*``                           ``clk_axi``   1.0 / 0 ns          10 fF
+``scan_in``, ``scan_out`` 0 to 17   ``clk_core``  0.1 / 0 ns          5 fF
+``scan_in``, ``scan_out`` 18        ``clk_ni``    0.1 / 0 ns          5 fF
+``scan_in``, ``scan_out`` 19        ``clk_axi``   0.1 / 0 ns          5 fF
+every port, shift mode              its domain    2.0 / 0 ns          as above
+==================================  ============  ==================  ============
+
+The requester budget is short because the cluster abuts. Every input is
+driven by a BUFx4_ASAP7_75t_R in the constraints. The scan ports are held
+still by the tester in functional mode, so their budget covers only the wire
+to the east edge. ``ni_engine_id`` is timed with the other network inputs.
+
+The three resets have no input delay. Each is bounded by a maximum delay of
+0.909 ns from its pin, without clock latency, and has no hold check. ``scan_en`` and ``test_mode`` are held by case analysis in each
+mode and are not timed.
+
+The partition's own ports are budgeted from the top's (*Despina-RGE
+Specification*, section Timing at the partition boundary). The figures below
+are those of the partition's functional constraints, with a period of
+0.909 ns and the same uncertainties as ``clk_core``.
+
+========================================================================  =========  ============  ===========
+partition ports                                                           direction  outside, max  output load
+========================================================================  =========  ============  ===========
+``req_*``, ``rsp_*``                                                      both       0.42 ns       5 fF
+``rst_n``, ``lst_ready``, ``val_*``, ``cfg_*``, ``scan_in``               in         0.55 ns
+``lst_*``, ``rel_*``, ``val_credit``, ``evt_*``, ``sts_*``, ``scan_out``  out        0.55 ns       35 fF
+every port, shift mode                                                    both       2.0 ns        as above
+========================================================================  =========  ============  ===========
+
+The 0.42 ns of the requester ports is the top's 0.36 ns with 60 ps for the
+top's wire and port buffer. The 0.55 ns of the top-facing ports covers the
+top's register, its repeaters and the wire along the strip. The top's layout
+flow adds a repeater next to the channel for any partition output that drives
+more than 34 fF on extracted wires, and ``make partition-loads`` checks the
+routed top against the 35 fF.
 
 
 Resets
@@ -59,8 +184,10 @@ Each reset is active low, asserted asynchronously and released synchronously
 inside the block. The three resets are independent, and each can be asserted
 alone at any time, in traffic. A reset pulse of any length is enough while its
 clock runs, because the synchronizer holds its output low for at least two
-cycles. At power-up all three are asserted with the clocks running and can be
-released in any order.
+cycles. ``clk_core`` and ``clk_ni`` must run while any reset is asserted and
+released, because the flush handshake between the two domains runs on both
+clocks. At power-up all three resets are asserted with the clocks running and
+can be released in any order.
 
 ==============  ======================================================================
 reset           effect seen from outside
@@ -78,10 +205,13 @@ reset           effect seen from outside
 The requesters must treat a core reset as the end of their outstanding
 requests. A request transferred at the first ``clk_core`` edge after the
 assertion of ``rst_core_n`` is lost with them, so the requesters should be held
-in reset with the block. The block needs no order among the releases.
+in reset with the block. The block needs no order among the releases. The
+behaviour of each reset is specified in *Despina-RGE Specification*, section
+Resets.
 
 ``test_mode`` bypasses the reset synchronizers for scan test and is tied low in
-functional operation.
+functional operation. While the chains shift, the tester holds all three
+resets high.
 
 
 Network assumptions
@@ -109,43 +239,209 @@ static input in the ``clk_ni`` domain and no reset affects it. Two engines must
 not have the same number.
 
 
+Scan
+====
+
+The block is full scan with 20 chains. ``scan_en`` high shifts the chains and
+opens every clock gate, and ``test_mode`` high bypasses the reset
+synchronizers. Each chain is clocked by one clock only, and runs from
+``scan_in[n]`` to ``scan_out[n]`` without inversion. The chains of partition k
+leave the block on ports 4k to 4k + 3.
+
+===============  ============  ======  ==============  ============
+scan ports       clock         chains  flops a chain   stitched in
+===============  ============  ======  ==============  ============
+0 to 3           ``clk_core``  4       2,113           ``u_part0``
+4 to 7           ``clk_core``  4       2,113           ``u_part1``
+8 to 11          ``clk_core``  4       2,113           ``u_part2``
+12 to 15         ``clk_core``  4       2,113           ``u_part3``
+16, 17           ``clk_core``  2       1,607           top
+18               ``clk_ni``    1       507             top
+19               ``clk_axi``   1       111             top
+===============  ============  ======  ==============  ============
+
+The lengths are traced through the r05 layout by the top's scan shift
+simulation (``make check-scan-top``, ``build/checks/scan_top/chains.log``),
+37,640 flops in all. Its 50-bit pattern passed through every chain with no bit
+wrong. Ordering the partition's chains by clock gate left their lengths and
+ports as they were (r08). The longest chain sets the load time, 2,113 shift
+cycles or 10.6 us at 200 MHz.
+
+The macros and the synchronizers' flip-flops with asynchronous reset are
+outside the chains, and no chain ends on the first stage of a synchronizer. Only shift is
+constrained and simulated. No capture constraints and no test patterns are
+delivered.
+
+
 Power
 =====
 
 The block has one supply, VDD, and its ground, VSS, for the logic and the
-macros. Its power mesh is on M8 and M9 and must be fed by the die's bump pads,
-each rail's on a 50 um grid. The static IR-drop limit is 2.5% per rail for the
-block, of which 0.5% is inside a partition and 2.0% at the top level. The
-die's drop above the bumps is not part of these figures.
+macros. It draws 301.5 mW at TT on the bench workload (r05), an estimate
+because the macros have typical-only power views. Its supply pins are the M9 straps of its mesh. M8 carries horizontal
+straps of the same width and pitch inside the block and is obstructed in the
+abstract.
+
+======  =====  ==========  =====  =====  ======================  ==================
+rail    layer  direction   width  pitch  first and last centre   extent in y
+======  =====  ==========  =====  =====  ======================  ==================
+VDD     M9     vertical    1 um   4 um   x 6.08 to 622.08 um     1.071 to 153.909
+VSS     M9     vertical    1 um   4 um   x 4.08 to 620.08 um     1.071 to 153.909
+======  =====  ==========  =====  =====  ======================  ==================
+
+Each rail has 155 straps. The mesh is fed from bump pads of 16 um on a 50 um
+grid. The two rails share the pad columns and are offset by half a pitch in y,
+so that both have pads over the FIFO register files at the east edge. The
+grid stage of the top places them from the bump offsets of the layout
+settings and writes them out, and ``make signoff/despina_rge_bumps.toml``
+copies the source points for the sign-off analysis. Every M9 strap of a rail
+under one of its pads is fed at the pad's middle and at both its ends.
+
+======  ====  ===========================  ===================================
+rail    pads  pad centres, x (um)          pad centres, y (um)
+======  ====  ===========================  ===================================
+VDD     39    12.5 to 612.5, every 50      12.5, 62.5, 112.5
+VSS     39    12.5 to 612.5, every 50      37.5, 87.5, 137.5
+======  ====  ===========================  ===================================
+
+The die's bumps must land on these positions, or the drop figures below no
+longer apply. Each rail has 468 source points.
+
+The static IR-drop limit is 2.5% per rail. The drops of the two levels add, so
+0.5% is given to a partition and 2.0% to the top level (*Despina-RGE
+Specification*, section IR drop). The die's drop above the bumps is not part of
+these figures. The analyses below run at 0.70 V and give the drop in percent
+of that supply.
+
+=======================================================  =====  =====  =====  ========
+analysis                                                 VDD    VSS    limit  run
+=======================================================  =====  =====  =====  ========
+partition alone, sign-off command                        0.20%  0.20%  0.5%   r04
+top, sign-off command, at the partitions' load nodes     2.94%  2.31%  2.0%   r05
+top, sign-off command, at every other node               1.67%  1.53%  2.0%   r05, r09
+whole die (``make ir-die``), the top's cells and macros  1.67%  1.53%  2.0%   r09
+whole die (``make ir-die``), the worst partition cell    0.96%  0.98%  2.5%   r09
+=======================================================  =====  =====  =====  ========
+
+The whole-die analysis places every partition's cells and grid in the top's
+grid and draws 301.5 mW in all, with the partitions' powers from their own
+bench workload and the specification's macro figures. Its worst figure at the
+top is 11.69 mV, which is 1.86% of the SS supply of 0.63 V and still inside
+the top's share. The command's figure at the partitions is a limit of its
+model of a hardened block and is listed as open.
+
+
+Derived kit
+===========
+
+The kit-update ECO was made against a derived kit. It is built from the
+installed ASAP7 platform by ``make kit-eco`` into ``build/kit_eco`` and is not
+kept in the repository. It contains:
+
+* the ban list of 86 cells, the AOI and OAI cells of five or more inputs in the
+  L, R, SL and SRAM flavours, and BUFx2_ASAP7_75t_SL and INVxp33_ASAP7_75t_SL,
+  with the same list as dont_use patterns (``ban_list.txt``, ``dont_use.txt``),
+* the kit's standard-cell Liberty for SS, TT and FF with the banned cells
+  marked dont_use (``lib/NLDM/``),
+* the layer and wire RC and the extraction rules with the capacitance of M2 to
+  M5 raised by 12% and every other figure unchanged (``setRC_eco.tcl``,
+  ``rcx_eco.rules``), and their comparison with the kit's (``rc_compare.txt``).
+
+The derivation and its checks are recorded in r07 and specified in
+*Despina-RGE Specification*, section Kit-update ECO. The SRAM and register-file
+views are the kit's own in both designs.
+
+In the ECO design, the standard cells of the Liberty at each corner come from
+the derived Liberty, and the SPEF is extracted with the derived rules. The
+block's timing models are written with the partition's ECO models in place. The netlist,
+GDS and LEF come from the ECO layouts, which were repaired on the derived kit.
+The SDC files are the same as those of the signed-off design. A die that takes
+the ECO views should be timed with the derived kit as well.
+
+The ECO moved no partition pin and no macro (r07, section Checks on the ECO
+layouts). The abstracts built for the two designs are equal byte for byte at
+both levels, so the pin map, the supply pins and the bump plan above apply to
+both.
 
 
 Hand-off views
 ==============
 
-================  ====================================================================
-view              contents
-================  ====================================================================
-GDS               merged layout of the block with the four partitions
-LEF               abstract of the block, with pins and the M1 to M7 obstructions and
-                  M8 and M9 supply pins
-Liberty           timing views of the block at SS (0.63 V, 100 C), TT and FF
-netlist           Verilog netlist of the top with the partition as a module, and of
-                  the partition
-SPEF              parasitics of the top and of the partition, per corner
-SDC               constraints of the top in functional mode and in shift mode
-================  ====================================================================
+``make views`` builds the views of the signed-off design, and ``make
+views-eco`` those of the ECO design, which it first builds from the signed-off
+databases. Each level has its own folder.
 
-All views are built by the Makefile from the repository. The timing views are
-written from constraints without the driving cells of the slow library, so the
-cluster's own drivers apply.
+==================  ===================================  =======================================
+design              partition                            block
+==================  ===================================  =======================================
+signed off          ``build/rge_partition/views``        ``build/despina_rge/views``
+ECO                 ``build/rge_partition_eco/views``    ``build/despina_rge_eco/views``
+==================  ===================================  =======================================
+
+Each folder holds the files below, where ``DESIGN`` is ``rge_partition`` or
+``despina_rge`` and ``CORNER`` is SS (0.63 V, 100 C), TT (0.70 V, 25 C) or FF
+(0.77 V, 0 C).
+
+=========================================  =====================================================================================
+file                                       contents
+=========================================  =====================================================================================
+``DESIGN.gds``                             merged layout without date stamps, the block's with the four partitions in place
+``DESIGN.lef``                             abstract with the signal pins, the supply pins and the obstructions
+``DESIGN_CORNER.lib``                      timing model of the functional mode at the corner
+``DESIGN.v``                               netlist without fill cells
+``DESIGN_CORNER.spef``                     parasitics of the level's own wires at the corner
+``DESIGN.func.sdc``, ``DESIGN.shift.sdc``  constraints of the functional and the shift mode
+``DESIGN_CORNER.sdc``                      functional constraints from which the timing model was written, without driving cells
+``manifest.txt``                           name, size and SHA-256 of every file above
+=========================================  =====================================================================================
+
+The block's netlist and SPEF hold the top level only, with each partition as an
+instance of ``rge_partition``. A flat netlist or flat parasitics need the
+partition's netlist and its SPEF for each of the four instances. The timing
+models cover only the functional mode and are written without driving cells,
+so the die's own drivers apply. Shift-mode timing at the die needs the
+netlists, the SPEF and the shift constraints.
+
+No view is committed. The netlists, GDS and SPEF are rebuilt from the
+repository, and the release record lists each file of the manifests with its
+size and checksum, so that a rebuilt view can be compared with the released
+one. The GDS carries no date stamp and its checksum does not change with the
+time of the build.
 
 
 The partition at the top
 ========================
 
 ``rge_partition`` is hardened once and placed four times, with ``u_part0`` and
-``u_part2`` in R0 and ``u_part1`` and ``u_part3`` in MY, from west to east. The
-top takes its LEF, its Liberty for each corner and its netlist, and its SPEF
-for flat timing at sign-off. The partition takes no parameter override at the
-top. Its pins and macros are not moved by the kit-update ECO, so the top's
-routing to the partitions stays valid across it.
+``u_part2`` in R0 and ``u_part1`` and ``u_part3`` in MY, from west to east. Its
+outline is 132.084 x 147 um. Its requester pins and ``rst_n`` are on its south
+edge on M5, its top-facing buses and test pins on its north edge on M5, and
+its ``clk`` pin on its east edge on M4. Its supply pins are 44 M5 straps a
+rail at a pitch of 2.976 um, which the top joins to its M8 straps with via
+stacks.
+
+The top takes the partition's LEF, its Liberty for each corner and its
+netlist, and its SPEF for flat timing at sign-off. The partition takes no
+parameter override at the top. Its pins and macros are not moved by the
+kit-update ECO, so the top's routing to the partitions stays valid across it.
+
+
+Open items
+==========
+
+The block is not signed off. These items stand open in the pending list of
+the sign-off configurations, or are left unchecked by the sign-off runs:
+
+* The sign-off command reads a static drop of 2.94% on VDD and 2.31% on VSS at
+  the top against the top's 2.0% (r05). Its analysis loads each partition's
+  whole current at one node in the middle of each of its supply straps, which
+  the layout does not do. The whole-die analysis (``make ir-die``) stands in
+  and passes at every node (r09).
+* The 8-cycle bound of the head-of-order latency at the partition's ports is a
+  goal that the sign-off command cannot take from the partition's own bench.
+  That bench (``make partition-bench``) stands in and reads 5 cycles on an idle
+  return path, as the pending list records.
+* DRC runs on a sample of windows, 42 of 210 in the partition (r04) and 202 of
+  1,008 at the top (r05).
+* The SRAM and register-file macros have typical-only views, so the slack of
+  their paths, the power and the IR-drop figures are estimates.

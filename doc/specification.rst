@@ -605,6 +605,24 @@ block cells                     111,000    4 x 25,000 + 11,000
 macros                          41         4 x 8 + 9
 ==============================  =========  ==============================
 
+Placement adds clock tree, hold, repair and port buffers, the scan-enable tree
+and tie cells to the synthesized cells. The planned placed counts below are
+taken from the routed layouts of both levels (runs r10 and r11, the counts by
+class in run r08), and leave out fill, decap, taps and macros.
+
+==============================  =========  ==============================
+item                            placed     synthesized
+==============================  =========  ==============================
+partition cells                 32,000     24,942
+top cells, without partitions   24,100     15,059
+block cells                     152,000    114,800
+==============================  =========  ==============================
+
+Hold buffers are the largest added class: the partition's scan chains are
+stitched clock gate by clock gate, so that few shift paths cross between clock
+leaves, and the SRAM inputs need about 50 ps of hold at every corner. The
+kit-update ECO adds hold buffers on top of these counts (see Kit-update ECO).
+
 The bucket count moves the size most. It is planned at 32. The bucket and tag
 macros hold 2 x NUM_BUCKETS x 8 words, so the kit's 256-word macros bound the
 count to between 16 and 32. A first synthesis above the estimate at 32 moves
@@ -893,14 +911,21 @@ Kit-update ECO
 ==============
 
 After the first sign-off the foundry's late release bans some cells and raises
-wire capacitance. Build scripts derive the changed kit from the installed one:
+wire capacitance. ``make kit-eco`` derives the changed kit from the installed
+one into ``build/kit_eco``, and nothing of it is kept in the repository:
 
-* Liberty copies of each corner without the banned cells. These are the AOI
-  and OAI cells of five or more inputs in all threshold flavours (AOI221,
-  AOI222, AOI311, AOI32, AOI321, AOI322, AOI33, AOI331, AOI332, AOI333 and the
-  OAI cells of the same shapes, 20 types and 60 cells), and the weakest SLVT
-  buffer and inverter, BUFx2_ASAP7_75t_SL and INVxp33_ASAP7_75t_SL.
-* Extraction rules and wire settings with 12% more capacitance on M2 to M5.
+* The ban list, found in the Liberty. It holds 86 cells: the AOI and OAI cells
+  of five or more input pins (AOI221 in two sizes, AOI222, AOI311, AOI32,
+  AOI321, AOI322, AOI33, AOI331, AOI332, AOI333 and the OAI cells of the same
+  shapes, 21 types) in the L, R, SL and SRAM flavours, and the weakest SLVT
+  buffer and inverter, BUFx2_ASAP7_75t_SL and INVxp33_ASAP7_75t_SL, taken from
+  the drive in the cell names.
+* Liberty of every corner and flavour with the banned cells marked dont_use.
+  They stay in the files so that the signed-off databases still link.
+* The flow's layer RC and the extraction rules with the capacitance of M2 to
+  M5, to ground and coupling, multiplied by 1.12 and the other layers
+  unchanged. ``make kit-eco`` compares the derived files with the kit's layer
+  by layer and fails on any other ratio.
 
 =====  ========================  ========================
 layer  capacitance, kit (fF/um)  capacitance, derived
@@ -911,22 +936,27 @@ M4     0.1894                    0.2122
 M5     0.1716                    0.1922
 =====  ========================  ========================
 
-An ECO script on each signed-off database replaces each banned instance by
-allowed cells, repairs timing under the new capacitance and routes the changed
-nets incrementally. It moves no partition pin and no macro. The rise falls
-hardest on the top's long buses on M6 and M7 where they drop to M5 at the
-partition pins, and on the partitions' M2 to M5 wiring. The 25% SLVT limit
-bounds the drive that can be added, so the repair sizes and buffers first and
-swaps threshold last.
+The ECO is a stage on each signed-off routed database (``make eco``), the
+partition first and then the top on the partition's ECO views. It replaces each
+banned instance by allowed cells of the same function, legalizes only the
+changed cells with macros and pins fixed, repairs on parasitics extracted with
+the derived rules until each corner meets the margins of the base flow (12 ps
+of hold, the base setup margin, and slew with 10% to spare), routes the
+changed nets incrementally, fills and streams the GDS and views. The base
+flow, RTL and constraints are unchanged, so ``make`` still rebuilds the
+signed-off design. The 25% SLVT limit bounds the drive that can be added, so
+the repair sizes and buffers and leaves the threshold alone.
 
 Each ECO sign-off configuration has the same limits as the first sign-off,
-uses the derived corners and carries a frozen table. Two results are measured:
+uses the derived corners and carries a frozen table that keeps the ports, pin
+shapes, pin order, outline and clock tree of the signed-off layout. Two
+results are measured by own checks (``make check-banned check-frozen-macros``):
 
 ======================================  ==========  ==============
 result                                  target      measured
 ======================================  ==========  ==============
-banned instances at every level         0           not yet run
-partition pins and macro placements     unchanged   not yet run
+banned instances at every level         0           @BANNED@
+partition pins and macro placements     unchanged   @FROZEN@
 ======================================  ==========  ==============
 
 
