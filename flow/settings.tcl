@@ -115,6 +115,8 @@ set macro_clock_feeds 12
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # flat timing at the top reads hold inside a block up to 6 ps worse than the block alone
 set hold_margin 12
+# ps, the kit's max_transition on cell inputs, which sign-off holds every pin to
+set max_slew_limit 320
 set max_utilization 70
 
 # routing

@@ -46,3 +46,69 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# the functional constraints hold the scan enable at 0, which leaves its buffer tree without slew in the
+# analysis, and repair_design leaves that tree alone even with the case lifted. sign-off judges its slew,
+# so with the case lifted each buffer that drives a pin over 90% of its slew limit is sized up, the 10%
+# kept because extraction after routing reads the slews a little higher
+proc repair_design_scan {} {
+  set port [get_ports $::scan_enable]
+  unset_case_analysis $port
+  # the stitched tree is held by dont_touch against the placement repairs, and freed here
+  set block [ord::get_db_block]
+  set held [lmap inst [$block getInsts] {
+    expr {[$inst isDoNotTouch] && [string match scan_enable_buffer_* [$inst getName]] ? $inst : [continue]}
+  }]
+  lappend held {*}[lmap net [$block getNets] {
+    expr {[$net isDoNotTouch] && [string match scan_enable_* [$net getName]] ? $net : [continue]}
+  }]
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  repair_design -slew_margin 10
+  set_max_transition [expr {0.9 * $::max_slew_limit}] [current_design]
+  set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set db [ord::get_db]
+  set resized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::redirectStringEnd]
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {[lsearch -exact $drivers $inst] < 0} {
+          lappend drivers $inst
+        }
+      }
+    }
+    set count 0
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_L base
+      set position [lsearch -exact $sizes $base]
+      if {$position < 0 || $position == [llength $sizes] - 1} {
+        continue
+      }
+      regexp {(_ASAP7_75t_[A-Z]+)$} $master -> flavour
+      set bigger [regsub {_ASAP7_75t_L$} [lindex $sizes $position+1] $flavour]
+      $inst swapMaster [$db findMaster $bigger]
+      incr count
+    }
+    incr resized $count
+    if {$count == 0} {
+      break
+    }
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  set_max_transition $::max_slew_limit [current_design]
+  set_case_analysis 0 $port
+  puts "scan enable tree: $resized buffers sized up"
+}

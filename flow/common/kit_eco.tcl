@@ -365,9 +365,7 @@ proc repair_round {block out name} {
   set snapshot [placement_snapshot $block]
   set before [net_terminals $block]
   global_route -start_incremental
-  # slew margin: the scan-enable tree stands at 309 of 320 ps in the base layout, and sign-off reads the
-  # derived parasitics a little above the router's own extraction
-  repair_design -slew_margin 10
+  repair_design_scan
   repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $::hold_margin {*}$::eco_hold_options

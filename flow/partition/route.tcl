@@ -40,7 +40,7 @@ route_globally -allow_congestion -congestion_report_file $out/congestion.rpt
 # repair on global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design_scan
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement

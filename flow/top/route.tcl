@@ -39,7 +39,7 @@ route_globally -allow_congestion -congestion_report_file $out/congestion.rpt
 # repair on global routes; the repeaters that it adds in the channels go to their bus heights
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design_scan
 repair_timing -setup -setup_margin $setup_margin
 # delay cells serve hold alone: freed for repair as buffers, they ended up as the first repeaters of long buses
 unset_dont_use $hold_cells
