@@ -248,7 +248,8 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
        functional hold, port buffers, the scan-enable tree, ties) are called
        for and stay. The specification's planned counts follow the run.
      - ``make cell-classes``, run r08
-     - partition 31,975 and top 24,105 placed cells (r10, r11)
+     - partition 31,945 and top 23,615 placed cells (r10, r11), from
+       36,327 and 26,592
    * - C5
      - One partition output drove 30.8 fF against the 30 fF that the
        partition is closed with, and an own check on the routed top found 15

@@ -613,9 +613,9 @@ class in run r08), and leave out fill, decap, taps and macros.
 ==============================  =========  ==============================
 item                            placed     synthesized
 ==============================  =========  ==============================
-partition cells                 32,000     24,942
-top cells, without partitions   24,100     15,059
-block cells                     152,000    114,800
+partition cells                 32,000     24,967
+top cells, without partitions   23,600     15,059
+block cells                     151,600    114,900
 ==============================  =========  ==============================
 
 Hold buffers are the largest added class: the partition's scan chains are
@@ -952,12 +952,12 @@ uses the derived corners and carries a frozen table that keeps the ports, pin
 shapes, pin order, outline and clock tree of the signed-off layout. Two
 results are measured by own checks (``make check-banned check-frozen-macros``):
 
-======================================  ==========  ==============
+======================================  ==========  ====================
 result                                  target      measured
-======================================  ==========  ==============
-banned instances at every level         0           @BANNED@
-partition pins and macro placements     unchanged   @FROZEN@
-======================================  ==========  ==============
+======================================  ==========  ====================
+banned instances at every level         0           0 (r12, r13)
+partition pins and macro placements     unchanged   unchanged (r12, r13)
+======================================  ==========  ====================
 
 
 Protocol rules from model checking

@@ -13,7 +13,7 @@ Counting
 ``make -f tools/cell_classes.mk cell-classes`` runs ``scripts/cell_classes.tcl``
 on ``place/place.odb``, ``cts/cts.odb``, ``route/route.odb`` and
 ``final/LEVEL.odb`` of each level, reading the databases with the router, and
-writes one table a level to ``build/h5/cell_classes/LEVEL.txt``. A cell is
+writes one table a level to ``build/cell_classes/LEVEL.txt``. A cell is
 classed by its master first (macro, fill, decap, tap or end cap, tie, clock
 gate), then by the name that the step gave it, and else as synthesis logic when
 its name stands in the level's synthesized netlist. A hold buffer is classed by
@@ -116,9 +116,8 @@ the repair on global routes added the rest.
 
 The fix orders each chain by clock gate. Within each half of a chain the gates
 are visited in the serpentine order of their centres, and each gate's flops in
-the serpentine order of their places (patch ``01_stitch_by_clock_gate.patch``
-on ``flow/partition/scan_stitch.tcl``). Chain lengths (2,113 flops) and ports
-stay as they were. The trial ran in ``build/h5/rge_partition_stitch`` from the
+the serpentine order of their places (``flow/partition/scan_stitch.tcl``). Chain lengths (2,113 flops) and ports
+stay as they were. The trial ran in a scratch build from the
 scan stitch to the final stage, and an unchanged copy of the flow, run the same
 way, reproduced the base's global route exactly.
 
@@ -183,9 +182,8 @@ These buffers guard nets over the partitions against coupling noise, which no
 sign-off limit asks for (the partitions route no higher than M5, and the
 sign-off checks slew, capacitance and timing). The router's own setting that
 ends these cures goes in a hook under ``tools/``, which the top's route stage
-sources (patch ``02_top_noise_cures_off.patch``). The trial ran the top's route
-stage to global routing from the base's clock tree database, in
-``build/h5/despina_rge_noise``.
+sources. The trial ran the top's route stage to global routing from the base's
+clock tree database, in a scratch build.
 
 ==================================  =========  =========
 figure at global route              base       trial
@@ -199,20 +197,43 @@ hold, worst (ps)                    +11.6      +11.0
 
 The top loses 2,731 cells (10.3%) for 9.1 ps of setup.
 
-Sizes for the specification
----------------------------
+After the recoveries
+--------------------
 
-With both fixes, a partition holds 32,368 placed cells at the final stage and
-the top about 23,900 of its own at global route, about 153,300 in all against
-171,900 now.
+Both changes went into the flow, together with the 35 fF budget of the
+partition's top-facing outputs and the scan-enable repair (r10, r11). The
+counts of the layouts that ``make signoff`` built at commit d147f9b, final
+stage:
+
+===================================================  =========  =========  =========  =========
+class                                                partition  partition  top        top
+                                                     r04        r10        r05        r11
+===================================================  =========  =========  =========  =========
+logic from synthesis, without flops and clock gates  16,101     16,167     10,994     11,023
+flops and clock gates from synthesis                 8,554      8,554      3,941      3,941
+clock tree buffers                                   695        656        177        158
+hold buffers, scan data inputs only                  4,894      629        810        558
+hold buffers, other functional loads                 2,115      2,190      1,154      1,565
+hold buffers, macro inputs only                      1,255      1,000      843        629
+setup repair buffers and logic                       1,227      1,294      350        124
+slew, fanout and long-wire repair buffers            314        285        4,672      1,953
+port buffers                                         610        610        1,092      1,092
+bus repeaters                                        0          0          1,900      1,911
+scan-enable tree, chain end drivers                  550        548        4          4
+tie cells                                            12         12         655        657
+placed cells                                         36,327     31,945     26,592     23,615
+===================================================  =========  =========  =========  =========
+
+The block holds 4 x 31,945 + 23,615 = 151,395 placed cells, against 171,900
+in the first pass and 111,000 in the plan. The specification's Size section
+now plans 32,000 a partition and 23,600 for the top's own cells. The
+kit-update ECO adds 852 cells a partition and 1,113 at the top (r12, r13).
 
 Not run
 -------
 
-The top's trial stopped at global routing, and no sign-off check ran on either
-trial. The top was not rerun on the trial partition's views. The top's own
-chains were not stitched by clock gate, although 810 of its hold buffers drive
-SI pins alone. Other classes were read but not changed: the 1,255 hold buffers
-into the partition's SRAM inputs, the 546 scan enable buffers (fanout 24 with
-``BUFx4``), the port buffers (610 and 1,092) and the top's 655 tie cells, one a
-load.
+The top's own chains were not stitched by clock gate, although 558 of its
+hold buffers drive SI pins alone. Other classes were read but not changed: the
+1,000 hold buffers into the partition's SRAM inputs, which the SRAMs' hold
+needs, the 546 scan-enable buffers, the port buffers (610 and 1,092), and the
+top's 657 tie cells, one a load.

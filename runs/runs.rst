@@ -14,10 +14,22 @@ r03   despina_rge            placement    +52.1      0         not run    584 (t
 r04   rge_partition          sign-off     +42.1      0         +8.3       0            pass      19,416 die   r04_partition_signoff
 r05   despina_rge            sign-off     +76.6      0         +10.6      0            pass      96,816 die   r05_top_signoff
 r06   both, flat             routed       +48.1      0         +6.7       --           --        --           r06_flat_timing
+r07   kit                    derived kit  --         --        --         --           --        --           r07_derived_kit
+r08   both                   cell counts  --         --        --         --           --        --           r08_cell_classes
 r09   both, flat             routed       --         --        --         --           --        --           r09_top_ir
+r10   rge_partition          sign-off     +34.5      0         +10.4      0            pass      19,416 die   r10_partition_signoff
+r11   despina_rge            sign-off     +65.0      0         +7.7       0            pass      96,816 die   r11_top_signoff
+r12   rge_partition, ECO     sign-off     +28.9      0         +13.9      0            pass      19,416 die   r12_partition_eco
+r13   despina_rge, ECO       sign-off     +36.6      0         +12.8      0            pass      96,816 die   r13_top_eco
+r14   all four               release      --         --        --         --           --        --           r14_release
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
+
+r10 to r13 come from one ``make signoff`` from a clean clone of commit
+d147f9b, and all four read SIGNOFF OPEN with only ``tool:`` rows open (the
+top's IR figure and the partition-port latency goal). r07 to r09 are records
+of the derived kit, the cell counts by class and the top's IR analysis.
 
 r04 and r05 give the sign-off command's slack (setup at SS, hold at FF, functional
 mode). r04 is SIGNOFF PASS; r05 is SIGNOFF OPEN, with the IR drop check listed in
