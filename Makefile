@@ -93,6 +93,15 @@ signoff/despina_rge_bumps.toml: $(TOP_BUILD)/pdn/pdn.odb
 run-pictures: $(PNR_BUILD)/final/$(PNR_DESIGN).png $(TOP_BUILD)/final/$(TOP_DESIGN).png
 	convert $(PNR_BUILD)/final/$(PNR_DESIGN).png -resize 600x -colors 64 runs/images/$(PNR_DESIGN)_final.png
 	convert $(TOP_BUILD)/final/$(TOP_DESIGN).png -resize 1400x -colors 64 runs/images/$(TOP_DESIGN)_final.png
+	convert $(TOP_BUILD)/final/$(TOP_DESIGN).png -resize 700x -colors 64 runs/images/$(TOP_DESIGN)_final_small.png
+	PICTURE_DEF=$(abspath $(ECO_PARTITION_BUILD)/final/rge_partition.def) \
+	  PICTURE_PNG=$(abspath $(ECO_PARTITION_BUILD)/final/rge_partition.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(ECO_PARTITION_BUILD)/final/picture.log 2>&1
+	PICTURE_DEF=$(abspath $(ECO_TOP_BUILD)/final/despina_rge.def) PICTURE_PNG=$(abspath $(ECO_TOP_BUILD)/final/despina_rge.png) \
+	  PNR_ABSTRACT=$(abspath $(ECO_PARTITION_BUILD)/views) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(ECO_TOP_BUILD)/final/picture.log 2>&1
+	convert $(ECO_PARTITION_BUILD)/final/rge_partition.png -resize 600x -colors 64 runs/images/rge_partition_eco_final.png
+	convert $(ECO_TOP_BUILD)/final/despina_rge.png -resize 1400x -colors 64 runs/images/despina_rge_eco_final.png
 
 # every level from a clean checkout to GDS, the kit-update ECO of each, the sign-off command on all four
 # configurations, then the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release
@@ -123,10 +132,20 @@ signoff-own: pnr-check pnr-check-faults top-check top-check-faults checks check-
 # the ECO's own results: no banned cell, macros and partition pins in place, the derived kit as specified,
 # and flat timing and the clock through the hierarchy on the ECO levels with the derived parasitics
 signoff-own-eco: kit-eco kit-eco-faults check-banned check-banned-faults check-frozen-macros check-frozen-macros-faults \
-	eco-faults flat-timing-eco views-eco
+	eco-faults flat-timing-eco ir-die-eco views-eco
 	$(MAKE) partition-loads LOADS_BUILD=build/loads_eco LOADS_DEF=$(ECO_TOP_BUILD)/final/despina_rge.def \
 	  LOADS_SPEF=$(ECO_TOP_BUILD)/final/despina_rge.spef LOADS_VIEWS=$(ECO_PARTITION_BUILD)/views
 	$(MAKE) worst-paths WORST_LEVELS="rge_partition_eco despina_rge_eco" WORST_BUILD=build/worst_paths_eco
+
+# the whole-die drop of the ECO design, fed by the ECO levels' sign-off runs under the base names
+.PHONY: ir-die-eco
+ir-die-eco: eco
+	mkdir -p build/signoff_eco_names
+	ln -sfn ../signoff/despina_rge_eco build/signoff_eco_names/despina_rge
+	ln -sfn ../signoff/rge_partition_eco build/signoff_eco_names/rge_partition
+	$(MAKE) ir-die CHECKS_BUILD=build/checks_eco IR_SIGNOFF=build/signoff_eco_names \
+	  IR_TOP_DEF=$(ECO_TOP_BUILD)/final/despina_rge.def IR_PARTITION_DEF=$(ECO_PARTITION_BUILD)/final/rge_partition.def \
+	  PARTITION_VIEWS=$(ECO_PARTITION_BUILD)/views
 
 .PHONY: flat-timing-eco
 flat-timing-eco: eco
