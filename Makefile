@@ -123,7 +123,7 @@ signoff-partition-eco: pnr-final kit-eco eco-partition
 signoff-top-eco: top-final kit-eco eco-top signoff/despina_rge_bumps.toml
 	signoff run signoff/despina_rge_eco.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-own: pnr-check pnr-check-faults top-check top-check-faults checks check-scan-top check-scan-top-faults \
+signoff-own: views-extras pnr-check pnr-check-faults top-check top-check-faults checks check-scan-top check-scan-top-faults \
 	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-die ir-die-faults \
 	partition-loads partition-loads-faults bench-latency bench-latency-fault bench-latency-unmatched \
 	partition-bench partition-bench-stages partition-bench-unmatched \

@@ -51,6 +51,23 @@ pin comparison from ``make check-banned check-frozen-macros``, which fail on
 r10's layout (three banned instances) and on a copy with one moved macro or
 one moved pin.
 
+Worst paths
+-----------
+
+From ``make worst-paths`` on this run's outputs, func mode:
+
+======  =====  =====  =============================================  ==============================================  ==========  =====  ========
+Corner  Check  Group  Startpoint                                     Endpoint                                        Slack (ps)  Cells  Wire (%)
+======  =====  =====  =============================================  ==============================================  ==========  =====  ========
+SS      setup  clk    ``val_valid``                                  ``u_return.g_entry[3].u_entry_gate.u_icg/ENA``  28.9        4      5
+SS      setup  clk    ``val_data[161]``                              ``u_return.g_entry[3].data[161]$_DFF_P_/D``     30.3        6      2
+FF      hold   clk    ``u_shipper.g_word[6].word_q[33]$_DFF_P_/QN``  ``u_shipper.g_word[6].word_q[46]$_DFF_P_/SI``   13.9        1      100
+FF      hold   clk    ``u_return.g_entry[2].data[236]$_DFF_P_/QN``   ``u_return.g_entry[2].data[108]$_DFF_P_/SI``    14.0        1      100
+======  =====  =====  =============================================  ==============================================  ==========  =====  ========
+
+The setup paths are r10's, 5.6 ps slower on the derived wires; the worst hold
+paths are now shift paths at the 12 ps margin plus the repair's step.
+
 Not run: DRC on further draws of windows for this layout (r14 lists what ran).
 Next to try, if the kit moves again: the 849 hold buffers are the cost of the
 12 ps margin, which flat timing uses; a smaller margin would keep most of

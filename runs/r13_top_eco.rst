@@ -63,9 +63,45 @@ macro and partition placements       --                  unchanged (own
 verdict                              OPEN                OPEN
 ===================================  ==================  ==================
 
-The whole-die drop, flat timing and the clock through the hierarchy were run
-again on the ECO levels with the derived parasitics (``make signoff-own-eco``);
-their figures are in r14.
+Worst paths
+-----------
+
+From ``make worst-paths`` on this run's outputs, func mode:
+
+======  =====  ========  ============================================  ============================================  ==========  =====  ========
+Corner  Check  Group     Startpoint                                    Endpoint                                      Slack (ps)  Cells  Wire (%)
+======  =====  ========  ============================================  ============================================  ==========  =====  ========
+SS      setup  clk_core  ``rsp1_ready``                                ``u_part1/rsp_ready``                         36.6        2      2
+SS      setup  clk_axi   ``u_reset_ctrl.status[3]$_DFF_P_/QN``         ``u_axil_regs.axi_rdata[3]$_DFFE_PP_/D``      239.5       8      6
+SS      setup  clk_ni    ``ni_lst_ready``                              ``u_ni_port.out_valid$_SDFFE_PP0P_/D``        131.3       7      6
+FF      hold   clk_core  ``u_value_steer.val_data[130]$_DFFE_PP_/QN``  ``u_value_steer.val_data[121]$_DFFE_PP_/SI``  14.2        1      100
+FF      hold   clk_ni    ``u_ni_port.in_fifo_data[231]$_DFFE_PP_/QN``  ``u_ni_port.owed[10]$_SDFFE_PP0P_/SI``        12.8        1      100
+======  =====  ========  ============================================  ============================================  ==========  =====  ========
+
+The hold repair put its delay on the requesters' ready inputs, which were the
+worst hold paths of r11 (7.7 ps), and those became the worst setup paths:
++36.6 ps against the 0.36 ns input budget. Next to try, if setup margin is
+wanted back there: one delay cell sized for the hold alone in place of the
+repair's chain on each ``rspN_ready``.
+
+Own checks on the ECO levels, with the derived parasitics, from the same
+``make signoff`` (the whole-die drop was run by ``make ir-die-eco`` on the
+same build after it, since the target was added later):
+
+==========================================  ========================================
+check                                       result
+==========================================  ========================================
+flat timing, func, SS setup / FF hold       +29.2 ps / +13.2 ps
+flat timing, shift                          pass
+clock insertion through the hierarchy, SS   415.6 ps (limit 595)
+skew over every sink, SS / TT / FF          51.4 / 45.2 / 47.7 ps (limit 100)
+skew inside a partition, SS                 31.7 ps (limit 50)
+whole-die drop, top's cells (VDD / VSS)     1.67% / 1.53% (limit 2.0%)
+whole-die drop, partition cells             0.95% / 0.98% (limit 2.5%)
+partition output loads                      0 of 940 over, worst 32.4 fF
+banned instances, both levels               0 (``make check-banned``)
+macros and partition pins                   unchanged (``make check-frozen-macros``)
+==========================================  ========================================
 
 Not run: DRC on further draws of windows for the ECO top (r14 says which draws
 ran).
