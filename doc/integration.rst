@@ -6,7 +6,7 @@ Despina-RGE is delivered as one hardened block, ``despina_rge``, which contains
 four copies of the hardened partition ``rge_partition``. The die carries eight
 engines, one beside each compute cluster. Each engine stands in a strip between
 its cluster, which abuts the south edge, and the memory-controller row, which
-abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r05), inside
+abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r11), inside
 the 97,000 um2 fixed at RTL freeze.
 
 The ports and registers are given in *Despina-RGE Interface*, and the function,
@@ -105,22 +105,22 @@ uncertainties. The constraints define each on its own port with one waveform,
 so the tester must drive the three clock pins in phase.
 
 The block's clock arrival at SS is given below, from
-``build/despina_rge/final/summary.txt`` of the r05 layout, and the tree through
-the hierarchy from r06. The port budgets count from the mean arrivals.
+``build/despina_rge/final/summary.txt`` of the r11 layout, and the tree through
+the hierarchy from the same run's own check (``make clock-tree``). The port budgets count from the mean arrivals.
 
 =======================================  =================  ==========
 sinks                                    arrival (ps)       mean (ps)
 =======================================  =================  ==========
-``clk_core``, the four partition pins    87.1 to 87.5
-``clk_core``, partition registers        353.9 to 409.1     381.5
-``clk_core``, top registers (3,252)      365.9 to 387.6     375.0
-``clk_axi``, registers (113)             395.2 to 397.3     396.4
-``clk_ni``, registers (539)              109.9 to 114.7     111.9
+``clk_core``, the four partition pins    96.5 to 99.6
+``clk_core``, partition registers        366.2 to 415.5     390.9
+``clk_core``, top registers (3,252)      363.3 to 384.6     381.0
+``clk_axi``, registers (113)             394.9 to 396.8     395.9
+``clk_ni``, registers (539)              105.8 to 111.0     107.7
 =======================================  =================  ==========
 
-The insertion of ``clk_core`` to its latest sink is 401.2 ps at SS, 312.5 ps
-at TT and 268.5 ps at FF, and its skew over every sink 45.2 ps at SS and
-49.1 ps at FF (r06), against the specification's limits of 595 ps and 100 ps
+The insertion of ``clk_core`` to its latest sink is 407.4 ps at SS, 317.1 ps
+at TT and 266.7 ps at FF, and its skew over every sink 44.1 ps at SS and
+43.0 ps at FF (r11); in the ECO design 415.6 ps and 51.4 ps at SS (r13), against the specification's limits of 595 ps and 100 ps
 (*Despina-RGE Specification*, section Clock tree).
 
 
@@ -260,7 +260,7 @@ scan ports       clock         chains  flops a chain   stitched in
 19               ``clk_axi``   1       111             top
 ===============  ============  ======  ==============  ============
 
-The lengths are traced through the r05 layout by the top's scan shift
+The lengths are traced through the r11 layout by the top's scan shift
 simulation (``make check-scan-top``, ``build/checks/scan_top/chains.log``),
 37,640 flops in all. Its 50-bit pattern passed through every chain with no bit
 wrong. Ordering the partition's chains by clock gate left their lengths and
@@ -277,7 +277,7 @@ Power
 =====
 
 The block has one supply, VDD, and its ground, VSS, for the logic and the
-macros. It draws 301.5 mW at TT on the bench workload (r05), an estimate
+macros. It draws 301.1 mW at TT on the bench workload (r11; 302.6 mW after the ECO, r13), an estimate
 because the macros have typical-only power views. Its supply pins are the M9 straps of its mesh. M8 carries horizontal
 straps of the same width and pitch inside the block and is obstructed in the
 abstract.
@@ -316,11 +316,11 @@ of that supply.
 =======================================================  =====  =====  =====  ========
 analysis                                                 VDD    VSS    limit  run
 =======================================================  =====  =====  =====  ========
-partition alone, sign-off command                        0.20%  0.20%  0.5%   r04
-top, sign-off command, at the partitions' load nodes     2.94%  2.31%  2.0%   r05
-top, sign-off command, at every other node               1.67%  1.53%  2.0%   r05, r09
-whole die (``make ir-die``), the top's cells and macros  1.67%  1.53%  2.0%   r09
-whole die (``make ir-die``), the worst partition cell    0.96%  0.98%  2.5%   r09
+partition alone, sign-off command                        0.21%  0.29%  0.5%   r10
+top, sign-off command, at the partitions' load nodes     2.95%  2.32%  2.0%   r11
+top, sign-off command, at every other node               1.67%  1.53%  2.0%   r09, r11
+whole die (``make ir-die``), the top's cells and macros  1.67%  1.53%  2.0%   r11
+whole die (``make ir-die``), the worst partition cell    0.95%  0.98%  2.5%   r11
 =======================================================  =====  =====  =====  ========
 
 The whole-die analysis places every partition's cells and grid in the top's
@@ -358,8 +358,8 @@ GDS and LEF come from the ECO layouts, which were repaired on the derived kit.
 The SDC files are the same as those of the signed-off design. A die that takes
 the ECO views should be timed with the derived kit as well.
 
-The ECO moved no partition pin and no macro (r07, section Checks on the ECO
-layouts). The abstracts built for the two designs are equal byte for byte at
+The ECO moved no partition pin and no macro (r12, r13, by the frozen check
+of the sign-off command and by ``make check-frozen-macros``). The abstracts built for the two designs are equal byte for byte at
 both levels, so the pin map, the supply pins and the bump plan above apply to
 both.
 
@@ -432,16 +432,17 @@ Open items
 The block is not signed off. These items stand open in the pending list of
 the sign-off configurations, or are left unchecked by the sign-off runs:
 
-* The sign-off command reads a static drop of 2.94% on VDD and 2.31% on VSS at
-  the top against the top's 2.0% (r05). Its analysis loads each partition's
+* The sign-off command reads a static drop of 2.95% on VDD and 2.32% on VSS at
+  the top against the top's 2.0% (r11; 2.96% and 2.33% in the ECO design, r13). Its analysis loads each partition's
   whole current at one node in the middle of each of its supply straps, which
   the layout does not do. The whole-die analysis (``make ir-die``) stands in
-  and passes at every node (r09).
+  and passes at every node (r11, r13).
 * The 8-cycle bound of the head-of-order latency at the partition's ports is a
   goal that the sign-off command cannot take from the partition's own bench.
   That bench (``make partition-bench``) stands in and reads 5 cycles on an idle
   return path, as the pending list records.
-* DRC runs on a sample of windows, 42 of 210 in the partition (r04) and 202 of
-  1,008 at the top (r05).
+* DRC runs on a sample of windows, 42 of 210 in the partition and 202 of
+  1,008 at the top (r10, r11); the further draws on the release layouts are
+  listed in the release record (r14).
 * The SRAM and register-file macros have typical-only views, so the slack of
   their paths, the power and the IR-drop figures are estimates.
