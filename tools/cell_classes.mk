@@ -1,6 +1,6 @@
 LAYPNR ?= laypnr
 CLASS_BUILD ?= build/cell_classes
-# the level folders to count, each with synth/LEVEL.v; CLASS_SOURCE=build/h5 counts the trial runs
+# the level folders to count, each with synth/LEVEL.v; CLASS_SOURCE names another build root
 CLASS_SOURCE ?= build
 CLASS_LEVELS ?= rge_partition despina_rge
 CLASS_STAGES := place cts route final
