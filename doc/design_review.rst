@@ -5,7 +5,7 @@ Despina-RGE Design Review
 Each finding below is a case worked through the plan that fails, with its
 severity, the change made to the plan or the reason for none, and the test or
 run that covers it. R1 to R11 concern the first plan, S1 to S4 the revised
-plan and C1 to C8 the first full pass. The status column shows whether the covering test has been run and
+plan and C1 to C9 the first full pass. The status column shows whether the covering test has been run and
 names the run. "Bench" means the eleven runs of the top-level testbench on the
 RTL, run by ``make ci`` at the commit that carries this table.
 
@@ -179,7 +179,8 @@ Review of the first full pass
 
 C1 to C8 come from a review of the sign-off records, constraints, flow
 scripts and layout pictures of the first full pass (partition r04, top r05,
-flat timing r06). Each row names the test or run added for it. The runs r10
+flat timing r06), and C9 from the rebuilt runs. Each row names the test or
+run added for it. The runs r10
 to r13 are the whole sign-off runs of both levels and of their ECO, made by
 ``make signoff`` at the commit that the README names.
 
@@ -296,6 +297,18 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
        depth and the wire's share of the delay, and what would be tried next.
      - ``make worst-paths``
      - in r10 to r13
+   * - C9
+     - Found by the rebuilt runs, not by the review: the functional
+       constraints hold ``scan_en`` at 0, so the flow's analysis gave the
+       scan-enable tree no slew and its repair passed over it, while
+       sign-off judged 326 ps in the partition and 400 ps at the top's
+       counters against 320 ps, and the derived kit added more.
+     - serious
+     - The route stage of both levels and the ECO's repair lift the case and
+       the tree's dont_touch, repair with 10% slew margin and size up any
+       tree buffer still over 90% of the limit.
+     - sign-off electrical check
+     - passes at all four configurations (r10 to r13)
 
 The review found the following sound: the macro word counts, the mapping of
 flits to tag words, the header and FIFO widths, 256 list IDs against
