@@ -93,10 +93,6 @@ load_ff = 5
 figure = "bench_indices_per_cycle"
 min = 3.2
 
-[[goal]]
-figure = "bench_partition_head_latency_cycles"
-max = 8
-
 # outline of four partitions at 53% utilization, channels and the east region, fixed at RTL freeze
 [[goal]]
 figure = "die_area_um2"

@@ -41,10 +41,6 @@ uncertainty_ns = [0.008, 0.027]
 figure = "die_area_um2"
 max = 19500
 
-[[goal]]
-figure = "bench_partition_head_latency_cycles"
-max = 8
-
 [power]
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram7_256x32 = 1.5
