@@ -338,9 +338,11 @@ The kit-update ECO was made against a derived kit. It is built from the
 installed ASAP7 platform by ``make kit-eco`` into ``build/kit_eco`` and is not
 kept in the repository. It contains:
 
-* the ban list of 86 cells, the AOI and OAI cells of five or more inputs in the
-  L, R, SL and SRAM flavours, and BUFx2_ASAP7_75t_SL and INVxp33_ASAP7_75t_SL,
-  with the same list as dont_use patterns (``ban_list.txt``, ``dont_use.txt``),
+* the ban list of 90 cells, the AOI and OAI cells of five or more inputs in the
+  L, R, SL and SRAM flavours, and the weakest SLVT buffers and inverters by
+  Liberty function and drive (HB1xp67 to HB4xp67, INVxp33 and INVxp67, all
+  ``_ASAP7_75t_SL``), with the same list as dont_use patterns (``ban_list.txt``,
+  ``dont_use.txt``),
 * the kit's standard-cell Liberty for SS, TT and FF with the banned cells
   marked dont_use (``lib/NLDM/``),
 * the layer and wire RC and the extraction rules with the capacitance of M2 to

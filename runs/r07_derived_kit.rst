@@ -25,13 +25,13 @@ Ban list
 The list is queried from the typical Liberty of each flavour (LVT, RVT, SLVT
 and SRAM), over the five libraries that the flow and the sign-off command read
 (AO, INVBUF, OA, SEQ, SIMPLE). A gate is banned when its name starts with AOI
-or OAI and its cell group has five or more pins of direction input. The
-weakest SLVT buffer and inverter are taken from the drive in the cell names
-(``x2`` is 2, ``xp33`` is 0.33). The script fails unless the weakest by name
-also has the least output max_capacitance of its family, which confirms the
-choice but cannot decide it alone, because BUFx2 and BUFx3 share 92.16 fF.
+or OAI and its cell group has five or more pins of direction input. Buffers
+and inverters of the SLVT flavour are found by their Liberty function: one
+input pin, one output pin whose function is that input (``A``) or its
+complement (``!A``). The weakest of each are those with the least output
+max_capacitance, which is the drive that the Liberty states.
 
-The query gives 86 cells: 21 gate types in four flavours, and two SLVT cells.
+The query gives 90 cells: 21 gate types in four flavours, and six SLVT cells.
 
 ======  =============================================  ==============================
 inputs  AOI                                            OAI
@@ -44,16 +44,35 @@ inputs  AOI                                            OAI
 ======  =============================================  ==============================
 
 Each of these is banned in the L, R, SL and SRAM flavours (for example
-AOI221x1_ASAP7_75t_L). The two SLVT cells are BUFx2_ASAP7_75t_SL (92.16 fF)
-and INVxp33_ASAP7_75t_SL (23.04 fF).
+AOI221x1_ASAP7_75t_L). The six SLVT cells all have 23.04 fF of
+max_capacitance:
+
+====================  ========  ==========================================
+cell                  function  kind
+====================  ========  ==========================================
+HB1xp67_ASAP7_75t_SL  A         buffer (delay cell)
+HB2xp67_ASAP7_75t_SL  A         buffer (delay cell)
+HB3xp67_ASAP7_75t_SL  A         buffer (delay cell)
+HB4xp67_ASAP7_75t_SL  A         buffer (delay cell)
+INVxp33_ASAP7_75t_SL  !A        inverter
+INVxp67_ASAP7_75t_SL  !A        inverter
+====================  ========  ==========================================
+
+The first derivation, used up to release 1.0, took buffers and inverters by
+the name prefixes BUF and INV and the weakest by the drive in the name. It
+banned BUFx2_ASAP7_75t_SL (92.16 fF) and INVxp33_ASAP7_75t_SL alone, and
+missed the HB cells and INVxp67_ASAP7_75t_SL, which are as weak. BUFx2 is off
+the list since release 1.0.1. Neither list changes a layout: the flow reads
+only the LVT and RVT libraries and bars every ``xp`` cell, so no SLVT cell and
+no HB cell stands in either level (``make check-vt-final``: 0% SLVT).
 
 The banned cells stay in the derived Liberty with ``dont_use : true`` rather
 than being left out. The start databases of the ECO hold banned instances,
 which must still link and time before they are replaced, and the sign-off
 command must still read the start layout for its [frozen] comparison. The
 sign-off command ignores dont_use, so a banned cell left in a layout is caught
-by ``make check-banned`` and not by timing. The derived Liberty marks 258 cell
-groups (86 cells at three corners).
+by ``make check-banned`` and not by timing. The derived Liberty marks 270 cell
+groups (90 cells at three corners).
 
 Capacitance
 -----------

@@ -24,11 +24,21 @@ def lib_name(group, flavour, corner):
     return f"asap7sc7p5t_{group}_{FLAVOURS[flavour]}_{corner}_nldm_{GROUPS[group]}"
 
 
-def drive(name):
-    match = re.match(r"^[A-Z]+x(p?)(\d+)f?_", name)
-    if not match:
-        raise ValueError(f"{name}: no drive strength in the name")
-    return float(("0." if match[1] else "") + match[2])
+# a buffer or inverter by its liberty function: one input, one output of function A or !A
+def single_input_kind(cell):
+    if cell["inputs"] != 1 or len(cell["outputs"]) != 1:
+        return None
+    output = next(iter(cell["outputs"]))
+    function = cell["functions"].get(output, "").replace(" ", "")
+    if cell["outputs"][output] is None:
+        raise ValueError(f"output {output} without max_capacitance")
+    cell["output"], cell["function"] = output, function
+    name = cell["input_names"][0]
+    if function in (name, f"({name})"):
+        return "buffer"
+    if function in (f"!{name}", f"(!{name})", f"!({name})", f"{name}'"):
+        return "inverter"
+    return None
 
 
 # ban list, from the typical Liberty of each flavour
@@ -43,17 +53,15 @@ def find_banned(lib_dir):
                 banned[name] = f"{cell['inputs']} inputs"
         if flavour != WEAK_FLAVOUR:
             continue
-        for family in ("BUF", "INV"):
-            members = {name: cell for name, cell in cells.items() if re.match(rf"^{family}x", name)}
-            weakest = min(drive(name) for name in members)
-            least_load = min(min(cell["outputs"].values()) for cell in members.values())
-            for name in (name for name in members if drive(name) == weakest):
-                load = min(members[name]["outputs"].values())
-                # the names give the drive; the output limit only confirms it, as x2 and x3 share one limit
-                if load != least_load:
-                    raise ValueError(f"{name} is the weakest {family} by name, but its max_capacitance {load} "
-                                     f"is above the family's least, {least_load}")
-                banned[name] = f"weakest SLVT {family} (drive {weakest:g}, max_capacitance {load:g} fF)"
+        for family in ("buffer", "inverter"):
+            members = {name: cell for name, cell in cells.items() if single_input_kind(cell) == family}
+            if not members:
+                raise ValueError(f"no SLVT {family} found by function")
+            # drive is the output's max_capacitance; the delay cells (HB) are buffers of the least drive
+            weakest = min(cell["outputs"][cell["output"]] for cell in members.values())
+            for name, cell in members.items():
+                if cell["outputs"][cell["output"]] == weakest:
+                    banned[name] = f"weakest SLVT {family} (function {cell['function']}, max_capacitance {weakest:g} fF)"
     return banned
 
 

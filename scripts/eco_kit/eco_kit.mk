@@ -45,7 +45,7 @@ TOP_START_DEF ?= build/despina_rge/final/despina_rge.def
 PARTITION_ECO_DEF ?= build/rge_partition_eco/final/rge_partition.def
 TOP_ECO_DEF ?= build/despina_rge_eco/final/despina_rge.def
 BANNED_LAYOUTS ?= $(PARTITION_ECO_DEF) $(TOP_ECO_DEF)
-BANNED_FAULTS := tests/cases/eco_banned_planted.def tests/cases/eco_banned_planted.v
+BANNED_FAULTS := tests/cases/eco_banned_planted.def tests/cases/eco_banned_planted.v tests/cases/eco_banned_hold_buffer.def
 
 .PHONY: check-banned check-banned-faults check-frozen-macros check-frozen-macros-faults
 check-banned: $(KIT_ECO)/ban_list.txt

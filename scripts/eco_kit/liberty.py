@@ -5,6 +5,7 @@ CELL = re.compile(r'^\s*cell\s*\(\s*"?([^"\s)]+)"?\s*\)')
 PIN = re.compile(r'^\s*pin\s*\(\s*"?([^"\s)]+)"?\s*\)')
 DIRECTION = re.compile(r'^\s*direction\s*:\s*"?(\w+)"?')
 MAX_CAPACITANCE = re.compile(r'^\s*max_capacitance\s*:\s*([-+0-9.eE]+)')
+FUNCTION = re.compile(r'^\s*function\s*:\s*"([^"]*)"')
 STRING = re.compile(r'"[^"]*"')
 COMMENT = re.compile(r'/\*.*?\*/')
 
@@ -41,17 +42,20 @@ def walk(lines, cells):
                 cell, cell_depth = match[1], depth
                 if cell in cells:
                     raise ValueError(f"cell {cell} is defined twice")
-                cells[cell] = {"inputs": 0, "outputs": {}}
+                cells[cell] = {"inputs": 0, "input_names": [], "outputs": {}, "functions": {}}
                 opened = cell
             elif cell and depth == cell_depth + 1 and (match := PIN.match(line)):
                 pin, pin_depth = match[1], depth
             elif pin and depth == pin_depth + 1 and (match := DIRECTION.match(line)):
                 if match[1] == "input":
                     cells[cell]["inputs"] += 1
+                    cells[cell]["input_names"].append(pin)
                 elif match[1] == "output":
                     cells[cell]["outputs"].setdefault(pin, None)
             elif pin and depth == pin_depth + 1 and (match := MAX_CAPACITANCE.match(line)):
                 cells[cell]["outputs"][pin] = float(match[1])
+            elif pin and depth == pin_depth + 1 and (match := FUNCTION.match(line)):
+                cells[cell]["functions"][pin] = match[1]
         change, in_comment = braces(line, in_comment)
         depth += change
         if pin and depth <= pin_depth:
