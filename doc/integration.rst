@@ -17,8 +17,9 @@ off. The items that remain open are listed at the end of these notes.
 Outline and pins
 ================
 
-The partitions stand in a row from west to east, with 12 um channels between
-them and the top's own logic and macros at the east end. Every partition spans
+The partitions stand in a row from west to east, with channels of 12.0,
+11.976 and 12.0 um between them and the top's own logic and macros at the east
+end. Every partition spans
 y = 6.0 to 153.0 um.
 
 ==============  ===========  =====================

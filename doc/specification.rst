@@ -645,9 +645,11 @@ ports                       budget outside the partition
 ``evt_*``, ``sts_*``        register inside
 ==========================  ==================================================
 
-The far partition is about 400 um of M6 or M7 from the top region. With a
-repeater in each channel the wire and repeaters take about 0.39 ns, which with
-the top register's clock-to-output stays inside the 0.55 ns.
+The far partition's north pins are 447 to 538 um of M6 or M7 from the top
+region in the layout of release 1.0. With a repeater in each channel the wire
+and repeaters were estimated at about 0.39 ns for 400 um, which with the top
+register's clock-to-output stays inside the 0.55 ns. The routed top meets its
+port budgets with the slack given in run r11.
 
 Clock tree
 ----------
@@ -689,44 +691,76 @@ buffers are LVT.
 Floorplan
 =========
 
-The die is a strip with an aspect ratio of 4:1, first sized 580 x 145 um. The
-compute cluster abuts the south edge and the memory-controller row the north
-edge. The partitions stand in a row with channels between them, and the top's
-logic and macros sit at the east end.
+The die is a strip of 624.618 x 155 um (96,816 um2), with an aspect ratio of
+4:1. The compute cluster abuts the south edge and the memory-controller row the
+north edge. The partitions stand in a row with channels between them, and the
+top's logic and macros sit at the east end. The floorplan stage derives both
+outlines from the synthesized netlists, the partition's first and then the
+top's. The figures in this section are those of the netlists and routed
+layouts of release 1.0 (runs r10 and r11). Sign-off holds a partition to at
+most 19,500 um2 and the block to at most 97,000 um2.
 
-==========  ==============  ==============================================
-region      x (um)          contents
-==========  ==============  ==============================================
-u_part0     2 to 123        partition, R0
-channel     123 to 135      top repeaters, clock branch to u_part0 and
-                            u_part1, power grid
-u_part1     135 to 256      partition, MY
-channel     256 to 268      clock trunk from ``clk_core``
-u_part2     268 to 389      partition, R0
-channel     389 to 401      top repeaters, clock branch to u_part2 and
-                            u_part3, power grid
-u_part3     401 to 522      partition, MY
-top region  522 to 578      FIFO macros, list table, arbiter, steering,
-                            network port, registers
-==========  ==============  ==============================================
+==========  ===================  ==============================================
+region      x (um)               contents
+==========  ===================  ==============================================
+u_part0     1.968 to 134.052     partition, R0
+channel     134.052 to 146.052   top repeaters, clock branch to u_part0 and
+                                 u_part1, power grid
+u_part1     146.052 to 278.136   partition, MY
+channel     278.136 to 290.112   clock trunk from ``clk_core``, top repeaters,
+                                 power grid
+u_part2     290.112 to 422.196   partition, R0
+channel     422.196 to 434.196   top repeaters, clock branch to u_part2 and
+                                 u_part3, power grid
+u_part3     434.196 to 566.280   partition, MY
+top region  566.280 to 624.618   FIFO macros, list table, arbiter, steering,
+                                 network port, registers
+==========  ===================  ==============================================
 
-The width adds up to 2 + 4 x 121 + 3 x 12 + 56 + 2 = 580 um. The partitions
-stand from y = 6 um to 143 um. The band below them holds the top's port buffers
-for the requester ports.
+The width adds up to 1.968 + 4 x 132.084 + 12 + 11.976 + 12 + 58.338 =
+624.618 um. The partitions are set out from x = 2 um with 12 um channels, and
+each origin is moved west by less than one M5 track (0.048 um) where needed, so
+that the partition pins lie on the top's tracks. The row therefore starts at
+1.968 um, and the middle channel is 11.976 um wide.
+
+The partitions stand from y = 6 um to 153 um, and 2 um are left above them, so
+the die is 6 + 147 + 2 = 155 um high. The band below the partitions holds the
+top's port buffers for the requester ports.
 
 Partition outline
 -----------------
 
-A partition is 121 x 137 um, 16,577 um2. Its macros take
-6 x 702.2 + 2 x 351.1 = 4,916 um2 (fakeram_256x64 is 16.72 x 42 um,
-fakeram7_256x32 8.36 x 42 um). About 6,000 scan flip-flops at 0.365 um2 take
-2,190 um2. At 53% utilization of cells and macros the partition holds
-8,786 um2, which leaves 8,786 - 4,916 - 2,190 = 1,680 um2 for about 19,000
-other cells, or 0.088 um2 a cell. The outline is recomputed from the first
-synthesis, keeping the height of 137 um. The floorplan takes the scan cell area
-of the netlist, adds 6% for taps, ties and placement repair, adds the macros
-and divides by 0.53 to get the core area, whose height is 135 um inside the
-margins.
+A partition is 132.084 x 147 um, 19,416 um2. The floorplan takes the cell area
+of the synthesized netlist, with each flip-flop counted as the scan flip-flop
+that replaces it after the floorplan. It adds 6% for taps, ties and placement
+repair, adds the macros and divides by the 53% utilization target to get the
+core area. The core height is fixed by the strip, and the width is rounded up
+to whole sites of 0.054 um. The margins are 1.08 um, except 0.92 um at the
+north edge.
+
+==============================================  ============================
+item                                            value
+==============================================  ============================
+8,452 flip-flops, as scan flip-flops            3,081 um2
+16,515 other cells                              1,698 um2
+scan cell area                                  4,779 um2
+with 6% for taps, ties and repair               5,066 um2
+macros, 6 x 702.24 + 2 x 351.12                 4,916 um2
+cells and macros                                9,982 um2
+core area at 53%                                18,834 um2
+core height, 147 - 1.08 - 0.92                  145.00 um
+core width, 18,834 / 145 rounded up to sites    129.924 um (2,406 sites)
+outline, 129.924 + 2 x 1.08 by 147              132.084 x 147 um
+==============================================  ============================
+
+The macros are fakeram_256x64 (16.72 x 42 um) and fakeram7_256x32
+(8.36 x 42 um). Nearly every flip-flop becomes an SDFHx1 of 0.3645 um2, and
+the other cells take 0.103 um2 on average. The height of 147 um keeps the strip
+at 4:1 with four partitions of this area.
+
+At the end of placement the cells, taps and macros fill 53.0% of the core
+(9,975 um2). The clock tree, hold buffers and repair raise this to 55.7% in the
+routed layout (run r10).
 
 Macros inside a partition
 -------------------------
@@ -734,8 +768,9 @@ Macros inside a partition
 The kit macros have all their signal pins on their west edge, on M4. Each macro
 keeps R0 or MY, so that its horizontal M4 supply pins cross the partition's
 vertical M5 straps. The macros stand in four columns of two. Each column is
-2 x 42 = 84 um tall and centred in the core height of 135 um, which leaves
-25.5 um of rows above and below it.
+2 x 42 um tall with a 0.096 um gap between its macros, 84.1 um in all, and is
+centred in the core height of 145 um, which leaves 30.45 um of rows above and
+below it.
 
 ==================  =====  ==============  ===================================
 column              side   orientation     pins face
@@ -750,57 +785,72 @@ The columns are listed from the core edge inwards. The two columns of a group
 are 10 um apart, with a 2 um halo on each side and a 6 um pin channel of rows,
 which gives the required 5 um of rows in front of a pin edge for hold buffers.
 The tag macros stand outermost because they have fewer pins to bring out
-through the channel. The west group is 8.4 + 10 + 16.7 = 35.1 um wide and the
-east group 16.7 + 10 + 16.7 = 43.4 um, which leaves about 36 um of full-height
-rows between the groups for the binner, shipper, return and reorder logic. The
-banks sit on the east side near the scatter and drain logic.
+through the channel. The west group is 8.36 + 10 + 16.72 = 35.08 um wide and
+the east group 16.72 + 10 + 16.72 = 43.44 um. With the 2 um halo of each group
+this leaves 47.4 um of full-height rows between the groups for the binner,
+shipper, return and reorder logic. The banks sit on the east side near the
+scatter and drain logic.
 
 Top region
 ----------
 
-The top region is 56 um wide. Its nine macros (2,224 um2) stand in two columns
-from the east edge of the core inwards, all in R0, so that their pin edges face
-west toward the logic or the pin channel between the columns.
+The top region is sized in the same way as the partition, at 55% utilization
+over the top's core height of 155 - 2 x 1.08 = 152.84 um. The top's netlist
+has 2,438 um2 of cells counted as scan cells (3,904 flip-flops and 11,155 other
+cells). With the 6% allowance and the nine macros (2,224 um2) this gives
+4,808 um2, which needs 57.2 um of width east of the partitions. The die width
+is rounded up to whole sites, and the top region as built is 58.338 um wide,
+57.258 um of it inside the core margin.
+
+The nine macros stand in two columns from the east edge of the core inwards,
+all in R0, so that their pin edges face west toward the logic or the pin
+channel between the columns.
 
 ============  ========================================================  ========
 column        macros, north to south                                    height
 ============  ========================================================  ========
-east edge     inbound FIFO, ``u_fifo_ram3`` to ``u_fifo_ram7``          140 um
-inner         outbound FIFO, ``u_fifo_ram0`` to ``u_fifo_ram2``, then   126 um
+east edge     inbound FIFO, ``u_fifo_ram3`` to ``u_fifo_ram7``          142.0 um
+inner         outbound FIFO, ``u_fifo_ram0`` to ``u_fifo_ram2``, then   127.6 um
               ``u_list_table``
 ============  ========================================================  ========
 
-The inbound column takes 5 x 28 = 140 um of the 142.8 um core height. The two
-8.36 um columns with their halos and channel take about 30 um of the width,
-which leaves about 26 um for the arbiter, the steering stage, the network port,
-the registers and the reset control. The top's own cells are placed at 55%
-utilization, and global placement may fill only 5% of the channels and of the
-band below the partitions, which are kept for repeaters and port buffers.
+The register files are 8.36 x 28 um and the list table 8.36 x 42 um. The
+macros of a column stand 0.5 um apart, and each is moved down onto the M4
+track pitch, so the inbound column takes 142.0 um of the 152.84 um core height.
+The two columns, the 10 um between them and the 2 um halo in front of the
+inner column take 28.8 um of the width. With the 2 um halo along u_part3 this
+leaves rows 26.46 um wide for the arbiter, the steering stage, the network
+port, the registers and the reset control. Global placement may fill only 5% of
+the channels and of the band below the partitions, which are kept for
+repeaters and port buffers.
 
 Pins
 ----
 
 The requester pins (``req_*``, ``rsp_*``) and ``rst_n`` are on the south edge
-of each partition. The top-facing buses (``lst_*``, ``val_*``, ``rel_*``,
-``cfg_*``, ``evt_*``, ``sts_*``) and the test pins are on the north edge, where
-the top's buses pass overhead. The scan input and output of each chain lie over
-that chain's quarter of the core width. The north edge carries 480 pins, which
-fit its 121 um on M5 at one pin in five tracks (0.24 um). The ``clk`` pin is on
-the east edge on M4, between 2 and 12 um above the bottom edge, toward the
+of each partition, 135 pins on M5. The top-facing buses (``lst_*``, ``val_*``,
+``rel_*``, ``cfg_*``, ``evt_*``, ``sts_*``) and the test pins are on the north
+edge, where the top's buses pass overhead. The scan input and output of each
+chain lie over that chain's quarter of the core width. The north edge carries
+480 pins on M5, 470 of the buses and 10 of test. They are placed at least two
+tracks (0.096 um) apart and 0.24 um (five tracks) apart on average, between
+x = 2.0 and 117.7 um of the 132.084 um edge. The ``clk`` pin is on the east
+edge on M4, between 2 and 12 um above the bottom edge (at 11.9 um), toward the
 channel of its clock branch.
 
-At the top, each requester port is on the south edge beside its partition. The
-network ports, the AXI4-Lite ports, ``clk_ni``, ``clk_axi``, the resets and the
-test ports are on the east edge, about 580 pins on 145 um. ``ni_val_*`` takes
-the southern half of that edge, next to the inbound FIFO, the register, clock,
-reset and test pins the band from 50% to 66% of its height, and ``ni_lst_*``
-the rest above. ``clk_core`` is on the south edge at the middle of the strip,
-in the clock trunk channel.
+At the top, each requester port is on the south edge beside its partition, 134
+pins on M5 each. The network ports, the AXI4-Lite ports, ``clk_ni``,
+``clk_axi``, the resets, ``ni_engine_id`` and the test ports are on the east
+edge on M4, 578 pins along its 155 um. The edge is set out in bands of its
+height. ``ni_val_*`` takes the band from 2% to 50%, next to the inbound FIFO,
+the register, clock, reset, engine ID and test pins the band from 50% to 66%,
+and ``ni_lst_*`` the band from 66% to 98%. ``clk_core`` is on the south edge at
+the middle of the partition row (x = 284.124 um), in the clock trunk channel.
 
 Mirroring ``u_part1`` and ``u_part3`` puts the ``clk`` pins of ``u_part0`` and
 ``u_part1`` in one channel and those of ``u_part2`` and ``u_part3`` in another.
-The trunk from ``clk_core`` then runs 133 um to each of the two branch channels,
-and the tree is symmetric.
+The trunk from ``clk_core`` then runs 144 um to the middle of each of the two
+branch channels, and the tree is symmetric.
 
 Routing layers
 --------------
@@ -808,40 +858,59 @@ Routing layers
 Partitions route on M1 to M5. The top routes on M1 to M7 and carries its buses
 over the partitions on M6 and M7, with repeaters only in the channels and the
 top region. M8 and M9 carry power only. The value bus is one 256-bit bus with
-its 21 steering bits and a valid per partition. Over the partition next to the
-top region the buses need about 970 horizontal wires (the value bus, the four
-list buses with their grants, credits, releases, events and status, and the
-common configuration bus), which take about 62 um of M6 tracks at 0.064 um,
-less than half of the 137 um height.
+its 21 steering bits, and each partition has its own valid and credit. Over the
+partition next to the top region the buses need 968 horizontal wires in the
+top's netlist:
+
+==================================================  =====
+bus                                                 wires
+==================================================  =====
+value data and steering, common to the partitions   277
+value valid and credit, two per partition           8
+list buses with their grants and credits            580
+releases                                            36
+events                                              32
+status                                              8
+configuration, common to the partitions             27
+==================================================  =====
+
+At the M6 pitch of 0.064 um they take 62 um of tracks, 42% of the partition's
+147 um height. Each bus bit keeps one height along the strip, and its repeaters
+stand at that height in every channel. The heights fill 60% of the M6 tracks in
+a band under the north edge, and the bits that reach farthest west lie nearest
+the pins. In the routed layout the band holds 825 heights in 88.0 um, and 828
+M6 wires cross the middle of ``u_part3``, 816 of them above y = 60 um.
 
 Power grid
 ----------
 
 A partition has M1 and M2 rails in its rows and M5 straps, which are its
 supply pins and cross the M4 supply pins of its macros. The straps are 0.12 um
-wide, in VDD and VSS pairs at a pitch of 2.976 um. Tap cells stand every 25 um
-in each row.
+wide, in VDD and VSS pairs at a pitch of 2.976 um, 44 straps of each rail.
+Tap cells stand 25 um apart in a checkerboard, every 50 um along a row and
+offset by 25 um in the next row, and every row ends in a tap cell at both ends.
 
 The top has rails and M5 straps in its own rows, at half the partition's strap
-pitch (1.488 um), because repeaters crowd the 8 um rows of the channels. Over
-the whole die it has a mesh on M8 and M9 of 1.0 um straps at a 4.0 um pitch,
-joined to its own M5 straps and to the partitions' M5 straps by via stacks
-through M6 and M7. The via stacks use a cut pitch of 0.078 um from M5 to M8,
-and the M8 to M9 vias 0.114 um, to meet the via spacing rules. A stack over a
-partition has two rows of cuts, because a full stack under a 1 um M8 strap
-closes about fifteen M6 tracks that the partition buses need. A stack in the
-top's own rows has four rows, for the current of the FIFO register files at the
-east edge.
+pitch (1.488 um), because repeaters crowd the 7.9 um rows of the channels. Over
+the whole die it has a mesh on M8 and M9 of 1.0 um straps at a 4.0 um pitch
+(155 M9 and 38 M8 straps of each rail), joined to its own M5 straps and to the
+partitions' M5 straps by via stacks through M6 and M7. The via stacks use a cut
+pitch of 0.078 um from M5 to M8, and the M8 to M9 vias 0.114 um, to meet the
+via spacing rules. A stack over a partition has two rows of cuts, because a
+full stack under a 1 um M8 strap closes about fifteen M6 tracks that the
+partition buses need. A stack in the top's own rows has four rows, for the
+current of the FIFO register files at the east edge.
 
-The sources of the IR-drop analysis are the bump pads. Each rail has 16 um pads
-on a 50 um grid over the die. The two rails share the columns (x = 12.5 um plus
-multiples of 50 um) and are offset by half a pitch in y, so that both rails
-have a column of pads over the FIFO register files at the east edge. Every M9
-strap of a rail under one of its pads is a source point, at the pad's middle
-and at both its ends. At the SS supply of 0.63 V the drop limits are
-12.6 mV at the top and 3.2 mV inside a partition. The first estimate of the
-drop takes the macro powers of the IR-drop budget alone, because the logic has
-no power figures before the workload's activity is known.
+The sources of the IR-drop analysis are the bump pads. Each rail has 39 pads of
+16 um on a 50 um grid over the die, 13 columns of three. The two rails share
+the columns (x = 12.5 um plus multiples of 50 um) and are offset by half a
+pitch in y, so that both rails have a column of pads over the FIFO register
+files at the east edge. Every M9 strap of a rail under one of its pads is a
+source point, at the pad's middle and at both its ends, which gives 468 source
+points a rail. The drop is analysed at the TT supply of 0.70 V, where the
+limits are 14.0 mV at the top and 3.5 mV inside a partition. The first estimate of the drop takes the
+macro powers of the IR-drop budget alone, because the logic has no power
+figures before the workload's activity is known.
 
 
 Clocking
@@ -914,12 +983,15 @@ After the first sign-off the foundry's late release bans some cells and raises
 wire capacitance. ``make kit-eco`` derives the changed kit from the installed
 one into ``build/kit_eco``, and nothing of it is kept in the repository:
 
-* The ban list, found in the Liberty. It holds 86 cells: the AOI and OAI cells
+* The ban list, found in the Liberty. It holds 90 cells: the AOI and OAI cells
   of five or more input pins (AOI221 in two sizes, AOI222, AOI311, AOI32,
   AOI321, AOI322, AOI33, AOI331, AOI332, AOI333 and the OAI cells of the same
   shapes, 21 types) in the L, R, SL and SRAM flavours, and the weakest SLVT
-  buffer and inverter, BUFx2_ASAP7_75t_SL and INVxp33_ASAP7_75t_SL, taken from
-  the drive in the cell names.
+  buffers and inverters. Buffers and inverters are found by their Liberty
+  function (one input, function ``A`` or ``!A``), and the weakest by drive,
+  the output's max_capacitance. That gives the four delay buffers
+  HB1xp67_ASAP7_75t_SL to HB4xp67_ASAP7_75t_SL and the inverters
+  INVxp33_ASAP7_75t_SL and INVxp67_ASAP7_75t_SL, all six at 23.04 fF.
 * Liberty of every corner and flavour with the banned cells marked dont_use.
   They stay in the files so that the signed-off databases still link.
 * The flow's layer RC and the extraction rules with the capacitance of M2 to
