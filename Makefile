@@ -18,6 +18,7 @@ include tools/partition_bench.mk
 include tools/sync_jitter.mk
 include scripts/eco_kit/eco_kit.mk
 include model/murphi/model.mk
+include tb/mutant_equivalence.mk
 # last, since it turns on second expansion for the rules after it
 include tools/cell_classes.mk
 
@@ -127,7 +128,8 @@ signoff-own: views-extras pnr-check pnr-check-faults top-check top-check-faults 
 	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-die ir-die-faults \
 	partition-loads partition-loads-faults bench-latency bench-latency-fault bench-latency-unmatched \
 	partition-bench partition-bench-stages partition-bench-unmatched \
-	sync-jitter sync-jitter-verilator sync-jitter-faults sync-jitter-mutants cell-classes cell-classes-faults worst-paths
+	sync-jitter sync-jitter-verilator sync-jitter-faults sync-jitter-mutants mutant-equivalence mutant-equivalence-faults \
+	cell-classes cell-classes-faults worst-paths
 
 # the ECO's own results: no banned cell, macros and partition pins in place, the derived kit as specified,
 # and flat timing and the clock through the hierarchy on the ECO levels with the derived parasitics

@@ -5,7 +5,7 @@ Despina-RGE Design Review
 Each finding below is a case worked through the plan that fails, with its
 severity, the change made to the plan or the reason for none, and the test or
 run that covers it. R1 to R11 concern the first plan, S1 to S4 the revised
-plan and C1 to C9 the first full pass. The status column shows whether the covering test has been run and
+plan and C1 to C16 the first full pass. The status column shows whether the covering test has been run and
 names the run. "Bench" means the eleven runs of the top-level testbench on the
 RTL, run by ``make ci`` at the commit that carries this table.
 
@@ -179,8 +179,11 @@ Review of the first full pass
 
 C1 to C8 come from a review of the sign-off records, constraints, flow
 scripts and layout pictures of the first full pass (partition r04, top r05,
-flat timing r06), and C9 from the rebuilt runs. Each row names the test or
-run added for it. The runs r10
+flat timing r06), C9 from the rebuilt runs, C10 to C13 from the survivors
+of the sign-off mutants check of release 1.0, and C14 to C16 from
+the locked limits, the derived kit and the specification as corrected for
+release 1.0.1. Each row names the
+test or run added for it. The runs r10
 to r13 are the whole sign-off runs of both levels and of their ECO, made by
 ``make signoff`` at the commit that the README names.
 
@@ -230,8 +233,8 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
        bench of the partition alone measures it at its own ports. The
        specification now states that the bound holds on an idle return path,
        as the assertion does; the queued figure is recorded without a bound.
-       The command takes no figure from either bench, so the goal is pending
-       at each level with this bench as its stand-in.
+       The command takes no figure from either bench, so the goal was
+       pending at each level until it left the locked limits (C14).
      - ``make bench-latency``, ``make partition-bench`` and its faults
      - 5 cycles (top monitors: 277 and 71 samples, antecedent held 277 and
        72 times, all met; partition bench: 116 and 24 samples); one more
@@ -277,11 +280,22 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
        synchronizer's second stage without reset) differs only with
        ``test_mode`` high, so both are equivalent at the ports in functional
        mode.
+
+       ``make mutant-equivalence`` runs the bench with a check of each of the
+       two bound into the design: an inbound write that only mutant 104 makes
+       must meet the core's link down and be erased by both pointer clears
+       before the link returns, and the request as mutant 108 would hold it
+       must equal the synchronizer's output at every edge where the network
+       port is out of reset. ``reset_ni`` now also asserts a second network
+       reset halfway through the handshake, while the request is high.
      - ``make sync-jitter sync-jitter-verilator sync-jitter-faults
-       sync-jitter-mutants``
+       sync-jitter-mutants``, ``make mutant-equivalence
+       mutant-equivalence-faults``
      - 120 jitter runs pass; the copy without the pointer hold fails in 3 of
        40 seeds; mutants 104, 108 and the network side clearing at once
-       survive, for the reasons given
+       survive the bench. Over 31 runs in zero delay and with late settling,
+       104's extra write occurs 8 times and 108 differs at 36 edges, never
+       where the design takes it; each check fails on its faulty copy
    * - C7
      - The return-pipeline model gave bank writes priority at the bank port,
        and the RTL gives drain reads priority.
@@ -309,6 +323,104 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
        tree buffer still over 90% of the limit.
      - sign-off electrical check
      - passes at all four configurations (r10 to r13)
+   * - C10
+     - Partition mutant 6, the clock of skid entry 1's clock gate in ingress
+       inverted, survived. The entry then loads at the falling edge of the
+       cycle of its push, half a cycle early.
+     - minor
+     - None in the RTL. An entry is written only when it is not the head of
+       the skid buffer. With one entry held the write pointer names the other,
+       and with none the head comes from the input register, so the early
+       load never reaches a register or a port. A check bound into ingress
+       holds a copy of entry 1 loaded at the falling edge and compares it with
+       the entry at every edge where the head reads it.
+     - ``make mutant-equivalence mutant-equivalence-faults``
+     - passes: 4,261 writes of entry 1 in 31 runs, none read in its own
+       cycle; fails on a copy that refills the popped entry
+   * - C11
+     - Partition mutant 99, the load enable of the response register with
+       ``skid_count != 0 || enqueue_valid`` stuck at 1, survived. The register
+       then loads whenever the output is free, so ``rsp_data`` and
+       ``rsp_error`` change while ``rsp_valid`` is low (an error flag falls
+       after its response), and no run compared the port between responses.
+     - minor
+     - The interface now states that both hold the last response while
+       ``rsp_valid`` is low, until a core reset, and the requester model
+       checks it in every run.
+     - bench, every run
+     - passes (bench); mutant 99 is caught (``latency``), and every run fails
+       on it
+   * - C12
+     - Top mutant 96, ``tag_wr_valid`` of the binner without its reset,
+       survived. A tag write in the cycle before the reset reaches the binner
+       is then issued once more, in its first reset cycle.
+     - minor
+     - None in the RTL. In functional mode the partition's reset lasts at
+       least two core edges (the synchronizer and the port register), so the
+       return path's write buffers are still in reset at the edge where the
+       extra write would be taken. Only ``test_mode`` lets a reset of one
+       cycle through. A check bound into the partition compares
+       ``tag_wr_valid`` with the value it would have without its reset at
+       every edge where the return path is out of reset.
+     - ``make mutant-equivalence mutant-equivalence-faults``
+     - passes: the two differ at 29 edges in 31 runs, all with the return
+       path in reset; fails with one-cycle core resets under ``test_mode``
+   * - C13
+     - Top mutant 97, ``~event_clear_seen`` stuck at 1, survived. The clear
+       then acts in both core cycles of its ``clk_axi`` pulse, and an event in
+       the second is lost. The interface said only that the clear acts once.
+     - minor
+     - The interface now gives the edge at which the clear acts. The
+       ``registers`` run clears the counters and reads ``Pk_INDICES`` while
+       port k takes one index a cycle, and compares the count with the
+       distance between the write and read handshakes.
+     - ``registers``
+     - passes (bench, counts 8, 8, 12 and 14 at the lower bound); mutant 97
+       reads one less in each and is caught (``registers``)
+   * - C14
+     - The locked goal on the partition-port latency could not be judged at
+       any level. A level's bench figures come from the bench that its design
+       names, the partition is tested where it stands in the top's bench, and
+       that bench may not reach inside the design, so no level could produce
+       the figure and the goal was pending at all four configurations.
+     - moderate
+     - The goal was removed from both locked limits files, which were copied
+       unchanged. The 8-cycle bound stays in the specification and is
+       measured by the project's own benches. The head value behind queued
+       flits (10 cycles) stays listed in ``signoff/pending`` under a project
+       key, as a miss of the bound.
+     - sign-off lock check, ``make partition-bench``, ``make bench-latency``
+     - lock passes; 5 cycles on an idle return path; see run r15 for the
+       verdicts
+   * - C15
+     - The derived kit took the weakest SLVT buffer and inverter by the name
+       prefixes BUF and INV and the drive in the name. That banned
+       BUFx2_ASAP7_75t_SL (92.16 fF) and missed the delay buffers
+       HB1xp67 to HB4xp67 and the inverter INVxp67 of the SLVT library, whose
+       Liberty function is ``A`` or ``!A`` and whose max_capacitance is
+       23.04 fF, the least of both kinds.
+     - moderate
+     - Buffers and inverters are found by their Liberty function (one input,
+       one output of function ``A`` or ``!A``) and the weakest by the output's
+       max_capacitance. The list holds 90 cells. The ECO on it gives the same
+       GDS at both levels, since no level uses an SLVT or ``xp`` cell.
+     - ``make kit-eco``, ``make check-banned check-banned-faults``
+     - 90 cells banned; a planted HB1xp67_ASAP7_75t_SL fails the check; 0
+       banned instances at both ECO levels (r07, r15)
+   * - C16
+     - The specification's Floorplan section still gave the first estimate
+       (a 580 x 145 um die and 121 x 137 um partitions), while the floorplan
+       stage had derived the outline from the synthesized scan cell area since
+       the first synthesis (624.618 x 155 um, 132.084 x 147 um).
+     - minor
+     - The Floorplan, Routing layers and Power grid sections derive the
+       outline as the floorplan stage does and give the region table, macro
+       columns, pins per edge, the M6 budget and the grid from the layouts of
+       release 1.0.
+     - one-off reads of the floorplan logs and final DEFs of both levels, not
+       kept as a check
+     - figures agree with the release-1.0 layouts, whose GDS equal those of
+       release 1.0.1 (r15)
 
 The review found the following sound: the macro word counts, the mapping of
 flits to tag words, the header and FIFO widths, 256 list IDs against

@@ -108,7 +108,9 @@ port. The value of an index is lane ``i`` of the value flit that the network
 returns for the list flit that carried the index in lane ``i``.
 
 ``rsp_valid`` stays high, with ``rsp_data`` and ``rsp_error`` stable, until
-``rsp_ready`` is high at a clock edge.
+``rsp_ready`` is high at a clock edge. While ``rsp_valid`` is low, ``rsp_data``
+and ``rsp_error`` keep the values of the last response. A core reset changes
+them, and they are undefined from then until the first response after it.
 
 Request stalls
 --------------
@@ -514,8 +516,9 @@ Register writes during traffic
      - The new threshold acts from the third ``clk_core`` cycle after the
        write.
    * - ``EVENT_CLEAR`` written while an event occurs
-     - The clear acts once and wins over an event counted in the same cycle,
-       which is lost.
+     - The clear acts once, at the ``clk_core`` edge after the one at which
+       ``axi_bvalid`` rises, and wins over an event counted at that edge,
+       which is lost. Events at every later edge are counted.
    * - a counter read while it counts
      - The read returns the counter as it stands at the ``clk_axi`` edge that
        ends the read's first cycle after the handshake. The order against an

@@ -238,6 +238,17 @@ module despina_rge_tb;
   always @(posedge clk_core)
     core_edge_ns = $realtime;
 
+  // core cycle of the latest write and read handshakes on the register port
+  longint write_handshake_cycle;
+  longint read_handshake_cycle;
+
+  always @(posedge clk_axi) begin
+    if (axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1)
+      write_handshake_cycle = core_cycle;
+    if (axi_arvalid && axi_arready === 1'b1)
+      read_handshake_cycle = core_cycle;
+  end
+
   // network cycles from the release of rst_ni_n to ni_val_ready, the time of the flush handshake
   always @(posedge rst_ni_n) begin
     int count;
@@ -1160,8 +1171,65 @@ module despina_rge_tb;
     check_counters("after EVENT_CLEAR writes without bit 0");
     clear_counters();
     check_counters("after EVENT_CLEAR");
+
+    // EVENT_CLEAR and a read of Pk_INDICES while port k takes one index a cycle
+    set_timeout(0);
+    for (int p = 0; p < ports; p++)
+      clear_in_stream(p, p);
+    clear_counters();
+    check_counters("after EVENT_CLEAR in a stream of indices");
     u_axil.response_delay_max = 0;
     set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // With an index taking its slot at every edge, the count read back depends only on the two handshakes. The clear
+  // acts two clk_core edges after the write handshake, and the read takes the count two edges after its own, which
+  // may or may not include the event of that edge.
+  task automatic clear_in_stream(int port, int read_delay);
+    localparam int STREAM = 240;
+    localparam int MARGIN = 40;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          ok;
+    longint      accept;
+    longint      first;
+    longint      span;
+    int          counted_min;
+    int          gaps;
+
+    accept_log[port].delete();
+    log_accepts[port] = 1'b1;
+    for (int i = 0; i < STREAM; i++)
+      send_index(port, i % 32);
+    while (accept_log[port].size() < MARGIN + 20)
+      @(posedge clk_core);
+    counters_exact = 1'b0;
+    u_axil.write(REG_EVENT_CLEAR, 32'h1, 4'hF, resp, ok, accept);
+    repeat (read_delay)
+      @(posedge clk_axi);
+    u_axil.read(part_reg(port, PART_INDICES), data, resp, ok, accept);
+    while (stimulus[port].size() > 0 || req_valid[port])
+      @(posedge clk_core);
+    log_accepts[port] = 1'b0;
+
+    first = accept_log[port][0];
+    gaps  = 0;
+    foreach (accept_log[port][i])
+      if (accept_log[port][i] != first + i)
+        gaps++;
+    if (gaps != 0 || accept_log[port].size() != STREAM || write_handshake_cycle - MARGIN < first
+        || read_handshake_cycle + MARGIN > first + STREAM - 1)
+      fail($sformatf("port %0d: the stream around EVENT_CLEAR was not one index a cycle (%0d accepted, %0d gaps)",
+                     port, accept_log[port].size(), gaps));
+    span        = read_handshake_cycle - write_handshake_cycle;
+    counted_min = int'(span) - 2;
+    if (!ok || int'(data) < counted_min || int'(data) > counted_min + 1)
+      fail($sformatf("P%0d_INDICES reads %0d with the read %0d cycles after EVENT_CLEAR in a stream of one index a cycle, expected %0d or %0d",
+                     port, data, span, counted_min, counted_min + 1));
+    else
+      note($sformatf("P%0d_INDICES reads %0d with the read %0d cycles after EVENT_CLEAR", port, data, span));
+    send_barrier(port);
+    wait_drained("EVENT_CLEAR in a stream of indices");
   endtask
 
   task automatic run_reset_core();
@@ -1431,6 +1499,26 @@ module despina_rge_tb;
     reg_read(REG_NI_RESETS, resets_after);
     if (resets_after - resets_before < 20 || resets_after - resets_before > 30)
       fail($sformatf("NI_RESETS grew by %0d over ten single resets and ten pairs", resets_after - resets_before));
+
+    // second network reset halfway through the handshake, while the network side still sees the flush request
+    net_out_of_order = 1'b1;
+    lists_before     = net_lists[0] + net_lists[1] + net_lists[2] + net_lists[3];
+    for (int p = 0; p < ports; p++)
+      repeat (16)
+        send_index(p, 29);
+    while (net_lists[0] + net_lists[1] + net_lists[2] + net_lists[3] < lists_before + 4)
+      @(posedge clk_core);
+    core_cycles(300);
+    for (int k = 0; k < 4; k++) begin
+      ni_reset_pulse(10);
+      repeat (ni_ready_cycles / 2 - 2 + k)
+        @(posedge clk_ni);
+      ni_reset_pulse(10);
+      wait_ni_ready();
+      core_cycles(40);
+    end
+    net_out_of_order = 1'b0;
+    wait_drained("second network reset halfway through the handshake");
 
     // short network resets inside a burst of value flits
     // Every list holds indices of one bank, so each of its flits takes four cycles to scatter, and the value queues

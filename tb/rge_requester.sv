@@ -22,6 +22,9 @@ module rge_requester #(
   bit          rsp_waiting;
   logic [63:0] held_data;
   logic        held_error;
+  bit          shown;
+  logic [63:0] shown_data;
+  logic        shown_error;
   longint      last_rsp_ps;
   bit          window_overrun;
 
@@ -36,6 +39,9 @@ module rge_requester #(
     rsp_waiting = 1'b0;
     held_data   = '0;
     held_error  = 1'b0;
+    shown       = 1'b0;
+    shown_data  = '0;
+    shown_error = 1'b0;
     last_rsp_ps = 0;
     window_overrun = 1'b0;
   end
@@ -147,6 +153,20 @@ module rge_requester #(
     rsp_waiting = rst_n && rsp_valid === 1'b1 && !rsp_ready;
     held_data   = rsp_data;
     held_error  = rsp_error;
+
+    // between responses the port keeps showing the last one, until a core reset
+    if (!rst_n || held_low) begin
+      shown = 1'b0;
+    end else if (rsp_valid === 1'b1) begin
+      shown       = 1'b1;
+      shown_data  = rsp_data;
+      shown_error = rsp_error;
+    end else if (shown && (rsp_data !== shown_data || rsp_error !== shown_error)) begin
+      fail($sformatf("port %0d: rsp_data 0x%016h error %b changed from 0x%016h error %b while rsp_valid is low",
+                     PORT, rsp_data, rsp_error, shown_data, shown_error));
+      shown_data  = rsp_data;
+      shown_error = rsp_error;
+    end
 
     // request transfer
     take_next = !req_valid;
