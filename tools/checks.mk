@@ -11,14 +11,19 @@ CHECK_RTL := $(sort $(wildcard rtl/*.sv))
 CELL_MODELS := $(sort $(wildcard tb/cells/*.sv))
 
 SCAN_DEF ?= $(PNR_BUILD)/place/place.def
-SCAN_FAULTS := tests/cases/scan_cut_chain.tcl tests/cases/scan_gate_off.tcl
-# the top as finished, with the partition's hand-off netlist in each partition instance
+# spares are added with the clock tree, so the placed partition has none to list
+SCAN_SPARES ?=
+SCAN_FAULTS := tests/cases/scan_cut_chain.tcl tests/cases/scan_gate_off.tcl tests/cases/scan_flop_off_chain.tcl
+# the top as finished, with the partition's hand-off netlist in each partition instance, and the spare
+# lists of both levels
 SCAN_TOP_DEF ?= $(TOP_BUILD)/final/$(TOP_DESIGN).def
+SCAN_TOP_SPARES ?= $(TOP_BUILD)/final/spares.txt
+SCAN_PARTITION_SPARES ?= $(PARTITION_BUILD)/final/spares.txt
 # asserted, these resets force the enable of every clock gate at the top, so they are held released and only
 # scan_en keeps the gates open
 SCAN_TOP_RELEASED := rst_core_n rst_ni_n rst_axi_n
 SCAN_TOP_FAULTS := tests/cases/scan_cut_chain.tcl tests/cases/scan_top_partition_skipped.tcl \
-	tests/cases/scan_top_mixed_clocks.tcl tests/cases/scan_gate_off.tcl
+	tests/cases/scan_top_mixed_clocks.tcl tests/cases/scan_gate_off.tcl tests/cases/scan_flop_off_chain.tcl
 VT_INPUT ?= $(PNR_BUILD)/place/place.def
 VT_FAULT := tests/cases/vt_share_slvt_heavy.v
 RESET_X_FAULT := tests/cases/reset_x_bvalid_no_reset.patch
@@ -35,7 +40,8 @@ $(KIT_MODELS)/cells.f: scripts/scan_shift/kit_models.tcl
 # scan shift: chains traced from a stitched DEF, then shifted in the netlist: folder, edits
 scan_shift = mkdir -p $(1) \
 	&& SCAN_DEF=$(abspath $(SCAN_DEF)) SCAN_OUT=$$(realpath -m $(1)) SCAN_EDITS=$(if $(2),$$(realpath $(2))) \
-	  $(OPENROAD) -no_init -exit scripts/scan_shift/chains.tcl > $(1)/chains.log 2>&1 \
+	  SCAN_SPARES=$(if $(SCAN_SPARES),$(abspath $(SCAN_SPARES))) \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/scan_shift/chains.tcl > $(1)/chains.log 2>&1 \
 	&& $(POPPY) sim -f $(KIT_MODELS)/cells.f $(CHECK_MACRO_MODELS) $(1)/netlist.v $(1)/scan_dut.sv \
 	  scripts/scan_shift/scan_shift_tb.sv +incdir+$(1) --top scan_shift_tb -nospecify --seed 1 > $(1)/sim.log 2>&1
 
@@ -51,20 +57,24 @@ check-scan-faults: $(KIT_MODELS)/cells.f
 	@for fault in $(SCAN_FAULTS); do \
 	  folder=$(CHECKS_BUILD)/scan_faults/$$(basename $$fault .tcl); rm -rf $$folder; \
 	  if $(call scan_shift,$$folder,$$fault); then echo "scan shift passed with $$fault"; exit 1; fi; \
-	  echo "$$fault:"; grep -hE '^(edit|FAIL)|bits wrong' $$folder/chains.log $$folder/sim.log 2>/dev/null; \
+	  echo "$$fault:"; grep -hE '^edit' $$folder/chains.log; \
+	  cat $$folder/chains.log $$folder/sim.log 2>/dev/null | grep -E '^FAIL|[1-9][0-9]* of [0-9]+ bits wrong' \
+	    || { echo "$$fault failed without a fault in the chains"; exit 1; }; \
 	done
 
 # the partition's chains, traced in its hand-off netlist for the top: folder
 scan_partition = mkdir -p $(1) \
 	&& SCAN_NETLIST=$(abspath $(PARTITION_VIEWS)/$(PARTITION_DESIGN).v) SCAN_OUT=$$(realpath -m $(1)) \
-	  $(OPENROAD) -no_init -exit scripts/scan_shift/chains.tcl > $(1)/chains.log 2>&1
+	  SCAN_SPARES=$(if $(SCAN_PARTITION_SPARES),$(abspath $(SCAN_PARTITION_SPARES))) \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/scan_shift/chains.tcl > $(1)/chains.log 2>&1
 
 # scan shift at the top, through the partition netlist in each partition instance: folder, partition folder, edits
 scan_shift_top = mkdir -p $(1) \
 	&& SCAN_DEF=$(abspath $(SCAN_TOP_DEF)) SCAN_SETTINGS=$(abspath flow/top/settings.tcl) \
 	  PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) SCAN_BLOCKS=$$(realpath -m $(2))/$(PARTITION_DESIGN).chains \
 	  SCAN_RELEASED="$(SCAN_TOP_RELEASED)" SCAN_OUT=$$(realpath -m $(1)) SCAN_EDITS=$(if $(3),$$(realpath $(3))) \
-	  $(OPENROAD) -no_init -exit scripts/scan_shift/chains.tcl > $(1)/chains.log 2>&1 \
+	  SCAN_SPARES=$(if $(SCAN_TOP_SPARES),$(abspath $(SCAN_TOP_SPARES))) \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/scan_shift/chains.tcl > $(1)/chains.log 2>&1 \
 	&& $(POPPY) sim -f $(KIT_MODELS)/cells.f $(CHECK_MACRO_MODELS) $(PARTITION_VIEWS)/$(PARTITION_DESIGN).v \
 	  $(1)/netlist.v $(1)/scan_dut.sv scripts/scan_shift/scan_shift_tb.sv +incdir+$(1) --top scan_shift_tb \
 	  -nospecify --seed 1 > $(1)/sim.log 2>&1

@@ -9,7 +9,7 @@ ECO_STEPS := swap repair fix
 ECO_PARTITION_START := $(abspath build/rge_partition/final/rge_partition.odb)
 ECO_TOP_START := $(abspath build/despina_rge/final/despina_rge.odb)
 ECO_KIT_FILES := $(KIT_ECO)/ban_list.txt $(KIT_ECO)/setRC_eco.tcl $(KIT_ECO)/rcx_eco.rules
-ECO_COMMON := flow/settings.tcl flow/common/kit.tcl flow/common/kit_eco.tcl $(ECO_KIT_FILES)
+ECO_COMMON := flow/settings.tcl flow/common/kit.tcl flow/common/kit_eco.tcl flow/common/spares.tcl $(ECO_KIT_FILES)
 
 ECO_PARTITION_ENV := PNR_DESIGN=rge_partition PNR_BUILD=$(abspath $(ECO_PARTITION_BUILD)) \
 	PNR_SDC=$(abspath constraints/rge_partition.func.sdc) KIT_ECO=$(abspath $(KIT_ECO)) ECO_START=$(ECO_PARTITION_START) \
