@@ -101,6 +101,33 @@ set max_fanout 24
 set setup_margin 0.0
 set report_paths 10
 
+# spare cells, for fixes in metal alone
+# a group: name, master and count of each gate, LVT as the flops are. the kit has no OA22x1 and no mux, so
+# OA22 is x2 and a second AO22 is the 2:1 select, with one of the inverters on its select
+set spare_gates {
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  and2 AND2x2_ASAP7_75t_L 1
+  or2 OR2x2_ASAP7_75t_L 1
+  ao22 AO22x1_ASAP7_75t_L 1
+  oa22 OA22x2_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  xnor2 XNOR2x1_ASAP7_75t_L 1
+  select AO22x1_ASAP7_75t_L 1
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flop_count 4
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_group_width 4.0
+# groups with flops on each clock, so that every clock has at least 8 spare flops
+set spare_clock_groups 2
+# columns and rows of groups over the partition core
+set spare_grid {4 4}
+
 # clock tree
 set clock_port clk
 set macro_clock_pin clk

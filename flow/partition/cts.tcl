@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 
 # corners
 set_thread_count $threads
@@ -20,6 +21,12 @@ lassign $route_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_route_layers -]
 set_wire_rc -clock -layers $clock_route_layers
 
+# spare groups in a grid over the core, placed before anything else is added
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set spare_sites [spare_grid_sites $core_box {*}$spare_grid [spare_keepouts $block]]
+set spare_flops [create_spares $block $spare_sites [list [list core [list $core_box]]] [list $clock_port]]
+
 # port buffers
 buffer_ports -inputs -outputs
 detailed_placement
@@ -36,6 +43,7 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_dont_touch $spare_flops
 
 # port budgets count from the built tree
 set ::clock_tree_built 1

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 
 # corners
 set_thread_count $threads
@@ -12,6 +13,7 @@ foreach corner $timing_corners {
   }
 }
 read_db [stage_file eco odb]
+hold_spares [spare_list_file cts]
 set ::clock_tree_built 1
 read_constraints
 source $rc_script
@@ -24,6 +26,10 @@ file mkdir $out
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# the spares stand where the clock tree stage left them, and their list goes with the layout
+check_spares [spare_list_file cts]
+file copy -force [spare_list_file cts] [spare_list_file final]
 write_db $out/$design.odb
 write_def $out/$design.def
 

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common/kit.tcl
+source $flow_dir/common/spares.tcl
 
 # corners
 set_thread_count $threads
@@ -11,6 +12,7 @@ foreach corner $timing_corners {
   }
 }
 read_db [stage_file cts odb]
+hold_spares [spare_list_file cts]
 set ::clock_tree_built 1
 read_constraints
 source $rc_script

@@ -5,6 +5,7 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/top/buses.tcl
 source $flow_dir/top/timing.tcl
+source $flow_dir/common/spares.tcl
 
 read_corner_stage place
 set block [ord::get_db_block]
@@ -15,10 +16,31 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_route_la
 set_wire_rc -clock -layers $clock_route_layers
 set_wire_rc -signal -layers $signal_estimate_layers
 
+# spare groups: a grid over the top region, then groups along each channel and along the band below the partitions
+set partitions [partitions_west_to_east $block]
+set core [$block getCoreArea]
+set strip_south [[[lindex $partitions 0] getBBox] yMin]
+set strip_east [[[lindex $partitions end] getBBox] xMax]
+set region_box [list $strip_east [$core yMin] [$core xMax] [$core yMax]]
+set band_box [list [$core xMin] [$core yMin] $strip_east $strip_south]
+set channel_boxes {}
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  lappend channel_boxes [list [[$west getBBox] xMax] $strip_south [[$east getBBox] xMin] [$core yMax]]
+}
+set keepouts [spare_keepouts $block]
+set spare_sites [spare_grid_sites $region_box {*}$spare_region_grid $keepouts]
+foreach box $channel_boxes {
+  lappend spare_sites {*}[spare_grid_sites $box 1 $spare_channel_groups $keepouts]
+}
+lappend spare_sites {*}[spare_grid_sites $band_box $spare_band_groups 1 $keepouts]
+set regions [list [list region [list $region_box]] [list channels $channel_boxes] [list band [list $band_box]]]
+set spare_flops [create_spares $block $spare_sites $regions $spare_clock_ports]
+
 # a tree for each clock; the core clock's reaches the partitions' clk pins early by their own insertion,
 # which their views give as the clock tree paths of the pin
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_dont_touch $spare_flops
 
 # port budgets count from the built tree
 set ::clock_tree_built 1

@@ -5,8 +5,10 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/top/buses.tcl
 source $flow_dir/top/timing.tcl
+source $flow_dir/common/spares.tcl
 
 read_corner_stage route
+hold_spares [spare_list_file cts]
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -145,9 +147,14 @@ if {$count > 0} {
     lappend trim_cells [$buffer getName] [$net getName]
     set feed $net
   }
+  # a spare flop among the loads is held by dont_touch, which is lifted while it moves to the trimmed net
   foreach iterm $loads {
+    set sink [$iterm getInst]
+    set held [$sink isDoNotTouch]
+    $sink setDoNotTouch 0
     $iterm disconnect
     $iterm connect $feed
+    $sink setDoNotTouch $held
   }
   set_dont_touch $trim_cells
   detailed_placement

@@ -4,8 +4,10 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/top/timing.tcl
+source $flow_dir/common/spares.tcl
 
 read_corner_stage eco
+hold_spares [spare_list_file cts]
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -17,6 +19,10 @@ file mkdir $out
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# the spares stand where the clock tree stage left them, and their list goes with the layout
+check_spares [spare_list_file cts]
+file copy -force [spare_list_file cts] [spare_list_file final]
 write_db $out/$design.odb
 write_def $out/$design.def
 

@@ -5,6 +5,7 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/top/timing.tcl
 source $flow_dir/common/kit_eco.tcl
+source $flow_dir/common/spares.tcl
 
 set design $::env(PNR_DESIGN)
 set step $::env(ECO_STEP)
@@ -35,6 +36,15 @@ if {$step eq "views"} {
 }
 read_db [dict get $inputs $step]
 set block [ord::get_db_block]
+
+# the spares of the signed-off layout are held as there, and none may be a banned cell
+set spare_list [file dirname $::env(ECO_START)]/spares.txt
+hold_spares $spare_list
+foreach line [read_spare_list $spare_list] {
+  if {[lindex $line 1] in $banned_cells} {
+    error "spare [lindex $line 0] is a banned [lindex $line 1]"
+  }
+}
 set ::clock_tree_built 1
 
 # the views are modelled without driving cells, which would count each clock port's driver into every arc
@@ -139,6 +149,8 @@ if {$step eq "final"} {
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
+  check_spares $spare_list
+  file copy -force $spare_list $out/spares.txt
   write_db $out/$design.odb
   write_def $out/$design.def
   write_verilog -remove_cells $fill_cells $out/$design.v

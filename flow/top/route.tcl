@@ -5,8 +5,10 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/top/buses.tcl
 source $flow_dir/top/timing.tcl
+source $flow_dir/common/spares.tcl
 
 read_corner_stage cts
+hold_spares [spare_list_file cts]
 # settings of the router's own, kept with the tools
 if {[info exists ::env(PNR_ROUTE_HOOK)]} {
   source $::env(PNR_ROUTE_HOOK)

@@ -97,6 +97,13 @@ set place_density 0.60
 # setup repair keeps this much in hand, in ps, since two runs of one layout were 30 ps apart at global route
 set setup_margin 15
 
+# spare cells: a grid over the top region, columns by rows, and groups along each channel and the band
+# below the partitions, where the repeaters, port buffers and a few list registers stand
+set spare_region_grid {3 6}
+set spare_channel_groups 3
+set spare_band_groups 8
+set spare_clock_ports {clk_core clk_ni clk_axi}
+
 # clock tree: one tree a clock, the core clock's balanced by the tree builder against the partitions'
 # own insertion, which their views carry as the clock tree paths of the clk pin
 set partition_clock_pin clk

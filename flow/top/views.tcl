@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/common/kit.tcl
+source $flow_dir/common/spares.tcl
 
 set design $::env(PNR_DESIGN)
 set corner $::env(PNR_CORNER)
@@ -17,6 +18,7 @@ foreach lib [concat [dict get $corner_libs $corner] $corner_macro_libs] {
   read_liberty $lib
 }
 read_db $::env(PNR_BUILD)/final/$design.odb
+hold_spares [spare_list_file final]
 
 # the models are written without driving cells, which would count each clock port's driver into every arc
 set sdc_in [open $::env(PNR_SDC)]
