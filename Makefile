@@ -19,6 +19,7 @@ include tools/sync_jitter.mk
 include scripts/eco_kit/eco_kit.mk
 include model/murphi/model.mk
 include tb/mutant_equivalence.mk
+include tools/spares.mk
 # last, since it turns on second expansion for the rules after it
 include tools/cell_classes.mk
 
@@ -129,12 +130,14 @@ signoff-own: views-extras pnr-check pnr-check-faults top-check top-check-faults 
 	partition-loads partition-loads-faults bench-latency bench-latency-fault bench-latency-unmatched \
 	partition-bench partition-bench-stages partition-bench-unmatched \
 	sync-jitter sync-jitter-verilator sync-jitter-faults sync-jitter-mutants mutant-equivalence mutant-equivalence-faults \
-	cell-classes cell-classes-faults worst-paths
+	cell-classes cell-classes-faults worst-paths check-spares check-spares-faults
 
 # the ECO's own results: no banned cell, macros and partition pins in place, the derived kit as specified,
-# and flat timing and the clock through the hierarchy on the ECO levels with the derived parasitics
+# flat timing and the clock through the hierarchy on the ECO levels with the derived parasitics, and the spares kept
 signoff-own-eco: kit-eco kit-eco-faults check-banned check-banned-faults check-frozen-macros check-frozen-macros-faults \
 	eco-faults flat-timing-eco ir-die-eco views-eco
+	$(MAKE) check-spares check-spares-faults SPARES_PARTITION=$(ECO_PARTITION_BUILD)/final SPARES_TOP=$(ECO_TOP_BUILD)/final \
+	  SPARES_BUILD=build/spare_checks/eco
 	$(MAKE) partition-loads LOADS_BUILD=build/loads_eco LOADS_DEF=$(ECO_TOP_BUILD)/final/despina_rge.def \
 	  LOADS_SPEF=$(ECO_TOP_BUILD)/final/despina_rge.spef LOADS_VIEWS=$(ECO_PARTITION_BUILD)/views
 	$(MAKE) worst-paths WORST_LEVELS="rge_partition_eco despina_rge_eco" WORST_BUILD=build/worst_paths_eco

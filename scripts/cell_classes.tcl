@@ -18,6 +18,7 @@ set classes {
   bus_repeaters  "bus repeaters"
   scan_enable    "scan enable tree"
   scan_ends      "scan chain end drivers"
+  spares         "spare cells of the spare list"
   tie            "tie cells"
   unclassified   "unclassified"
   fill           "fill"
@@ -50,6 +51,7 @@ set database $::env(CLASS_DB)
 set netlist $::env(CLASS_NETLIST)
 set out $::env(CLASS_OUT)
 set limit_percent [expr {[info exists ::env(CLASS_LIMIT)] ? $::env(CLASS_LIMIT) : 0.1}]
+source [file join [file dirname [file normalize [info script]]] spares_list.tcl]
 
 if {![file readable $database]} {
   puts "FAIL cannot read $database"
@@ -67,6 +69,15 @@ if {$block eq "NULL" || $block eq ""} {
 }
 if {[info exists ::env(CLASS_EDITS)] && $::env(CLASS_EDITS) ne ""} {
   source $::env(CLASS_EDITS)
+}
+
+# spares are known by the list alone, which the stages from the clock tree on carry
+set spares [dict create]
+if {[info exists ::env(CLASS_SPARES)] && $::env(CLASS_SPARES) ne ""} {
+  if {[catch { read_spares $::env(CLASS_SPARES) } spares]} {
+    puts "FAIL $spares"
+    exit 1
+  }
 }
 
 # instance names of the synthesized netlist, without the escapes that verilog and odb add
@@ -141,7 +152,9 @@ foreach inst [$block getInsts] {
   set master_name [$master getName]
   set name [$inst getName]
   set class ""
-  if {[$master isBlock]} {
+  if {[dict exists $spares [string map {\\ ""} $name]]} {
+    set class spares
+  } elseif {[$master isBlock]} {
     set class macro
   } elseif {[string match FILLER* $master_name]} {
     set class fill

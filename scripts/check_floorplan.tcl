@@ -2,6 +2,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 source $root/flow/common/kit.tcl
 source $root/flow/common/scan.tcl
+source $root/scripts/spares_list.tcl
 
 set utilization_target 53.0
 set utilization_tolerance 2.0
@@ -22,6 +23,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+
+# spare cells stay off the chains, and without a list every scan flop belongs on one
+set spares [dict create]
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+  set spares [read_spares $::env(CHECK_SPARES)]
+}
+
 # a file of edits to the database, which shows the check failing
 if {[info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne ""} {
   source $::env(CHECK_EDITS)
@@ -342,10 +350,23 @@ foreach bterm [$block getBTerms] {
   incr found_chains
   puts "  chain [$bterm getName] to $end: $length flops"
 }
+# listed spares stay off the chains with scan input and enable tied, and an unlisted flop parked so is a fault
 set loose 0
+set parked 0
+set spare_flops 0
 foreach inst [scan_flops $block] {
-  if {![dict exists $stitched [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $spares $name]} {
+    incr spare_flops
+    if {[dict exists $stitched $name] || ![scan_tied $inst]} {
+      fail "spare $name is on a chain or has its scan input or scan enable untied"
+      incr chain_faults
+    }
+  } elseif {![dict exists $stitched $name]} {
     incr loose
+    if {[scan_tied $inst] && [incr parked] <= 5} {
+      fail "$name is in no chain with its scan input and enable tied, but is not on the spare list"
+    }
   }
 }
 if {$loose} {
@@ -357,7 +378,7 @@ if {$found_chains != $chains_wanted} {
   incr chain_faults
 }
 if {$chain_faults == 0} {
-  pass "$found_chains chains on $chain_clock hold all [dict size $stitched] scan flops"
+  pass "$found_chains chains on $chain_clock hold all [dict size $stitched] scan flops[expr {$spare_flops ? ", $spare_flops listed spare flops off them" : ""}]"
 }
 
 # scan enable reaches every scan flop through a tree of buffers or inverter pairs
@@ -381,6 +402,9 @@ while {[llength $front]} {
       if {$pin eq "SE" && [is_scan_flop $inst]} {
         incr reached
         incr inverted $parity
+        if {[dict exists $spares [$inst getName]]} {
+          fail "$scan_enable reaches spare [$inst getName]"
+        }
       } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master -> kind]} {
         lappend following [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$parity : $parity}]]
       }
@@ -388,7 +412,7 @@ while {[llength $front]} {
   }
   set front $following
 }
-set scan_count [llength [scan_flops $block]]
+set scan_count [expr {[llength [scan_flops $block]] - $spare_flops}]
 if {$reached != $scan_count || $inverted || $widest > $scan_enable_fanout} {
   fail "$scan_enable reaches $reached of $scan_count scan enables ($inverted inverted), widest net $widest loads"
 } else {

@@ -4,6 +4,7 @@ source $root/flow/settings.tcl
 source $root/flow/top/settings.tcl
 source $root/flow/common/kit.tcl
 source $root/flow/common/scan.tcl
+source $root/scripts/spares_list.tcl
 
 set wanted_partitions {u_part0 R0 u_part1 MY u_part2 R0 u_part3 MY}
 set widest_channel 12.0
@@ -24,6 +25,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+
+# spare cells stay off the chains, and without a list every scan flop belongs on one
+set spares [dict create]
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+  set spares [read_spares $::env(CHECK_SPARES)]
+}
+
 # a file of edits to the database, which shows the check failing
 if {[info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne ""} {
   source $::env(CHECK_EDITS)
@@ -429,10 +437,22 @@ foreach {port clock} $wanted_chains {
     puts "  chain $port on $clock: $length flops"
   }
 }
+# listed spares stay off the chains with scan input and enable tied, and an unlisted flop parked so is a fault
 set loose 0
+set parked 0
+set spare_flops 0
 foreach inst [scan_flops $block] {
-  if {![dict exists $stitched [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $spares $name]} {
+    incr spare_flops
+    if {[dict exists $stitched $name] || ![scan_tied $inst]} {
+      fail "spare $name is on a chain or has its scan input or scan enable untied"
+    }
+  } elseif {![dict exists $stitched $name]} {
     incr loose
+    if {[scan_tied $inst] && [incr parked] <= 5} {
+      fail "$name is in no chain with its scan input and enable tied, but is not on the spare list"
+    }
   }
 }
 if {$loose} {
@@ -453,7 +473,7 @@ foreach inst $partitions {
   }
 }
 if {$failures == $faults} {
-  pass "chains [join [dict keys $wanted_chains] {, }] hold all [dict size $stitched] top scan flops by clock, ports 0 to [expr {[llength $partitions] * $chains_per_partition - 1}] reach the partitions in order"
+  pass "chains [join [dict keys $wanted_chains] {, }] hold all [dict size $stitched] top scan flops by clock[expr {$spare_flops ? ", $spare_flops listed spare flops off them" : ""}], ports 0 to [expr {[llength $partitions] * $chains_per_partition - 1}] reach the partitions in order"
 }
 
 if {$failures} {

@@ -6,6 +6,7 @@ if {[info exists ::env(SCAN_SETTINGS)] && $::env(SCAN_SETTINGS) ne ""} {
 }
 source $root/flow/common/kit.tcl
 source $root/flow/common/scan.tcl
+source $root/scripts/spares_list.tcl
 
 set out_dir $::env(SCAN_OUT)
 file mkdir $out_dir
@@ -37,6 +38,17 @@ if {[info exists ::env(SCAN_BLOCKS)]} {
       dict set block_chains $master $input [list $output $length $inverting $clock]
     }
     close $handle
+  }
+}
+
+# spare cells stay off the chains, and only those on the level's spare list are let off
+set spares [dict create]
+if {[info exists ::env(SCAN_SPARES)] && $::env(SCAN_SPARES) ne ""} {
+  set spares [read_spares $::env(SCAN_SPARES)]
+  foreach name [dict keys $spares] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "$name is on the spare list $::env(SCAN_SPARES) but not in $top"
+    }
   }
 }
 
@@ -202,6 +214,9 @@ foreach entry $scan_in_ports {
       fail "chain from $start: $name is reached twice"
       break
     }
+    if {[dict exists $spares [$inst getName]]} {
+      fail "chain from $start: spare [$inst getName] is on the chain"
+    }
     incr length $count
     dict set on_chain $name $start
     puts $report [list $start $length $name]
@@ -252,13 +267,23 @@ foreach entry $scan_in_ports {
 }
 close $report
 
-# every flop that can shift on a chain, every other flop asynchronous, and every block chain used
+# every flop that can shift on a chain but the listed spares, whose scan input and enable are tied,
+# every other flop asynchronous, and every block chain used
 set loose 0
 set plain 0
+set parked 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    if {![dict exists $on_chain [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $spares $name]} {
+    if {[dict get $spares $name kind] eq "flop" && ![scan_tied $inst]} {
+      fail "spare $name has its scan input or scan enable untied"
+    }
+  } elseif {[is_scan_flop $inst]} {
+    if {![dict exists $on_chain $name]} {
       incr loose
+      if {[scan_tied $inst] && [incr parked] <= 5} {
+        fail "$name is off the chains with its scan input and enable tied, but is not on the spare list"
+      }
     }
   } elseif {[is_flop $inst] && ![is_async_flop $inst]} {
     incr plain

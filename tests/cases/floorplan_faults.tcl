@@ -43,3 +43,6 @@ foreach inst [$block getInsts] {
 
 # routing up to M6
 set route_layers {M2 M6}
+
+# an ordinary scan flop parked off its chain as a spare would be
+source [file join [file dirname [info script]] scan_flop_off_chain.tcl]

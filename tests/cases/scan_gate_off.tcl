@@ -1,7 +1,7 @@
 # the test enable of one clock gate tied low, so its flops do not shift while the functional enable is unknown
 proc first_by_master {block pattern} {
   foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getInsts]] {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
+    if {![dict exists $::spares [$inst getName]] && [string match $pattern [[$inst getMaster] getName]]} {
       return $inst
     }
   }

@@ -1,7 +1,8 @@
-# one core clock flop at the top moved onto the network clock, so its chain mixes two clocks
+# one core clock flop at the top moved onto the network clock, so its chain mixes two clocks. spares are
+# passed over, since they are on no chain
 proc first_on_clock {block clock} {
   foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [scan_flops $block]] {
-    if {[clock_source $inst] eq $clock} {
+    if {![dict exists $::spares [$inst getName]] && [clock_source $inst] eq $clock} {
       return $inst
     }
   }

@@ -67,3 +67,6 @@ while {!$cut && $net ne "NULL"} {
 
 # signals allowed up to M8
 set route_layers {M2 M8}
+
+# an ordinary scan flop parked off its chain as a spare would be
+source [file join [file dirname [info script]] scan_flop_off_chain.tcl]
