@@ -912,6 +912,84 @@ limits are 14.0 mV at the top and 3.5 mV inside a partition. The first estimate 
 macro powers of the IR-drop budget alone, because the logic has no power
 figures before the workload's activity is known.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in the base layers, so that a functional fix
+after tape-out can be made in the metal layers alone. The spares stand in
+groups. A group holds the gates below and, where registers are near, four
+flip-flops on one clock. Every input of the group, the D, SI and SE pins of the
+flip-flops included, is tied to the group's own tie-low cell, and every output
+is left open. No pin needs a tie-high.
+
+=========================  =====  ================================================
+master                     count  note
+=========================  =====  ================================================
+``TIELOx1_ASAP7_75t_L``    1      drives every input of the group
+``INVx2_ASAP7_75t_L``      2
+``BUFx2_ASAP7_75t_L``      2
+``NAND2x1_ASAP7_75t_L``    2
+``NOR2x1_ASAP7_75t_L``     2
+``AND2x2_ASAP7_75t_L``     1      smallest AND2 of the kit
+``OR2x2_ASAP7_75t_L``      1      smallest OR2 of the kit
+``AO22x1_ASAP7_75t_L``     2      the second is the 2:1 select, with an inverter on
+                                  its select, because the kit has no mux cell
+``OA22x2_ASAP7_75t_L``     1      the kit has no OA22x1
+``AOI22x1_ASAP7_75t_L``    1
+``OAI22x1_ASAP7_75t_L``    1
+``XOR2x1_ASAP7_75t_L``     1
+``XNOR2x1_ASAP7_75t_L``    1
+``SDFHx1_ASAP7_75t_L``     4      the design's scan flip-flop, in no scan chain
+=========================  =====  ================================================
+
+The gates are LVT, as the flip-flops and clock buffers are, and have drives of
+x1 or x2. The xp drives are barred from the flow's repair, and AOI and OAI
+cells of five or more inputs are banned by the kit update (see Kit-update ECO).
+
+Groups are placed on a grid of columns and rows over each area. A grid point
+that falls on a macro or its halo moves to the nearest point where the whole
+group clears it, so at the partition the middle rows of the outer columns
+stand in the pin channels.
+
+=============================  ======  ====================================
+area                           groups  grid
+=============================  ======  ====================================
+partition core                 16      4 x 4, pitch 32.5 x 36.2 um
+top region                     18      3 x 6, pitch 19.1 x 25.5 um
+each channel at the top        3       one column
+band below the partitions      8       one row, pitch 70.7 um
+=============================  ======  ====================================
+
+The flip-flops of a group take the clock of most of the registers that lie
+nearer to that group than to any other. A group with no register nearer to it
+has no flip-flops, and each clock has flip-flops in at least two groups. The
+flip-flops join the ungated clock net before the tree is built, so the tree
+builder balances them with the other registers.
+
+The spares must meet these rules at every level:
+
+* Each quarter of the partition core holds at least 30 spare gates and
+  8 spare flip-flops.
+* The top region holds at least 30 spare gates in each quarter and 8 spare
+  flip-flops on each of ``clk_core``, ``clk_ni`` and ``clk_axi``.
+* No functional cell lies more than 40 um (x plus y, between cell centres)
+  from a group, and no register more than 40 um from a group with
+  flip-flops on its own clock.
+
+The clock-tree stage creates the spares, after placement and before the tree,
+and lists them in ``spares.txt`` beside its database, one line a cell::
+
+    instance master kind group clock x_um y_um
+
+``kind`` is ``gate``, ``flop`` or ``tie``. ``clock`` is the clock port of a
+flip-flop and ``-`` otherwise, and the coordinates are the cell's origin in um.
+Instances are named ``spare_gNN_KIND_I`` and the tie cell ``spare_gNN_tielo``.
+The spares are locked after legalization. Every later stage holds them with
+dont_touch, so that no repair uses, resizes, moves or removes them, and stops
+if one is missing, resized or moved. The final stage copies the list into
+``final/``, and so does the kit-update ECO. The placed netlist that the
+equivalence check compares has no spares.
+
 
 Clocking
 ========
