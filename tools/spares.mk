@@ -10,7 +10,8 @@ SPARES_FAULTS := \
 	rge_partition:tests/cases/spares_quarter_thinned.tcl:'holds [0-9]+ spare (gates|flops)' \
 	rge_partition:tests/cases/spares_input_floating.tcl:'is not tied to the tie cell' \
 	despina_rge:tests/cases/spares_group_removed.tcl:'listed spares are not in the layout' \
-	despina_rge:tests/cases/spares_input_floating.tcl:'is not tied to the tie cell'
+	despina_rge:tests/cases/spares_input_floating.tcl:'is not tied to the tie cell' \
+	despina_rge:tests/cases/spares_wrong_clock.tcl:'is clocked from .clk_core., *listed on clk_ni'
 
 # one check of a level, with its log beside the report: final folder, design, report, edits
 spares_check = mkdir -p $$(dirname $(3)) && SPARES_DB=$$(realpath -m $(1)/$(2).odb) SPARES_LIST=$$(realpath -m $(1)/spares.txt) \
