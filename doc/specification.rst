@@ -908,8 +908,8 @@ pitch in y, so that both rails have a column of pads over the FIFO register
 files at the east edge. Every M9 strap of a rail under one of its pads is a
 source point, at the pad's middle and at both its ends, which gives 468 source
 points a rail. The drop is analysed at the TT supply of 0.70 V, where the
-limits are 14.0 mV at the top and 3.5 mV inside a partition. The first estimate of the drop takes the
-macro powers of the IR-drop budget alone, because the logic has no power
+limits are 14.0 mV at the top and 3.5 mV inside a partition. The first
+estimate of the drop takes the macro powers of the IR-drop budget alone, because the logic has no power
 figures before the workload's activity is known.
 
 Spare cells
@@ -942,9 +942,18 @@ master                     count  note
 ``SDFHx1_ASAP7_75t_L``     4      the design's scan flip-flop, in no scan chain
 =========================  =====  ================================================
 
-The gates are LVT, as the flip-flops and clock buffers are, and have drives of
-x1 or x2. The xp drives are barred from the flow's repair, and AOI and OAI
-cells of five or more inputs are banned by the kit update (see Kit-update ECO).
+The mix covers the changes that a block like this one needs after tape-out: an
+inverted or buffered signal, a missing term in an enable or a select (NAND,
+NOR, AND, OR and the two-level AND-OR and OR-AND gates of four inputs), a
+parity or compare bit (XOR, XNOR), a 2:1 select, and a register added to a
+pipeline or a state machine. The gates are LVT, as the flip-flops and clock
+buffers are. The inverters and buffers are x2, so that one can drive a new
+net across a quarter of the partition, and the logic gates take the
+smallest drive of the kit that the flow's repair may use. The xp drives are
+barred from the flow's repair, and none of the spares is on the kit update's
+ban list (AOI and OAI cells of five or more inputs, the weakest SLVT buffers
+and inverters; see Kit-update ECO), so the kit-update ECO never replaces one
+and the same spares serve both configurations.
 
 Groups are placed on a grid of columns and rows over each area. A grid point
 that falls on a macro or its halo moves to the nearest point where the whole
@@ -966,7 +975,9 @@ has no flip-flops, and each clock has flip-flops in at least two groups. The
 flip-flops join the ungated clock net before the tree is built, so the tree
 builder balances them with the other registers.
 
-The spares must meet these rules at every level:
+A change of about 30 gates and 8 flip-flops must find its spares inside any
+quarter of a partition's core, and inside the top region, so the spares must
+meet these rules at every level:
 
 * Each quarter of the partition core holds at least 30 spare gates and
   8 spare flip-flops.
@@ -975,6 +986,35 @@ The spares must meet these rules at every level:
 * No functional cell lies more than 40 um (x plus y, between cell centres)
   from a group, and no register more than 40 um from a group with
   flip-flops on its own clock.
+
+Each tie cell drives every input of its group, 40 pins, or 52 where the
+group has flip-flops, over wires of at most 4 um. The flip-flops' D, SI and SE
+pins are tied low, and their QN outputs are open. The kit's scan flip-flop has
+no reset pin: a spare flip-flop taken into use gets its reset through a gate
+on D, as every register of the design takes its synchronous reset. It stays
+off the scan chains unless the change also restitches them. To join a chain,
+its SI and SE are taken off the tie cell and connected to the QN of the
+nearest chain flip-flop on the same clock and to that chain's scan enable,
+and the pin that QN drove is moved to the spare's QN, all in metal. The chain
+then grows by one flip-flop, and the scan shift check traces it as any other.
+
+A spare flip-flop hangs on an ungated leaf of its clock's tree from the
+start. A later change then adds no clock sink and keeps the tree that was
+signed off. A tied clock is no option, because every check of unclocked
+registers would fail on it. The clock tree therefore carries 64 more sinks
+in a partition (0.8% of its 8,452 registers) and 112 more at the top.
+
+At the top the flip-flops are planned by clock. A fix in the network port
+needs a ``clk_ni`` flip-flop and one in the registers a ``clk_axi``
+flip-flop, and the scan chains never mix clocks, so each group's flip-flops
+stand on the clock of the registers nearest to it.
+
+The spares take 1.1% of a partition's placed cells (352 of about 32,000)
+and about 1% of its cell area, and 2.8% of the top's placed cells (742) and
+of its cell area, because the top's groups must also cover the channels and
+the band. The die and the partition outline are unchanged, and the routed
+utilization of a partition rises by about 0.3 points (run r16 gives the
+figures of the built layouts).
 
 The clock-tree stage creates the spares, after placement and before the tree,
 and lists them in ``spares.txt`` beside its database, one line a cell::
