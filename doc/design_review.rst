@@ -5,7 +5,7 @@ Despina-RGE Design Review
 Each finding below is a case worked through the plan that fails, with its
 severity, the change made to the plan or the reason for none, and the test or
 run that covers it. R1 to R11 concern the first plan, S1 to S4 the revised
-plan and C1 to C16 the first full pass. The status column shows whether the covering test has been run and
+plan and C1 to C21 the first full pass. The status column shows whether the covering test has been run and
 names the run. "Bench" means the eleven runs of the top-level testbench on the
 RTL, run by ``make ci`` at the commit that carries this table.
 
@@ -182,7 +182,7 @@ scripts and layout pictures of the first full pass (partition r04, top r05,
 flat timing r06), C9 from the rebuilt runs, C10 to C13 from the survivors
 of the sign-off mutants check of release 1.0, and C14 to C16 from
 the locked limits, the derived kit and the specification as corrected for
-release 1.0.1. Each row names the
+release 1.0.1, and C17 to C21 from the spare cells. Each row names the
 test or run added for it. The runs r10
 to r13 are the whole sign-off runs of both levels and of their ECO, made by
 ``make signoff`` at the commit that the README names.
@@ -421,6 +421,67 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
        kept as a check
      - figures agree with the release-1.0 layouts, whose GDS equal those of
        release 1.0.1 (r15)
+   * - C17
+     - Spare flip-flops stand off the scan chains, so the scan tracers and the
+       floorplan checks, which took every scan flip-flop off a chain as a
+       fault, failed on them (64 in a partition, 112 at the top), and a
+       name pattern that excused them would also excuse a real flip-flop left
+       off a chain.
+     - moderate
+     - The tracers and the floorplan checks read the spare list and skip
+       exactly the listed spares, whose scan input and enable must be tied.
+       An unlisted flip-flop off the chains still fails.
+     - ``make check-scan-top check-scan-top-faults``, ``make pnr-check-faults
+       top-check-faults`` (case ``scan_flop_off_chain``)
+     - passes with the list (20 chains, 37,640 flip-flops); fails on an
+       ordinary flip-flop taken off its chain with its pins tied (r16)
+   * - C18
+     - Spares in the netlist that CI proves equal to the RTL would be
+       registers and gates that no output reads.
+     - minor
+     - The spares are created at the clock-tree stage, after the placed
+       netlist that CI compares is written, so that netlist has none. The
+       sign-off command's rtl and equiv checks compare the final netlist,
+       spares included, with no exception that names them.
+     - ``make equivalence`` (CI), sign-off rtl and equiv checks
+     - the placed netlist has no spares; rtl and equiv pass on the final
+       partition with 352 spares (r16)
+   * - C19
+     - The planted cells of the cell-class fault case were named like spares
+       (``spare_*``), so a count that classed spares by name would have
+       passed them.
+     - minor
+     - The cell counts class a cell as a spare only if the spare list names
+       it, and the planted cells are renamed ``spare_g99_buf_N``, which no
+       list holds.
+     - ``make cell-classes cell-classes-faults``
+     - spares a class of their own at cts, route and final; the fault case
+       fails with 100 unclassified cells named like spares (r16)
+   * - C20
+     - A spare flip-flop with a tied clock is an unclocked register, which
+       the flow's reports and the command's constrained check fail, and one
+       added to the tree later changes the tree that was signed off.
+     - moderate
+     - Each spare flip-flop is joined to an ungated leaf of its clock before
+       the tree is built, so the tree builder balances it with the other
+       registers and a later change adds no sink.
+     - sign-off constrained and clocks checks, ``make check-spares``
+     - constrained and clocks pass at both levels with spares (r16); the
+       spare check traces every spare flip-flop's clock to its port through
+       buffers alone
+   * - C21
+     - A top spare flip-flop on the wrong clock would leave a fix in the
+       network port or the registers without a flip-flop of its domain.
+     - moderate
+     - Each group's flip-flops take the clock of the registers nearest to
+       it, each clock has flip-flops in at least two groups, and the spare
+       check compares each flip-flop's clock with its listed clock and counts
+       at least 8 on each of ``clk_core``, ``clk_ni`` and ``clk_axi`` in the
+       top region.
+     - ``make check-spares check-spares-faults`` (case ``spares_wrong_clock``)
+     - passes (``clk_core`` 52, ``clk_ni`` 12, ``clk_axi`` 8 in the top
+       region); fails on a ``clk_ni`` spare moved onto a ``clk_core`` leaf
+       (r16)
 
 The review found the following sound: the macro word counts, the mapping of
 flits to tag words, the header and FIFO widths, 256 list IDs against
