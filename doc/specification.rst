@@ -606,16 +606,19 @@ macros                          41         4 x 8 + 9
 ==============================  =========  ==============================
 
 Placement adds clock tree, hold, repair and port buffers, the scan-enable tree
-and tie cells to the synthesized cells. The planned placed counts below are
-taken from the routed layouts of both levels (runs r10 and r11, the counts by
-class in run r08), and leave out fill, decap, taps and macros.
+and tie cells to the synthesized cells, and the clock-tree stage adds the
+spare cells (see Spare cells). The planned placed counts below are taken from
+the routed layouts of both levels with spares (run r16, the counts by class
+in runs r08 and r16), and leave out fill, decap, taps and macros.
 
 ==============================  =========  ==============================
 item                            placed     synthesized
 ==============================  =========  ==============================
-partition cells                 32,000     24,967
-top cells, without partitions   23,600     15,059
-block cells                     151,600    114,900
+partition cells, function       31,650     24,967
+partition spare cells           352        --
+top cells, function             25,350     15,059
+top spare cells                 742        --
+block cells                     154,100    114,900
 ==============================  =========  ==============================
 
 Hold buffers are the largest added class: the partition's scan chains are
