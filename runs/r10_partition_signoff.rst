@@ -10,6 +10,10 @@ Verdict: **SIGNOFF OPEN**, 28 checks passed. The only open item is the goal
 ``bench_partition_head_latency_cycles``, which the command cannot measure
 (``signoff/pending``); ``make partition-bench`` stands in with 5 cycles.
 
+The goal ``bench_partition_head_latency_cycles`` left the locked limits for
+release 1.0.1, and its pending rows with it; run r15 gives the verdicts of the
+same layouts under the corrected limits.
+
 .. image:: images/rge_partition_final.png
    :width: 400
    :alt: routed partition

@@ -12,6 +12,10 @@ Verdict: **SIGNOFF OPEN**, 26 checks passed. Open: ``ir`` (the two
 cannot measure), and ``levels``, which is open because the partition's own
 run (r10) is OPEN for that goal. Nothing failed.
 
+The goal ``bench_partition_head_latency_cycles`` left the locked limits for
+release 1.0.1, and its pending rows with it; run r15 gives the verdicts of the
+same layouts under the corrected limits.
+
 .. image:: images/despina_rge_final.png
    :width: 700
    :alt: routed top with its four partitions

@@ -12,6 +12,10 @@ Verdict: **SIGNOFF OPEN**, 29 checks passed, frozen among them. As in r10 the
 only open item is the partition-port latency goal, which the command cannot
 measure.
 
+The goal ``bench_partition_head_latency_cycles`` left the locked limits for
+release 1.0.1, and its pending rows with it; run r15 gives the verdicts of the
+same layouts under the corrected limits.
+
 .. image:: images/rge_partition_eco_final.png
    :width: 400
    :alt: partition after the ECO

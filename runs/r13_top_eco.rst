@@ -10,6 +10,10 @@ Verdict: **SIGNOFF OPEN**, 27 checks passed, frozen among them. Open as in
 r11: ``ir`` (the ``tool:`` rows), ``goals`` (the partition-port latency goal)
 and ``levels`` (r12 is OPEN for that goal). Nothing failed.
 
+The goal ``bench_partition_head_latency_cycles`` left the locked limits for
+release 1.0.1, and its pending rows with it; run r15 gives the verdicts of the
+same layouts under the corrected limits.
+
 .. image:: images/despina_rge_eco_final.png
    :width: 700
    :alt: top after the ECO
