@@ -105,6 +105,26 @@ run-pictures: $(PNR_BUILD)/final/$(PNR_DESIGN).png $(TOP_BUILD)/final/$(TOP_DESI
 	convert $(ECO_PARTITION_BUILD)/final/rge_partition.png -resize 600x -colors 64 runs/images/rge_partition_eco_final.png
 	convert $(ECO_TOP_BUILD)/final/despina_rge.png -resize 1400x -colors 64 runs/images/despina_rge_eco_final.png
 
+# maps of the spare groups of both levels for the run records (scripts/spare_map.tcl), signed-off design
+SPARE_MAP_PARTITION ?= $(PNR_BUILD)/final
+SPARE_MAP_TOP_DIR ?= $(TOP_BUILD)/final
+SPARE_MAP_VIEWS ?= $(PNR_BUILD)/views
+SPARE_MAP_NAME ?= final
+.PHONY: spare-pictures
+spare-pictures:
+	mkdir -p build/spare_maps
+	SPARE_MAP_DEF=$(abspath $(SPARE_MAP_PARTITION)/$(PNR_DESIGN).def) SPARE_MAP_LIST=$(abspath $(SPARE_MAP_PARTITION)/spares.txt) \
+	  SPARE_MAP_SVG=$(abspath build/spare_maps/$(PNR_DESIGN)_$(SPARE_MAP_NAME).svg) \
+	  $(OPENROAD) -no_init -exit scripts/spare_map.tcl > build/spare_maps/$(PNR_DESIGN)_$(SPARE_MAP_NAME).log 2>&1 \
+	  || { tail -n 20 build/spare_maps/$(PNR_DESIGN)_$(SPARE_MAP_NAME).log; exit 1; }
+	SPARE_MAP_DEF=$(abspath $(SPARE_MAP_TOP_DIR)/$(TOP_DESIGN).def) SPARE_MAP_LIST=$(abspath $(SPARE_MAP_TOP_DIR)/spares.txt) \
+	  SPARE_MAP_SVG=$(abspath build/spare_maps/$(TOP_DESIGN)_$(SPARE_MAP_NAME).svg) SPARE_MAP_TOP=1 \
+	  PNR_ABSTRACT=$(abspath $(SPARE_MAP_VIEWS)) \
+	  $(OPENROAD) -no_init -exit scripts/spare_map.tcl > build/spare_maps/$(TOP_DESIGN)_$(SPARE_MAP_NAME).log 2>&1 \
+	  || { tail -n 20 build/spare_maps/$(TOP_DESIGN)_$(SPARE_MAP_NAME).log; exit 1; }
+	convert build/spare_maps/$(PNR_DESIGN)_$(SPARE_MAP_NAME).svg -resize 500x -colors 32 runs/images/$(PNR_DESIGN)_$(SPARE_MAP_NAME)_spares.png
+	convert build/spare_maps/$(TOP_DESIGN)_$(SPARE_MAP_NAME).svg -resize 1400x -colors 32 runs/images/$(TOP_DESIGN)_$(SPARE_MAP_NAME)_spares.png
+
 # every level from a clean checkout to GDS, the kit-update ECO of each, the sign-off command on all four
 # configurations, then the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release
 # applies the release bars.

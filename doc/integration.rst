@@ -432,20 +432,23 @@ kit-update ECO, so the top's routing to the partitions stays valid across it.
 Open items
 ==========
 
-The block is not signed off. These items stand open in the pending list of
-the sign-off configurations, or are left unchecked by the sign-off runs:
+The partition is signed off (SIGNOFF PASS in r15, in the signed-off design
+and the kit-update ECO); the top, and so the block, is not. These items stand
+open in the pending list of the sign-off configurations, or are left unchecked
+by the sign-off runs:
 
 * The sign-off command reads a static drop of 2.95% on VDD and 2.32% on VSS at
   the top against the top's 2.0% (r11; 2.96% and 2.33% in the ECO design, r13). Its analysis loads each partition's
   whole current at one node in the middle of each of its supply straps, which
   the layout does not do. The whole-die analysis (``make ir-die``) stands in
   and passes at every node (r11, r13).
-* The 8-cycle bound of the head-of-order latency at the partition's ports is a
-  goal that the sign-off command cannot take from the partition's own bench.
-  That bench (``make partition-bench``) stands in and reads 5 cycles on an idle
-  return path, as the pending list records.
+* The specification's 8-cycle bound of the head-of-order latency at the
+  partition's ports is measured by the project's own benches (``make
+  partition-bench`` and the top's bound monitors): 5 cycles on an idle return
+  path. A head value behind up to three earlier flits takes 10 cycles, which
+  the pending list records as a miss of the bound.
 * DRC runs on a sample of windows, 42 of 210 in the partition and 202 of
   1,008 at the top (r10, r11); the further draws on the release layouts are
-  listed in the release record (r14).
+  listed in the release records (r14, r15).
 * The SRAM and register-file macros have typical-only views, so the slack of
   their paths, the power and the IR-drop figures are estimates.
