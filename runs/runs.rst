@@ -22,6 +22,7 @@ r11   despina_rge            sign-off     +65.0      0         +7.7       0     
 r12   rge_partition, ECO     sign-off     +28.9      0         +13.9      0            pass      19,416 die   r12_partition_eco
 r13   despina_rge, ECO       sign-off     +36.6      0         +12.8      0            pass      96,816 die   r13_top_eco
 r14   all four               release      --         --        --         --           --        --           r14_release
+r15   all four               release      --         --        --         --           --        --           r15_release
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
