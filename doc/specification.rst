@@ -1005,7 +1005,12 @@ A spare flip-flop hangs on an ungated leaf of its clock's tree from the
 start. A later change then adds no clock sink and keeps the tree that was
 signed off. A tied clock is no option, because every check of unclocked
 registers would fail on it. The clock tree therefore carries 64 more sinks
-in a partition (0.8% of its 8,452 registers) and 112 more at the top.
+in a partition (0.8% of its 8,452 registers) and 112 more at the top. In run r16 the partition's clock power
+at TT rose by 0.30 mW (3.66 to 3.96 mW) while its skew at SS fell from 33.4
+to 30.5 ps, the tree being built anew with the added sinks; at the top, the
+clock power of the top's own tree fell by 0.08 mW and its skew rose from
+23.6 to 31.3 ps, and the skew over every sink of the block fell from 44.1 to
+40.5 ps (runs r15 and r16).
 
 At the top the flip-flops are planned by clock. A fix in the network port
 needs a ``clk_ni`` flip-flop and one in the registers a ``clk_axi``
