@@ -23,6 +23,7 @@ r12   rge_partition, ECO     sign-off     +28.9      0         +13.9      0     
 r13   despina_rge, ECO       sign-off     +36.6      0         +12.8      0            pass      96,816 die   r13_top_eco
 r14   all four               release      --         --        --         --           --        --           r14_release
 r15   all four               release      --         --        --         --           --        --           r15_release
+r16   all four, spares       sign-off     --         --        --         --           --        --           r16_spares
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.

@@ -7,19 +7,19 @@ despina_rge,bench_indices_per_cycle_interleave4,3.559
 despina_rge,bench_pressure_ships,12
 despina_rge,bench_window_end_ns,8192
 despina_rge,bench_window_start_ns,2738
-despina_rge,cell_area_um2,3645.48
+despina_rge,cell_area_um2,3858.38
 despina_rge,core_area_um2,95124
 despina_rge,die_area_um2,96815.8
 despina_rge,excepted_endpoints,146
 despina_rge,exceptions,13
-despina_rge,hold_slack_ns,0.00773
+despina_rge,hold_slack_ns,0.012137
 despina_rge,max_delays_ns,0.909
 despina_rge,period_ns,0.909
-despina_rge,power_mw,301.089
-despina_rge,setup_slack_ns,0.065024
+despina_rge,power_mw,302.248
+despina_rge,setup_slack_ns,0.039023
 despina_rge,synth_cells,15059
 despina_rge,timed_endpoints,20682
-despina_rge,wire_length_um,640462
+despina_rge,wire_length_um,642963
 despina_rge_eco,bench_cycles,10570
 despina_rge_eco,bench_head_latency_cycles,13.2
 despina_rge_eco,bench_indices_per_cycle,3.6
@@ -28,19 +28,19 @@ despina_rge_eco,bench_indices_per_cycle_interleave4,3.559
 despina_rge_eco,bench_pressure_ships,12
 despina_rge_eco,bench_window_end_ns,8192
 despina_rge_eco,bench_window_start_ns,2738
-despina_rge_eco,cell_area_um2,3731.21
+despina_rge_eco,cell_area_um2,3859.5
 despina_rge_eco,core_area_um2,95124
 despina_rge_eco,die_area_um2,96815.8
 despina_rge_eco,excepted_endpoints,146
 despina_rge_eco,exceptions,13
-despina_rge_eco,hold_slack_ns,0.012764
+despina_rge_eco,hold_slack_ns,0.012542
 despina_rge_eco,max_delays_ns,0.909
 despina_rge_eco,period_ns,0.909
-despina_rge_eco,power_mw,302.567
-despina_rge_eco,setup_slack_ns,0.036628
+despina_rge_eco,power_mw,303.481
+despina_rge_eco,setup_slack_ns,0.033647
 despina_rge_eco,synth_cells,15059
 despina_rge_eco,timed_endpoints,20682
-despina_rge_eco,wire_length_um,641601
+despina_rge_eco,wire_length_um,642980
 rge_partition,bench_cycles,10570
 rge_partition,bench_head_latency_cycles,13.2
 rge_partition,bench_indices_per_cycle,3.6
@@ -49,18 +49,18 @@ rge_partition,bench_indices_per_cycle_interleave4,3.559
 rge_partition,bench_pressure_ships,12
 rge_partition,bench_window_end_ns,8192
 rge_partition,bench_window_start_ns,2738
-rge_partition,cell_area_um2,5491.37
+rge_partition,cell_area_um2,5541.36
 rge_partition,core_area_um2,18837.7
 rge_partition,die_area_um2,19416.3
 rge_partition,excepted_endpoints,0
 rge_partition,exceptions,2
-rge_partition,hold_slack_ns,0.01039
+rge_partition,hold_slack_ns,0.009088
 rge_partition,period_ns,0.909
-rge_partition,power_mw,55.7887
-rge_partition,setup_slack_ns,0.034519
+rge_partition,power_mw,56.0264
+rge_partition,setup_slack_ns,0.028834
 rge_partition,synth_cells,24967
 rge_partition,timed_endpoints,35514
-rge_partition,wire_length_um,249301
+rge_partition,wire_length_um,249185
 rge_partition_eco,bench_cycles,10570
 rge_partition_eco,bench_head_latency_cycles,13.2
 rge_partition_eco,bench_indices_per_cycle,3.6
@@ -69,15 +69,15 @@ rge_partition_eco,bench_indices_per_cycle_interleave4,3.559
 rge_partition_eco,bench_pressure_ships,12
 rge_partition_eco,bench_window_end_ns,8192
 rge_partition_eco,bench_window_start_ns,2738
-rge_partition_eco,cell_area_um2,5555.74
+rge_partition_eco,cell_area_um2,5605.72
 rge_partition_eco,core_area_um2,18837.7
 rge_partition_eco,die_area_um2,19416.3
 rge_partition_eco,excepted_endpoints,0
 rge_partition_eco,exceptions,2
-rge_partition_eco,hold_slack_ns,0.013935
+rge_partition_eco,hold_slack_ns,0.013321
 rge_partition_eco,period_ns,0.909
-rge_partition_eco,power_mw,56.0727
-rge_partition_eco,setup_slack_ns,0.028942
+rge_partition_eco,power_mw,56.2949
+rge_partition_eco,setup_slack_ns,0.028572
 rge_partition_eco,synth_cells,24967
 rge_partition_eco,timed_endpoints,35514
-rge_partition_eco,wire_length_um,249808
+rge_partition_eco,wire_length_um,249730
