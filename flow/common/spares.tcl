@@ -426,7 +426,7 @@ proc hold_spares {file_name} {
   }
   foreach line [read_spare_list $file_name] {
     if {[lindex $line 2] eq "tie"} {
-      lappend held [[[$block findInst [lindex $line 0]] findITerm L] getNet] getName]
+      lappend held [[[[$block findInst [lindex $line 0]] findITerm L] getNet] getName]
     }
   }
   set_dont_touch $held
