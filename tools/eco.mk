@@ -80,7 +80,8 @@ eco-top: $(ECO_TOP_BUILD)/final/despina_rge.gds $(foreach corner,SS TT FF,$(ECO_
 eco-clean:
 	rm -rf $(ECO_PARTITION_BUILD) $(ECO_TOP_BUILD)
 
-# the swap must stop on a banned cell that it has no rule for (here the scan flop), not leave it placed
+# the swap must stop on a banned cell that it has no rule for (here a drive-2 scan flop, which no spare uses
+# so that the spare guard passes first), not leave it placed
 ECO_FAULT_BUILD := build/eco_faults
 eco-faults:
 	@rm -rf $(ECO_FAULT_BUILD) && mkdir -p $(ECO_FAULT_BUILD)/kit
