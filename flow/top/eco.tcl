@@ -207,9 +207,13 @@ for {set round 1} {$round <= $eco_rounds && [failing_checks] > 0} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_cells
+  # hold was lifted to the margin at global route; a round that setup or a design rule started leaves it
+  # as routed while it holds (in r16, lifting 11.0 ps back to the 12 ps margin took 705 buffers)
+  if {[sta::worst_slack -min] < 0} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+  }
   detailed_placement
   global_connect
 
