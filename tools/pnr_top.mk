@@ -126,3 +126,14 @@ top-check-faults: $(TOP_BUILD)/place/place.odb
 
 top-clean:
 	rm -rf $(addprefix $(TOP_BUILD)/,$(TOP_STAGES))
+
+# endpoints under the hold margin at the route stage, before its hold repair, of the clock-tree database
+# in TOP_BUILD (another build's with TOP_BUILD and PARTITION_VIEWS set); nothing is written back
+CENSUS_OUT ?= build/hold_census/$(notdir $(abspath $(TOP_BUILD)/..))
+.PHONY: hold-census
+hold-census:
+	@test -f $(TOP_BUILD)/cts/cts.odb || { echo "no clock-tree database in $(TOP_BUILD)"; exit 1; }
+	@mkdir -p $(CENSUS_OUT)
+	$(TOP_ENV) CENSUS_OUT=$(abspath $(CENSUS_OUT)) $(LAYPNR) -exit flow/top/hold_census.tcl > $(CENSUS_OUT)/census.log 2>&1 \
+	  || { tail -20 $(CENSUS_OUT)/census.log; exit 1; }
+	@cat $(CENSUS_OUT)/hold_census.txt
