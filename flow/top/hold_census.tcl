@@ -1,6 +1,7 @@
 # Hold census of the top at the route stage: takes the clock-tree database through the route stage's steps
 # up to its hold repair (global route, design and setup repair on global-route parasitics) and counts the
-# endpoints whose hold slack lies under the flow's margin, by corner, endpoint kind, clock and start.
+# endpoints whose hold slack lies under the flow's margin, by corner, endpoint kind, clock and start; then
+# runs that hold repair and sorts the cells that it adds by the kind of endpoints they drive.
 # It writes nothing back; the report goes to $env(CENSUS_OUT)/hold_census.txt.
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings.tcl
@@ -81,6 +82,62 @@ foreach corner $timing_corners {
     lappend lines [format "  slack %4d to %4d ps: %6d" $bin [expr {$bin + 2}] [dict get $bins $bin]]
   }
 }
+# the route stage's hold repair, as the flow runs it, and the endpoints that each buffer it adds drives
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+set added [lmap inst [$block getInsts] {
+  expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}
+}]
+set kinds [dict create]
+set buses [dict create]
+foreach name $added {
+  set found [dict create]
+  set queue [list [$block findInst $name]]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        dict set found port 1
+        dict incr buses [regsub {\[\d+\]$} [$bterm getName] {}]
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set sink [$load getInst]
+        set master [[$sink getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          lappend queue $sink
+        } elseif {[regexp {^(SDF|DFF|DHL)} $master]} {
+          dict set found [expr {[[$load getMTerm] getName] eq "SI" ? "scan input" : "data input"}] 1
+        } elseif {[[$sink getMaster] isBlock]} {
+          dict set found "macro or partition" 1
+        } else {
+          dict set found logic 1
+        }
+      }
+    }
+  }
+  dict incr kinds [expr {[dict size $found] ? [join [lsort [dict keys $found]] " and "] : "no endpoint"}]
+}
+lappend lines "the repair adds [llength $added] cells; by the endpoints they drive:"
+foreach key [lsort [dict keys $kinds]] {
+  lappend lines [format "  %6d  %s" [dict get $kinds $key] $key]
+}
+lappend lines "output ports behind an added cell, by bus:"
+foreach bus [lsort [dict keys $buses]] {
+  lappend lines [format "  %6d  %s" [dict get $buses $bus] $bus]
+}
+lappend lines [format "FF hold after the repair: %.1f ps" [sta::worst_slack -min]]
+
 set file [open $out/hold_census.txt w]
 puts $file [join $lines \n]
 close $file
