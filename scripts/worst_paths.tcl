@@ -30,7 +30,11 @@ if {[info exists ::env(WORST_ROWS)]} {
     lappend lines [string trimright [join [lmap width $widths cell $row { format %-*s $width $cell }] "  "]]
   }
   lappend lines $rule
-  puts [join $lines \n]
+  # written to its file, not through standard output: a table sent there came out with a name repeated at
+  # its 4,096th byte (r17)
+  set file [open $::env(WORST_TABLE) w]
+  puts $file [join $lines \n]
+  close $file
   exit
 }
 
