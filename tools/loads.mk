@@ -59,7 +59,7 @@ worst-paths:
 	    > $$name.log 2>&1 || { grep -m 1 '^Error' $$name.log || tail -n 5 $$name.log; exit 1; }; \
 	  echo "$$level: $$(tail -n 1 $$name.log)"; rows="$$rows $$name.tsv"; \
 	done; done; \
-	WORST_ROWS="$$rows" $(OPENROAD) -no_init -no_splash -exit scripts/worst_paths.tcl > $(WORST_BUILD)/$$level.rst 2>&1 \
-	  || { cat $(WORST_BUILD)/$$level.rst; exit 1; }; \
+	WORST_ROWS="$$rows" WORST_TABLE=$(WORST_BUILD)/$$level.rst $(OPENROAD) -no_init -no_splash -exit scripts/worst_paths.tcl \
+	  > $(WORST_BUILD)/$$level.log 2>&1 || { cat $(WORST_BUILD)/$$level.log; exit 1; }; \
 	done
 	@for level in $(WORST_LEVELS); do echo; echo $$level; cat $(WORST_BUILD)/$$level.rst; done
