@@ -1,6 +1,12 @@
 r16: spare cells at both levels, toward release 1.1
 ===================================================
 
+Release 1.1 (r17, commit 155dfe5) follows this run: it fixes the
+``eco-faults`` case and the tie-net hold line listed under Not done (the line
+lacked a bracket, rather than having one too many), drops the 705 buffers of
+the top's ECO round, and gives the release runs, DRC draws and view
+checksums.
+
 Both levels carry spare cells for metal-only changes after tape-out, as the
 specification's Spare cells section plans them. This record gives the
 sign-off of both designs with the spares in place, from one clean clone of

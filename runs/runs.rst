@@ -24,6 +24,7 @@ r13   despina_rge, ECO       sign-off     +36.6      0         +12.8      0     
 r14   all four               release      --         --        --         --           --        --           r14_release
 r15   all four               release      --         --        --         --           --        --           r15_release
 r16   all four, spares       sign-off     --         --        --         --           --        --           r16_spares
+r17   all four, spares       release      --         --        --         --           --        --           r17_release11
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.

@@ -7,19 +7,19 @@ despina_rge,bench_indices_per_cycle_interleave4,3.559
 despina_rge,bench_pressure_ships,12
 despina_rge,bench_window_end_ns,8192
 despina_rge,bench_window_start_ns,2738
-despina_rge,cell_area_um2,3858.38
+despina_rge,cell_area_um2,3805.57
 despina_rge,core_area_um2,95124
 despina_rge,die_area_um2,96815.8
 despina_rge,excepted_endpoints,146
 despina_rge,exceptions,13
-despina_rge,hold_slack_ns,0.012137
+despina_rge,hold_slack_ns,0.010545
 despina_rge,max_delays_ns,0.909
 despina_rge,period_ns,0.909
-despina_rge,power_mw,302.248
-despina_rge,setup_slack_ns,0.039023
+despina_rge,power_mw,302.161
+despina_rge,setup_slack_ns,0.039032
 despina_rge,synth_cells,15059
 despina_rge,timed_endpoints,20682
-despina_rge,wire_length_um,642963
+despina_rge,wire_length_um,641959
 despina_rge_eco,bench_cycles,10570
 despina_rge_eco,bench_head_latency_cycles,13.2
 despina_rge_eco,bench_indices_per_cycle,3.6
@@ -28,19 +28,19 @@ despina_rge_eco,bench_indices_per_cycle_interleave4,3.559
 despina_rge_eco,bench_pressure_ships,12
 despina_rge_eco,bench_window_end_ns,8192
 despina_rge_eco,bench_window_start_ns,2738
-despina_rge_eco,cell_area_um2,3859.5
+despina_rge_eco,cell_area_um2,3851.34
 despina_rge_eco,core_area_um2,95124
 despina_rge_eco,die_area_um2,96815.8
 despina_rge_eco,excepted_endpoints,146
 despina_rge_eco,exceptions,13
-despina_rge_eco,hold_slack_ns,0.012542
+despina_rge_eco,hold_slack_ns,0.012535
 despina_rge_eco,max_delays_ns,0.909
 despina_rge_eco,period_ns,0.909
-despina_rge_eco,power_mw,303.481
+despina_rge_eco,power_mw,303.461
 despina_rge_eco,setup_slack_ns,0.033647
 despina_rge_eco,synth_cells,15059
 despina_rge_eco,timed_endpoints,20682
-despina_rge_eco,wire_length_um,642980
+despina_rge_eco,wire_length_um,642740
 rge_partition,bench_cycles,10570
 rge_partition,bench_head_latency_cycles,13.2
 rge_partition,bench_indices_per_cycle,3.6
