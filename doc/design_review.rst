@@ -5,7 +5,7 @@ Despina-RGE Design Review
 Each finding below is a case worked through the plan that fails, with its
 severity, the change made to the plan or the reason for none, and the test or
 run that covers it. R1 to R11 concern the first plan, S1 to S4 the revised
-plan and C1 to C21 the first full pass. The status column shows whether the covering test has been run and
+plan and C1 to C23 the first full pass. The status column shows whether the covering test has been run and
 names the run. "Bench" means the eleven runs of the top-level testbench on the
 RTL, run by ``make ci`` at the commit that carries this table.
 
@@ -182,7 +182,8 @@ scripts and layout pictures of the first full pass (partition r04, top r05,
 flat timing r06), C9 from the rebuilt runs, C10 to C13 from the survivors
 of the sign-off mutants check of release 1.0, and C14 to C16 from
 the locked limits, the derived kit and the specification as corrected for
-release 1.0.1, and C17 to C21 from the spare cells. Each row names the
+release 1.0.1, C17 to C21 from the spare cells, and C22 and C23 from
+the spares' sign-off runs r16 and r17. Each row names the
 test or run added for it. The runs r10
 to r13 are the whole sign-off runs of both levels and of their ECO, made by
 ``make signoff`` at the commit that the README names.
@@ -434,7 +435,7 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
      - ``make check-scan-top check-scan-top-faults``, ``make pnr-check-faults
        top-check-faults`` (case ``scan_flop_off_chain``)
      - passes with the list (20 chains, 37,640 flip-flops); fails on an
-       ordinary flip-flop taken off its chain with its pins tied (r16)
+       ordinary flip-flop taken off its chain with its pins tied (r16, r17)
    * - C18
      - Spares in the netlist that CI proves equal to the RTL would be
        registers and gates that no output reads.
@@ -445,7 +446,7 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
        spares included, with no exception that names them.
      - ``make equivalence`` (CI), sign-off rtl and equiv checks
      - the placed netlist has no spares; rtl and equiv pass on the final
-       partition with 352 spares (r16)
+       partition with 352 spares (r16, r17)
    * - C19
      - The planted cells of the cell-class fault case were named like spares
        (``spare_*``), so a count that classed spares by name would have
@@ -456,7 +457,7 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
        list holds.
      - ``make cell-classes cell-classes-faults``
      - spares a class of their own at cts, route and final; the fault case
-       fails with 100 unclassified cells named like spares (r16)
+       fails with 100 unclassified cells named like spares (r16, r17)
    * - C20
      - A spare flip-flop with a tied clock is an unclocked register, which
        the flow's reports and the command's constrained check fail, and one
@@ -466,7 +467,7 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
        the tree is built, so the tree builder balances it with the other
        registers and a later change adds no sink.
      - sign-off constrained and clocks checks, ``make check-spares``
-     - constrained and clocks pass at both levels with spares (r16); the
+     - constrained and clocks pass at both levels with spares (r16, r17); the
        spare check traces every spare flip-flop's clock to its port through
        buffers alone
    * - C21
@@ -481,7 +482,29 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
      - ``make check-spares check-spares-faults`` (case ``spares_wrong_clock``)
      - passes (``clk_core`` 52, ``clk_ni`` 12, ``clk_axi`` 8 in the top
        region); fails on a ``clk_ni`` spare moved onto a ``clk_core`` leaf
-       (r16)
+       (r16, r17)
+   * - C22
+     - The ECO's fault case banned the design's flip-flop master, which the
+       spare flip-flops share, so the ECO's spare guard refused the ban list
+       before the swap reached the missing rule that the case tests, and
+       ``make eco-faults`` failed (r16).
+     - minor
+     - The case bans a drive-2 scan flip-flop of the functional logic that
+       no spare uses; the spare guard stays as it was.
+     - ``make eco-faults`` in ``make signoff``
+     - passes, the swap stopping on ``no replacement rule for
+       SDFHx2_ASAP7_75t_L`` (r17)
+   * - C23
+     - A repair round of the top's ECO stage, started by a setup miss of
+       0.8 ps after detailed routing, repaired hold to the flow's 12 ps
+       margin too and added 705 buffers for 1 ps of hold that no check
+       needed (r16).
+     - minor
+     - A round repairs hold only where it fails; hold is lifted to the
+       margin at global route as before.
+     - top ECO stage log, sign-off slack check
+     - the round adds no buffer; the top has 705 placed cells fewer than
+       in r16 and reads hold +10.5 ps at FF in sign-off (r17)
 
 The review found the following sound: the macro word counts, the mapping of
 flits to tag words, the header and FIFO widths, 256 list IDs against

@@ -608,17 +608,18 @@ macros                          41         4 x 8 + 9
 Placement adds clock tree, hold, repair and port buffers, the scan-enable tree
 and tie cells to the synthesized cells, and the clock-tree stage adds the
 spare cells (see Spare cells). The planned placed counts below are taken from
-the routed layouts of both levels with spares (run r16, the counts by class
-in runs r08 and r16), and leave out fill, decap, taps and macros.
+the routed layouts of both levels with spares (run r17, release 1.1; the
+counts by class in runs r08, r16 and r17), and leave out fill, decap, taps
+and macros.
 
 ==============================  =========  ==============================
 item                            placed     synthesized
 ==============================  =========  ==============================
 partition cells, function       31,650     24,967
 partition spare cells           352        --
-top cells, function             25,350     15,059
+top cells, function             24,650     15,059
 top spare cells                 742        --
-block cells                     154,100    114,900
+block cells                     153,400    114,900
 ==============================  =========  ==============================
 
 Hold buffers are the largest added class: the partition's scan chains are
@@ -1018,11 +1019,11 @@ flip-flop, and the scan chains never mix clocks, so each group's flip-flops
 stand on the clock of the registers nearest to it.
 
 The spares take 1.1% of a partition's placed cells (352 of about 32,000)
-and about 1% of its cell area, and 2.8% of the top's placed cells (742) and
-of its cell area, because the top's groups must also cover the channels and
-the band. The die and the partition outline are unchanged, and the routed
-utilization of a partition rises by about 0.3 points (run r16 gives the
-figures of the built layouts).
+and about 1% of its cell area, and 2.9% of the top's placed cells (742 of
+25,378) and about 2.8% of its cell area, because the top's groups must also
+cover the channels and the band. The die and the partition outline are
+unchanged, and the routed utilization of a partition rises by about 0.3
+points (runs r16 and r17 give the figures of the built layouts).
 
 The clock-tree stage creates the spares, after placement and before the tree,
 and lists them in ``spares.txt`` beside its database, one line a cell::
