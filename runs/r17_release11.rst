@@ -100,7 +100,12 @@ cut here)::
             fail drop/VDD: 2.972 % (at most 2), 20.8 mV at u_part3 (499.524, 79.582)
             fail drop/VSS: 2.3363 % (at most 2), 16.4 mV at u_part3 (499.716, 79.568)
 
-The ``--record`` runs renewed ``runs/signoff.csv`` with this run's figures.
+Compared with the README of 155dfe5, which gave r16's figures: the verdicts
+are the same, the partition's figures are equal, and the top differs by the
+ECO round's buffers alone (25,378 placed cells against 26,083, hold at FF
++10.5 ps against +12.1 ps, setup +39.0 ps in both), as the change to the ECO
+stage intends; the README now gives this run's figures. The ``--record``
+runs renewed ``runs/signoff.csv`` with this run's figures.
 The mutant draw gives the partition 96.7% of all mutants and 100% of the
 control mutants caught, and the top 100% and 85%, as in r15.
 
@@ -351,7 +356,8 @@ DRC on further draws
 --------------------
 
 Each whole run judges a random fifth of the windows (42 of 210 in a
-partition, 202 of 1,008 at the top), and each release run draws anew. Further
+partition, 202 of 1,008 at the top); whether a release run draws other
+windows than the run in ``make signoff`` was not checked. Further
 draws ran with ``signoff run CONFIG --only drc --seed N -j 3``, each in its
 own ``--out``, on a working build of 155dfe5 whose final DEFs have this
 clone's content:
@@ -364,12 +370,13 @@ rge_partition_eco  16    pass    869 s
 despina_rge        16    pass    3,749 s
 despina_rge        17    pass    3,864 s
 despina_rge_eco    16    pass    3,675 s
+despina_rge_eco    17    pass    3,708 s
 =================  ====  ======  =======
 
-With the draws of ``make signoff`` and of the release runs, each partition
-configuration has had three draws on these layouts and each top
-configuration three or four, all passing. Draws can repeat windows, so they
-are not a full cover.
+Besides the draws of ``make signoff`` and of the release runs, which all
+passed, each partition configuration has had one further draw on these
+layouts and each top configuration two, all passing. Draws can repeat windows, so they are not a full
+cover.
 
 Hand-off views
 --------------
@@ -495,8 +502,6 @@ Not done, and weaknesses
   further, and no change was made for it.
 * Flat timing of the whole block keeps +9.6 ps of setup at SS, against
   +28.4 ps in r15; it passes, with less margin.
-* A second further draw of the ECO top (seed 17) was still running when
-  this record was written, and is not counted here.
 * In ``make signoff``, the top's worst-path table (``make worst-paths``) came
   out with names repeated at its 4,096th and 8,192nd bytes, written through
   the tool's standard output; the script now writes the table to its file,
