@@ -3,6 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/hold_census.tcl
 
 # corners
 set_thread_count $threads
@@ -166,7 +167,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 # delay cells are barred from placement repair and freed here for hold
 unset_dont_use $hold_cells
+hold_census_before cts
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+hold_census_after cts
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/hold_census.tcl
 
 # corners
 set_thread_count $threads
@@ -76,7 +77,9 @@ for {set round 1} {$round <= $eco_rounds && [violations] > 0} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+  hold_census_before eco_$round
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  hold_census_after eco_$round
   detailed_placement
   global_connect
 

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/hold_census.tcl
 
 # corners
 set_thread_count $threads
@@ -44,7 +45,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_scan
 repair_timing -setup -setup_margin $setup_margin
+hold_census_before route
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+hold_census_after route
 detailed_placement
 check_placement -verbose
 global_connect

@@ -6,6 +6,7 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/top/buses.tcl
 source $flow_dir/top/timing.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/hold_census.tcl
 
 read_corner_stage place
 set block [ord::get_db_block]
@@ -97,7 +98,9 @@ repair_timing -setup -setup_margin $setup_margin
 # delay cells are barred from placement repair and freed here for hold. the partitions fill most of
 # the core, so a limit on its use would say nothing of the top's own rows and is left out
 unset_dont_use $hold_cells
+hold_census_before cts
 repair_timing -hold -hold_margin $hold_margin
+hold_census_after cts
 spread_buses $block
 check_placement -verbose
 global_connect

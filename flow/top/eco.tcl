@@ -6,6 +6,7 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/top/buses.tcl
 source $flow_dir/top/timing.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/hold_census.tcl
 
 read_corner_stage route
 hold_spares [spare_list_file cts]
@@ -211,7 +212,9 @@ for {set round 1} {$round <= $eco_rounds && [failing_checks] > 0} {incr round} {
   # as routed while it holds (in r16, lifting 11.0 ps back to the 12 ps margin took 705 buffers)
   if {[sta::worst_slack -min] < 0} {
     unset_dont_use $hold_cells
+    hold_census_before eco_$round
     repair_timing -hold -hold_margin $hold_margin
+    hold_census_after eco_$round
     set_dont_use $hold_cells
   }
   detailed_placement

@@ -6,6 +6,7 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/top/buses.tcl
 source $flow_dir/top/timing.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/hold_census.tcl
 
 read_corner_stage cts
 hold_spares [spare_list_file cts]
@@ -45,7 +46,9 @@ repair_design_scan
 repair_timing -setup -setup_margin $setup_margin
 # delay cells serve hold alone: freed for repair as buffers, they ended up as the first repeaters of long buses
 unset_dont_use $hold_cells
+hold_census_before route
 repair_timing -hold -hold_margin $hold_margin
+hold_census_after route
 set_dont_use $hold_cells
 spread_buses $block
 check_placement -verbose
