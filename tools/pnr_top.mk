@@ -127,13 +127,11 @@ top-check-faults: $(TOP_BUILD)/place/place.odb
 top-clean:
 	rm -rf $(addprefix $(TOP_BUILD)/,$(TOP_STAGES))
 
-# endpoints under the hold margin at the route stage, before its hold repair, of the clock-tree database
-# in TOP_BUILD (another build's with TOP_BUILD and PARTITION_VIEWS set); nothing is written back
-CENSUS_OUT ?= build/hold_census/$(notdir $(abspath $(TOP_BUILD)/..))
+# hold census of both levels from the files that each hold repair of the flow leaves in its build
+# (flow/common/hold_census.tcl), summed up by scripts/hold_census.py; PNR_BUILD and TOP_BUILD name other builds
+CENSUS_OUT ?= build/hold_census
 .PHONY: hold-census
 hold-census:
-	@test -f $(TOP_BUILD)/cts/cts.odb || { echo "no clock-tree database in $(TOP_BUILD)"; exit 1; }
 	@mkdir -p $(CENSUS_OUT)
-	$(TOP_ENV) CENSUS_OUT=$(abspath $(CENSUS_OUT)) $(LAYPNR) -exit flow/top/hold_census.tcl > $(CENSUS_OUT)/census.log 2>&1 \
-	  || { tail -20 $(CENSUS_OUT)/census.log; exit 1; }
-	@cat $(CENSUS_OUT)/hold_census.txt
+	python3 scripts/hold_census.py --out $(CENSUS_OUT)/hold_census.txt $(PNR_BUILD) $(TOP_BUILD) > /dev/null
+	@grep -E '^(==|[a-z_0-9]+: mode|  [A-Z]+: |  the repair added)' $(CENSUS_OUT)/hold_census.txt
