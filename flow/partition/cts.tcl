@@ -46,6 +46,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_dont_touch $spare_flops
 
+# with the chains ordered by clock gate alone, every scan input under the hold margin at this stage's
+# repair had its launch and capture flops on different leaves (hold census of r17): each chain is walked
+# again, leaf by leaf, with the tree built
+file mkdir $::env(PNR_BUILD)/cts
+set chain_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chain_ports $chain
+}
+reorder_chains_by_leaf $block $chain_ports $::env(PNR_BUILD)/cts/chains.txt
+
 # port budgets count from the built tree
 set ::clock_tree_built 1
 read_constraints

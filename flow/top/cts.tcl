@@ -43,6 +43,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_dont_touch $spare_flops
 
+# the top's own chains, stitched by place alone, are walked again clock gate by gate and leaf by leaf
+reorder_chains_by_leaf $block [dict keys $top_chains] $out/chains.txt
+
 # port budgets count from the built tree
 set ::clock_tree_built 1
 read_constraints
