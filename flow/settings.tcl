@@ -139,7 +139,11 @@ set clock_max_slew 50
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 # ungated clock nets nearest each sram that are tried as its clock feed
 set macro_clock_feeds 12
+# delay cells, which hold repair uses first with buffers barred (repair_hold). LVT, as flops and clock
+# buffers are: an RVT delay cell takes about twice its fast-corner delay at the slow corner, and with them the
+# partition's input paths kept 13 ps less setup
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_blocked_cells {BUFx*_ASAP7_75t_*}
 # flat timing at the top reads hold inside a block up to 6 ps worse than the block alone
 set hold_margin 12
 # ps, the kit's max_transition on cell inputs, which sign-off holds every pin to
@@ -161,4 +165,10 @@ foreach vt {L R} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
+}
+
+# options of the router's own for hold repair, set by the tools' hook (tools/repair_hook.tcl); empty without it
+set hold_repair_options {}
+if {[info exists ::env(PNR_REPAIR_HOOK)] && $::env(PNR_REPAIR_HOOK) ne ""} {
+  source $::env(PNR_REPAIR_HOOK)
 }

@@ -112,3 +112,24 @@ proc repair_design_scan {} {
   set_case_analysis 0 $port
   puts "scan enable tree: $resized buffers sized up"
 }
+
+# hold repair with the delay cells first. at the fast corner an HB4 gives about twice the delay of a BUFx2 of
+# the same flavour for 1.4 times its area, yet with buffers free the repair took BUFx2 and BUFx4, two or three
+# in a row in front of an input port (r17: 3,508 hold buffers in the partition, 24 of them delay cells).
+# buffers are barred in a first pass; where endpoints are still under the margin, as at the top's register
+# files, whose inputs sit at the end of long wires that a delay cell drives too slowly, a second pass may use
+# both. the stage's own dont_use list stands again after it.
+proc repair_hold {args} {
+  set_dont_use $::hold_blocked_cells
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin {*}$args {*}$::hold_repair_options
+  unset_dont_use $::hold_blocked_cells
+  set_dont_use $::dont_use
+  set worst [sta::worst_slack -min]
+  if {$worst < $::hold_margin - 0.5} {
+    puts [format "hold repair with delay cells alone left %.1f ps; buffers are freed for a second pass" $worst]
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $::hold_margin {*}$args {*}$::hold_repair_options
+    set_dont_use $::dont_use
+  }
+}

@@ -175,10 +175,8 @@ foreach corner $timing_corners {
 # repair at every corner with the tree as built
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# delay cells are barred from placement repair and freed here for hold
-unset_dont_use $hold_cells
 hold_census_before cts
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold -max_utilization $max_utilization
 hold_census_after cts
 detailed_placement
 check_placement -verbose

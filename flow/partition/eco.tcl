@@ -18,7 +18,6 @@ set ::clock_tree_built 1
 read_constraints
 source $rc_script
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 set block [ord::get_db_block]
 set out $::env(PNR_BUILD)/eco
 file mkdir $out
@@ -78,7 +77,7 @@ for {set round 1} {$round <= $eco_rounds && [violations] > 0} {incr round} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   hold_census_before eco_$round
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  repair_hold -max_utilization $max_utilization
   hold_census_after eco_$round
   detailed_placement
   global_connect

@@ -18,7 +18,6 @@ set ::clock_tree_built 1
 read_constraints
 source $rc_script
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 set out $::env(PNR_BUILD)/route
 file mkdir $out
 
@@ -46,7 +45,7 @@ estimate_parasitics -global_routing
 repair_design_scan
 repair_timing -setup -setup_margin $setup_margin
 hold_census_before route
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold -max_utilization $max_utilization
 hold_census_after route
 detailed_placement
 check_placement -verbose

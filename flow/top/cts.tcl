@@ -98,11 +98,10 @@ global_connect
 # repair at every corner with the trees as built
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# delay cells are barred from placement repair and freed here for hold. the partitions fill most of
-# the core, so a limit on its use would say nothing of the top's own rows and is left out
-unset_dont_use $hold_cells
+# hold repair with the delay cells alone. the partitions fill most of the core, so a limit on its
+# use would say nothing of the top's own rows and is left out
 hold_census_before cts
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 hold_census_after cts
 spread_buses $block
 check_placement -verbose

@@ -211,11 +211,9 @@ for {set round 1} {$round <= $eco_rounds && [failing_checks] > 0} {incr round} {
   # hold was lifted to the margin at global route; a round that setup or a design rule started leaves it
   # as routed while it holds (in r16, lifting 11.0 ps back to the 12 ps margin took 705 buffers)
   if {[sta::worst_slack -min] < 0} {
-    unset_dont_use $hold_cells
     hold_census_before eco_$round
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
     hold_census_after eco_$round
-    set_dont_use $hold_cells
   }
   detailed_placement
   global_connect

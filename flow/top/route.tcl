@@ -45,11 +45,9 @@ estimate_parasitics -global_routing
 repair_design_scan
 repair_timing -setup -setup_margin $setup_margin
 # delay cells serve hold alone: freed for repair as buffers, they ended up as the first repeaters of long buses
-unset_dont_use $hold_cells
 hold_census_before route
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 hold_census_after route
-set_dont_use $hold_cells
 spread_buses $block
 check_placement -verbose
 global_connect
