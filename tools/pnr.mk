@@ -8,9 +8,11 @@ PNR_THREADS ?= 8
 
 PNR_STAGES := floorplan pdn scan_swap scan_stitch place report cts route eco final views
 PNR_CORNERS := SS TT FF
-PNR_COMMON := flow/settings.tcl $(filter-out flow/common/kit_eco.tcl,$(wildcard flow/common/*.tcl))
+# laypnr's own hold repair options (tools/repair_hook.tcl); PNR_REPAIR_HOOK= leaves them out
+PNR_REPAIR_HOOK ?= $(abspath tools/repair_hook.tcl)
+PNR_COMMON := flow/settings.tcl $(filter-out flow/common/kit_eco.tcl,$(wildcard flow/common/*.tcl)) $(PNR_REPAIR_HOOK)
 PNR_ENV := PNR_DESIGN=$(PNR_DESIGN) PNR_BUILD=$(abspath $(PNR_BUILD)) PNR_NETLIST=$(abspath $(PNR_NETLIST)) \
-	PNR_SDC=$(abspath $(PNR_SDC)) THREADS=$(PNR_THREADS)
+	PNR_SDC=$(abspath $(PNR_SDC)) THREADS=$(PNR_THREADS) PNR_REPAIR_HOOK=$(PNR_REPAIR_HOOK)
 
 # one laypnr run a stage, each into its own folder with its log and run time; a second argument names
 # the folder where it differs from the script's name, and a third the corner of a stage run once a corner

@@ -16,12 +16,13 @@ PARTITION_GDS ?= $(PARTITION_BUILD)/final/$(PARTITION_DESIGN).gds
 PARTITION_CORNERS := SS TT FF
 
 TOP_STAGES := floorplan pdn scan_swap scan_stitch place report cts route eco final
-TOP_COMMON := flow/settings.tcl flow/top/settings.tcl flow/top/buses.tcl flow/top/timing.tcl $(filter-out flow/common/kit_eco.tcl,$(wildcard flow/common/*.tcl))
+TOP_COMMON := flow/settings.tcl flow/top/settings.tcl flow/top/buses.tcl flow/top/timing.tcl $(filter-out flow/common/kit_eco.tcl,$(wildcard flow/common/*.tcl)) \
+	$(PNR_REPAIR_HOOK)
 TOP_VIEWS := $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef $(PARTITION_VIEWS)/$(PARTITION_DESIGN)_SS.lib
 TOP_LIBS := $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/$(PARTITION_DESIGN)_$(corner).lib)
 TOP_ENV := PNR_DESIGN=$(TOP_DESIGN) PNR_BUILD=$(abspath $(TOP_BUILD)) PNR_NETLIST=$(abspath $(TOP_NETLIST)) \
 	PNR_SDC=$(abspath $(TOP_SDC)) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) PNR_PARTITION_GDS=$(abspath $(PARTITION_GDS)) \
-	PNR_ROUTE_HOOK=$(abspath tools/top_route_hook.tcl) THREADS=$(TOP_THREADS)
+	PNR_ROUTE_HOOK=$(abspath tools/top_route_hook.tcl) THREADS=$(TOP_THREADS) PNR_REPAIR_HOOK=$(PNR_REPAIR_HOOK)
 
 # partition views from its placed database, one corner a session; the slow corner's session also writes the LEF
 $(PARTITION_ABSTRACT)/$(PARTITION_DESIGN)_%.lib: flow/partition/abstract.tcl flow/settings.tcl flow/common/kit.tcl \
