@@ -93,17 +93,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# of the ungated nets nearest the sram, the feed is the one that brings it closest to the registers'
-# mean arrival at every corner. wire is a larger share of the delay at the fast corner, so a feed from
-# far away arrives late there. arrivals are taken on global routes: a wire into the channel between
-# macro columns runs round them, over twice as long as a placement estimate has it.
+# of the ungated nets nearest the sram, the feed is the one that brings it closest to its aim at every
+# corner, the registers' mean arrival less the advance (macro_clock_advance). wire is a larger share of
+# the delay at the fast corner, so a feed from far away arrives late there. arrivals are taken on global
+# routes: a wire into the channel between macro columns runs round them, over twice as long as a placement
+# estimate has it.
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjustment
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set targets {}
 foreach corner $timing_corners {
-  dict set targets $corner [mean_clock_arrival $clock_port $corner]
+  dict set targets $corner [expr {(1.0 - $macro_clock_advance) * [mean_clock_arrival $clock_port $corner]}]
 }
 foreach iterm $macro_clocks {
   set box [$iterm getBBox]
@@ -163,7 +164,7 @@ foreach iterm $macro_clocks {
   $input connect $feed
   global_route -end_incremental
   puts "[$macro getName]: clock from [$feed getName] at $arrivals ps,\
-    registers' mean [lmap target [dict values $targets] { format %.1f $target }] ps"
+    aimed at [lmap target [dict values $targets] { format %.1f $target }] ps"
 }
 global_connect
 detailed_placement
