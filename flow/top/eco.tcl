@@ -115,7 +115,8 @@ proc top_branch_loads {block clock} {
       return [list $net $own]
     }
     if {[llength $shared] != 1 || [lindex $shared 0] eq ""} {
-      error "$clock splits into [llength $shared] branches that all reach the partitions"
+      puts "$clock splits into [llength $shared] branches that all reach the partitions"
+      return {}
     }
     set net [lindex $shared 0]
   }
@@ -130,10 +131,20 @@ set step [expr {[lindex [clock_arrival $first/Y $corner] 1] - [lindex [clock_arr
 set count [expr {int(round($offset / $step))}]
 puts [format "%s: top registers %.1f ps before the partitions' mean, %d delay buffers of %.1f ps" $core_clock \
   $offset $count $step]
+# where every branch that reaches the top's registers also reaches the partitions (trials D and H of r18),
+# no buffer can delay the first alone; the offset is left as it is, and make clock-tree judges it
+set branch {}
+if {$count > 0} {
+  set branch [top_branch_loads $block $core_clock]
+  if {$branch eq ""} {
+    puts [format "%s: no branch feeds the top's registers alone, so %.1f ps are left untrimmed" $core_clock $offset]
+    set count 0
+  }
+}
 if {$count > 0} {
   set before [net_terminals $block]
   global_route -start_incremental
-  lassign [top_branch_loads $block $core_clock] feed loads
+  lassign $branch feed loads
   set master [[ord::get_db] findMaster $delay_buffer]
   lassign [inst_center [[lindex $loads 0] getInst]] x y
   set trim_cells {}
