@@ -253,7 +253,7 @@ def main():
             root = os.path.join(build, "hold_census")
             if not os.path.isdir(root):
                 raise CensusError(f"{build}: no hold census")
-            labels = sorted(os.listdir(root), key=lambda n: (n.split("_")[0] != "cts", n.split("_")[0] != "route", n))
+            labels = sorted((name for name in os.listdir(root) if os.path.isdir(os.path.join(root, name))), key=lambda n: (n.split("_")[0] != "cts", n.split("_")[0] != "route", n))
             if not labels:
                 raise CensusError(f"{root}: empty")
             lines.append(f"== {build}")

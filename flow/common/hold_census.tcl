@@ -1,6 +1,7 @@
 # Hold census around each hold repair of the flow, at both levels. It changes nothing in the design.
 #   hold_census_before LABEL: the worst hold path to each endpoint whose hold slack lies under the flow's
-#     margin, one JSON report a corner, as the timer prints it (clock paths of both registers included);
+#     margin, one JSON report a corner, as the timer prints it (clock paths of both registers included),
+#     and the database as the repair found it;
 #   hold_census_after LABEL: the cells that the repair added, each with the endpoints that it drives
 #     through buffers, and the worst hold and setup slack after the repair.
 # Files go to $PNR_BUILD/hold_census/LABEL; scripts/hold_census.py sums them up by kind and cause.
@@ -18,6 +19,10 @@ proc hold_census_before {label} {
     report_checks -path_delay min -scenes $corner -slack_max $::hold_margin -group_path_count 1000000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint -format json
     sta::redirect_file_end
+  }
+  # the database as the repair found it, for the census in other modes (flow/common/hold_census_mode.tcl)
+  if {![info exists ::hold_census_no_save]} {
+    write_db $dir/before.odb
   }
   set file [open $dir/before.txt w]
   puts $file "label $label"
