@@ -136,3 +136,18 @@ hold-census:
 	@mkdir -p $(CENSUS_OUT)
 	python3 scripts/hold_census.py --out $(CENSUS_OUT)/hold_census.txt $(PNR_BUILD) $(TOP_BUILD) > /dev/null
 	@grep -E '^(==|[a-z_0-9]+: mode|  [A-Z]+: |  the repair added)' $(CENSUS_OUT)/hold_census.txt
+
+# the census in shift mode, from the databases that the clock-tree and route stages of both levels saved before
+# their hold repair; make hold-census then sums it up beside the functional one
+CENSUS_SHIFT_LABELS := cts route
+.PHONY: hold-census-shift
+hold-census-shift:
+	@for label in $(CENSUS_SHIFT_LABELS); do \
+	  echo "hold census, shift mode: $$label"; \
+	  $(PNR_ENV) PNR_LEVEL=partition PNR_SDC=$(abspath constraints/$(PNR_DESIGN).shift.sdc) PNR_CENSUS_LABEL=$$label \
+	    PNR_CENSUS_MODE=shift $(LAYPNR) -exit flow/common/hold_census_mode.tcl > $(PNR_BUILD)/hold_census/$${label}_shift.log 2>&1 \
+	    || { tail -n 20 $(PNR_BUILD)/hold_census/$${label}_shift.log; exit 1; }; \
+	  $(TOP_ENV) PNR_LEVEL=top PNR_SDC=$(abspath constraints/$(TOP_DESIGN).shift.sdc) PNR_CENSUS_LABEL=$$label \
+	    PNR_CENSUS_MODE=shift $(LAYPNR) -exit flow/common/hold_census_mode.tcl > $(TOP_BUILD)/hold_census/$${label}_shift.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/hold_census/$${label}_shift.log; exit 1; }; \
+	done
