@@ -367,9 +367,23 @@ proc repair_round {block out name} {
   global_route -start_incremental
   repair_design_scan
   repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
+  # hold as the flow repairs it (repair_hold): delay cells first with buffers barred, the router's own
+  # options from the tools' hook, and buffers in a second pass where endpoints stay under the margin. the
+  # derived kit's bans are set again each time the buffers are freed. with buffers free and no such option,
+  # the repair put 830 cells in front of the partition's endpoints for 23 under the margin (r18)
+  set banned [lmap name $::banned_cells { expr {[[ord::get_db] findMaster $name] ne "NULL" ? $name : [continue]} }]
+  set_dont_use $::hold_blocked_cells
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $::hold_margin {*}$::eco_hold_options
-  set_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin {*}$::eco_hold_options {*}$::hold_repair_options
+  unset_dont_use $::hold_blocked_cells
+  set_dont_use $::dont_use
+  set_dont_use $banned
+  if {[sta::worst_slack -min] < $::hold_margin - 0.5} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $::hold_margin {*}$::eco_hold_options {*}$::hold_repair_options
+    set_dont_use $::dont_use
+    set_dont_use $banned
+  }
   legalize_changed $block $snapshot
   global_connect
   set touched [take_up_stale_wires $block $before]
