@@ -9,15 +9,17 @@ ECO_STEPS := swap repair fix
 ECO_PARTITION_START := $(abspath build/rge_partition/final/rge_partition.odb)
 ECO_TOP_START := $(abspath build/despina_rge/final/despina_rge.odb)
 ECO_KIT_FILES := $(KIT_ECO)/ban_list.txt $(KIT_ECO)/setRC_eco.tcl $(KIT_ECO)/rcx_eco.rules
-ECO_COMMON := flow/settings.tcl flow/common/kit.tcl flow/common/kit_eco.tcl flow/common/spares.tcl $(ECO_KIT_FILES)
+ECO_COMMON := flow/settings.tcl flow/common/kit.tcl flow/common/kit_eco.tcl flow/common/spares.tcl $(ECO_KIT_FILES) \
+	$(PNR_REPAIR_HOOK)
 
 ECO_PARTITION_ENV := PNR_DESIGN=rge_partition PNR_BUILD=$(abspath $(ECO_PARTITION_BUILD)) \
 	PNR_SDC=$(abspath constraints/rge_partition.func.sdc) KIT_ECO=$(abspath $(KIT_ECO)) ECO_START=$(ECO_PARTITION_START) \
-	THREADS=$(ECO_THREADS)
+	THREADS=$(ECO_THREADS) PNR_REPAIR_HOOK=$(PNR_REPAIR_HOOK)
 ECO_TOP_ENV := PNR_DESIGN=despina_rge PNR_BUILD=$(abspath $(ECO_TOP_BUILD)) \
 	PNR_SDC=$(abspath constraints/despina_rge.func.sdc) KIT_ECO=$(abspath $(KIT_ECO)) ECO_START=$(ECO_TOP_START) \
 	PNR_ABSTRACT=$(abspath $(ECO_PARTITION_BUILD)/views) \
-	PNR_PARTITION_GDS=$(abspath $(ECO_PARTITION_BUILD)/final/rge_partition.gds) THREADS=$(ECO_THREADS)
+	PNR_PARTITION_GDS=$(abspath $(ECO_PARTITION_BUILD)/final/rge_partition.gds) THREADS=$(ECO_THREADS) \
+	PNR_REPAIR_HOOK=$(PNR_REPAIR_HOOK)
 
 # one laypnr run a step: level (partition or top), step, folder, and the corner of a views run
 define eco_run
