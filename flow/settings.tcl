@@ -139,9 +139,10 @@ set clock_max_slew 50
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 # share of the registers' mean clock arrival by which each sram's clock comes earlier. the srams need 50 ps
 # of hold at every input; an earlier clock eases that and gives their read paths as much setup, and costs
-# their inputs' setup and part of the partition's 50 ps skew budget. at 0.08 the sram inputs kept 70 ps of
-# setup at SS and the skew inside a partition came to 48.0 ps in make clock-tree (trial F, run r18)
-set macro_clock_advance 0.08
+# their inputs' setup and part of the partition's 50 ps skew budget. at 0.08 the skew inside a partition
+# came to 48.0 ps at SS in make clock-tree, and to 52.3 ps in the kit-update ECO design (trial F, run r18);
+# at 0.05 to 33.9 and 38.4 ps (trial J). the feed is chosen among a few nets, so the skew moves in steps
+set macro_clock_advance 0.05
 # ungated clock nets nearest each sram that are tried as its clock feed
 set macro_clock_feeds 12
 # delay cells, which hold repair uses first with buffers barred (repair_hold). LVT, as flops and clock
