@@ -7,19 +7,19 @@ despina_rge,bench_indices_per_cycle_interleave4,3.559
 despina_rge,bench_pressure_ships,12
 despina_rge,bench_window_end_ns,8192
 despina_rge,bench_window_start_ns,2738
-despina_rge,cell_area_um2,3805.57
+despina_rge,cell_area_um2,3566.01
 despina_rge,core_area_um2,95124
 despina_rge,die_area_um2,96815.8
 despina_rge,excepted_endpoints,146
 despina_rge,exceptions,13
-despina_rge,hold_slack_ns,0.010545
+despina_rge,hold_slack_ns,0.00868
 despina_rge,max_delays_ns,0.909
 despina_rge,period_ns,0.909
-despina_rge,power_mw,302.161
-despina_rge,setup_slack_ns,0.039032
+despina_rge,power_mw,299.602
+despina_rge,setup_slack_ns,0.048829
 despina_rge,synth_cells,15059
 despina_rge,timed_endpoints,20682
-despina_rge,wire_length_um,641959
+despina_rge,wire_length_um,634132
 despina_rge_eco,bench_cycles,10570
 despina_rge_eco,bench_head_latency_cycles,13.2
 despina_rge_eco,bench_indices_per_cycle,3.6
@@ -28,19 +28,19 @@ despina_rge_eco,bench_indices_per_cycle_interleave4,3.559
 despina_rge_eco,bench_pressure_ships,12
 despina_rge_eco,bench_window_end_ns,8192
 despina_rge_eco,bench_window_start_ns,2738
-despina_rge_eco,cell_area_um2,3851.34
+despina_rge_eco,cell_area_um2,3567.7
 despina_rge_eco,core_area_um2,95124
 despina_rge_eco,die_area_um2,96815.8
 despina_rge_eco,excepted_endpoints,146
 despina_rge_eco,exceptions,13
-despina_rge_eco,hold_slack_ns,0.012535
+despina_rge_eco,hold_slack_ns,0.011461
 despina_rge_eco,max_delays_ns,0.909
 despina_rge_eco,period_ns,0.909
-despina_rge_eco,power_mw,303.461
-despina_rge_eco,setup_slack_ns,0.033647
+despina_rge_eco,power_mw,300.613
+despina_rge_eco,setup_slack_ns,0.043788
 despina_rge_eco,synth_cells,15059
 despina_rge_eco,timed_endpoints,20682
-despina_rge_eco,wire_length_um,642740
+despina_rge_eco,wire_length_um,634135
 rge_partition,bench_cycles,10570
 rge_partition,bench_head_latency_cycles,13.2
 rge_partition,bench_indices_per_cycle,3.6
@@ -49,18 +49,18 @@ rge_partition,bench_indices_per_cycle_interleave4,3.559
 rge_partition,bench_pressure_ships,12
 rge_partition,bench_window_end_ns,8192
 rge_partition,bench_window_start_ns,2738
-rge_partition,cell_area_um2,5541.36
+rge_partition,cell_area_um2,5333.12
 rge_partition,core_area_um2,18837.7
 rge_partition,die_area_um2,19416.3
 rge_partition,excepted_endpoints,0
 rge_partition,exceptions,2
-rge_partition,hold_slack_ns,0.009088
+rge_partition,hold_slack_ns,0.008114
 rge_partition,period_ns,0.909
-rge_partition,power_mw,56.0264
-rge_partition,setup_slack_ns,0.028834
+rge_partition,power_mw,55.5207
+rge_partition,setup_slack_ns,0.026959
 rge_partition,synth_cells,24967
 rge_partition,timed_endpoints,35514
-rge_partition,wire_length_um,249185
+rge_partition,wire_length_um,250177
 rge_partition_eco,bench_cycles,10570
 rge_partition_eco,bench_head_latency_cycles,13.2
 rge_partition_eco,bench_indices_per_cycle,3.6
@@ -69,15 +69,15 @@ rge_partition_eco,bench_indices_per_cycle_interleave4,3.559
 rge_partition_eco,bench_pressure_ships,12
 rge_partition_eco,bench_window_end_ns,8192
 rge_partition_eco,bench_window_start_ns,2738
-rge_partition_eco,cell_area_um2,5605.72
+rge_partition_eco,cell_area_um2,5333.79
 rge_partition_eco,core_area_um2,18837.7
 rge_partition_eco,die_area_um2,19416.3
 rge_partition_eco,excepted_endpoints,0
 rge_partition_eco,exceptions,2
-rge_partition_eco,hold_slack_ns,0.013321
+rge_partition_eco,hold_slack_ns,0.011788
 rge_partition_eco,period_ns,0.909
-rge_partition_eco,power_mw,56.2949
-rge_partition_eco,setup_slack_ns,0.028572
+rge_partition_eco,power_mw,55.738
+rge_partition_eco,setup_slack_ns,0.023196
 rge_partition_eco,synth_cells,24967
 rge_partition_eco,timed_endpoints,35514
-rge_partition_eco,wire_length_um,249730
+rge_partition_eco,wire_length_um,250194
