@@ -5,7 +5,7 @@ Despina-RGE Design Review
 Each finding below is a case worked through the plan that fails, with its
 severity, the change made to the plan or the reason for none, and the test or
 run that covers it. R1 to R11 concern the first plan, S1 to S4 the revised
-plan and C1 to C23 the first full pass. The status column shows whether the covering test has been run and
+plan and C1 to C30 the first full pass. The status column shows whether the covering test has been run and
 names the run. "Bench" means the eleven runs of the top-level testbench on the
 RTL, run by ``make ci`` at the commit that carries this table.
 
@@ -182,8 +182,9 @@ scripts and layout pictures of the first full pass (partition r04, top r05,
 flat timing r06), C9 from the rebuilt runs, C10 to C13 from the survivors
 of the sign-off mutants check of release 1.0, and C14 to C16 from
 the locked limits, the derived kit and the specification as corrected for
-release 1.0.1, C17 to C21 from the spare cells, and C22 and C23 from
-the spares' sign-off runs r16 and r17. Each row names the
+release 1.0.1, C17 to C21 from the spare cells, C22 and C23 from
+the spares' sign-off runs r16 and r17, and C24 to C30 from the hold census
+and the trials of run r18. Each row names the
 test or run added for it. The runs r10
 to r13 are the whole sign-off runs of both levels and of their ECO, made by
 ``make signoff`` at the commit that the README names.
@@ -505,6 +506,109 @@ to r13 are the whole sign-off runs of both levels and of their ECO, made by
      - top ECO stage log, sign-off slack check
      - the round adds no buffer; the top has 705 placed cells fewer than
        in r16 and reads hold +10.5 ps at FF in sign-off (r17)
+   * - C24
+     - The scan chains were ordered by clock gate, but not by leaf: every
+       shift path under the hold margin at the partition's clock-tree repair
+       ran between flops on two leaves, whose clocks differ by the unshared
+       part of the tree and its derates (mean 13.0 ps of skew at FF after the
+       pessimism credit), and the top's own chains were stitched by place
+       alone. 724 partition and 585 top hold buffers served shift paths (r17).
+     - moderate
+     - With the tree built, each chain is walked again clock gate by gate and
+       leaf by leaf, nearest first, keeping its flops, ports and end cell and
+       ending on no synchronizer's first stage; the spares stay off the
+       chains.
+     - sign-off hold in shift mode at FF, ``make check-scan-top`` (scan shift
+       through all 20 chains), the scan tracers, ``make check-spares``
+     - scan-input hold buffers 724 to 194 in the partition and 585 to 73
+       at the top; leaf changes 1,858 to 595 and 1,224 to 149; scan shift
+       through all 20 chains (37,640 flip-flops) passes and its faulty cases
+       fail; the spares stay off the chains; shift-mode hold at FF
+       +8.1 ps in the partition and +8.7 ps at
+       the top in sign-off (r18)
+   * - C25
+     - The router's hold repair pads endpoints that meet the hold margin
+       narrowly: at the top's route stage it put 1,612 buffers in front of
+       630 endpoints where 49 were under the margin (849 of them behind the
+       ``rsp*_data`` outputs), and the three buffers in front of
+       ``req3_ready`` took the flat setup at SS to +9.6 ps (r17).
+     - moderate
+     - The repair keeps to the endpoints under the margin
+       (``tools/repair_hook.tcl``).
+     - ``make hold-census``, sign-off hold at FF, ``make flat-timing``
+     - the route stages add 54 cells in the partition for 183 endpoints
+       under the margin and 11 at the top for 10; flat setup at SS
+       +38.4 ps in flat timing (r18; +9.6 ps in r17)
+   * - C26
+     - With buffers free, the hold repair used BUFx2 and BUFx4, about half the
+       delay of a delay cell of the same area at FF, two or three in a row in
+       front of each partition input (24 delay cells of 3,508 hold buffers in
+       the partition, r17).
+     - moderate
+     - Hold repair uses the LVT delay cells first with buffers barred, and a
+       second pass may use buffers where endpoints stay under the margin. RVT
+       delay cells were tried and left out: they cost the partition's input
+       paths 13 ps of setup at SS (trials E and F of r18).
+     - ``make hold-census``, sign-off electrical and slack checks
+     - the repairs used delay cells alone (1,084 and 54 in the partition,
+       807 and 11 at the top); the command's electrical check passes in all four
+       configurations
+       (r18)
+   * - C27
+     - Each SRAM was clocked at the registers' mean arrival, so its 50 ps
+       hold window at every input took about 1 ps of data delay per ps of
+       skew from a register that launches early; 866 hold buffers served
+       SRAM inputs in the partition (r17).
+     - moderate
+     - Each SRAM clock aims 5% of the registers' mean arrival early
+       (``macro_clock_advance``); 8% took the skew inside a partition over
+       its 50 ps limit in the kit-update ECO design (52.3 ps, trial F of
+       r18). This costs the SRAM inputs' setup at SS
+       and part of the partition's 50 ps skew budget, and gives the read
+       paths as much setup.
+     - SRAM input setup at SS and hold at FF (sign-off slack), ``make
+       clock-tree`` (skew inside a partition)
+     - at 5%: SRAM-input hold buffers 866 to 431 in the partition, the
+       SRAM inputs' worst setup at SS +69.9 ps (+51.6 in r17, flow on the
+       final wires), hold at FF +8.1 ps at the partition in sign-off; skew inside a partition 33.9 ps at
+       SS, 38.4 ps in the ECO design (r18)
+   * - C28
+     - A partition change that moves its clock insertion moves the top's hold
+       at the ports that the partition drives and at its inputs: the spares
+       of release 1.1 took 26 ps off the insertion and the top's route-stage
+       repair added some 700 cells (r16, r17).
+     - moderate
+     - The top is rebuilt on views of the changed partition, its hold census
+       read, and the block's hold buffers counted (4 x partition + top).
+     - ``make hold-census`` at both levels, ``make cell-classes``, ``make
+       clock-tree``
+     - the partition pin's mean insertion moved 7.1 ps at SS; on the new
+       views the top's census reads 848 endpoints under the margin at FF
+       before its clock-tree repair (1,332 in r17) and 10 at the route
+       stage; block hold buffers 17,676 to 5,824; the four partition pins
+       within 9.8 ps at SS (r18)
+   * - C29
+     - Fewer hold buffers in the signed-off design leave less in hand for the
+       kit-update ECO, whose 12% rise of capacitance moves hold at every
+       corner.
+     - minor
+     - None in the plan: the ECO repairs hold to the flow's margin on its own
+       extracted wires, as before.
+     - kit-update ECO's reports, sign-off of both ECO configurations
+     - the ECO's own repair padded endpoints too (830 buffers for 23
+       under the margin on trial F's layouts); repairing as the flow does it
+       adds 17 and 29 (r18); ECO hold at FF +11.8 ps in the partition and +11.5 ps at
+       the top in sign-off (r18)
+   * - C30
+     - The top's ECO stage stopped the flow where no branch of ``clk_core``
+       fed the top's registers alone and a trim of the top's registers was
+       asked for (trials D and H of r18, 36.0 and 16.5 ps).
+     - minor
+     - The trim is left out with a message; ``make clock-tree`` holds the
+       top registers within 30 ps of the partitions' mean.
+     - top ECO stage log, ``make clock-tree``
+     - trial H reached GDS with the trim left out (16.5 ps); r18's
+       layout asks for no trim
 
 The review found the following sound: the macro word counts, the mapping of
 flits to tag words, the header and FIFO widths, 256 list IDs against

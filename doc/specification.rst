@@ -608,24 +608,31 @@ macros                          41         4 x 8 + 9
 Placement adds clock tree, hold, repair and port buffers, the scan-enable tree
 and tie cells to the synthesized cells, and the clock-tree stage adds the
 spare cells (see Spare cells). The planned placed counts below are taken from
-the routed layouts of both levels with spares (run r17, release 1.1; the
-counts by class in runs r08, r16 and r17), and leave out fill, decap, taps
-and macros.
+the routed layouts of both levels with spares and the hold repair of run r18
+(the counts by class in runs r08, r16, r17 and r18), and leave out fill,
+decap, taps and macros.
 
 ==============================  =========  ==============================
 item                            placed     synthesized
 ==============================  =========  ==============================
-partition cells, function       31,650     24,967
+partition cells, function       29,350     24,967
 partition spare cells           352        --
-top cells, function             24,650     15,059
-top spare cells                 742        --
-block cells                     153,400    114,900
+top cells, function             21,750     15,059
+top spare cells                 754        --
+block cells                     141,400    114,900
 ==============================  =========  ==============================
 
-Hold buffers are the largest added class: the partition's scan chains are
-stitched clock gate by clock gate, so that few shift paths cross between clock
-leaves, and the SRAM inputs need about 50 ps of hold at every corner. The
-kit-update ECO adds hold buffers on top of these counts (see Kit-update ECO).
+Hold buffers are the largest added class after the repair buffers of
+placement: 1,243 in a partition and 852 at the top (r18). Most of the
+partition's serve its input ports, whose budget counts from the registers'
+mean clock arrival with no hold delay outside, so that the derates on the
+whole clock insertion stand as skew; the rest serve the SRAM inputs, which
+need 50 ps of hold at every corner, and shift paths between clock leaves. To
+keep them few, the scan chains are walked leaf by leaf once the tree is built,
+each SRAM's clock comes 5% of the registers' mean arrival early, and the hold
+repair uses delay cells first and adds nothing to endpoints that meet the
+margin. The kit-update ECO adds hold buffers on top of these counts (see
+Kit-update ECO).
 
 The bucket count moves the size most. It is planned at 32. The bucket and tag
 macros hold 2 x NUM_BUCKETS x 8 words, so the kit's 256-word macros bound the
@@ -1006,7 +1013,9 @@ A spare flip-flop hangs on an ungated leaf of its clock's tree from the
 start. A later change then adds no clock sink and keeps the tree that was
 signed off. A tied clock is no option, because every check of unclocked
 registers would fail on it. The clock tree therefore carries 64 more sinks
-in a partition (0.8% of its 8,452 registers) and 112 more at the top. In run r16 the partition's clock power
+in a partition (0.8% of its 8,452 registers) and 112 to 124 more at the top, as
+the top's placement gives registers near a few groups more or less (112 in
+r17, 124 in r18). In run r16 the partition's clock power
 at TT rose by 0.30 mW (3.66 to 3.96 mW) while its skew at SS fell from 33.4
 to 30.5 ps, the tree being built anew with the added sinks; at the top, the
 clock power of the top's own tree fell by 0.08 mW and its skew rose from
@@ -1018,12 +1027,12 @@ needs a ``clk_ni`` flip-flop and one in the registers a ``clk_axi``
 flip-flop, and the scan chains never mix clocks, so each group's flip-flops
 stand on the clock of the registers nearest to it.
 
-The spares take 1.1% of a partition's placed cells (352 of about 32,000)
-and about 1% of its cell area, and 2.9% of the top's placed cells (742 of
-25,378) and about 2.8% of its cell area, because the top's groups must also
-cover the channels and the band. The die and the partition outline are
-unchanged, and the routed utilization of a partition rises by about 0.3
-points (runs r16 and r17 give the figures of the built layouts).
+The spares take 1.2% of a partition's placed cells (352 of 29,717) and about
+1% of its cell area, and 3.3% of the top's placed cells (754 of 22,512) and
+about 2.8% of its cell area, because the top's groups must also cover the
+channels and the band. The die and the partition outline are unchanged, and
+the routed utilization of a partition rises by about 0.3 points (runs r16 to
+r18 give the figures of the built layouts).
 
 The clock-tree stage creates the spares, after placement and before the tree,
 and lists them in ``spares.txt`` beside its database, one line a cell::
@@ -1099,8 +1108,11 @@ chains                      count     scan ports      length (estimate)
 Partition k drives top chains 4k to 4k + 3. A load of a 1,500-flop chain at
 200 MHz takes 7.5 us. The flip-flops are swapped for scan flip-flops after the
 floorplan and stitched by location after the first global placement, both by
-scripts on the database. In the RTL ``scan_out`` is tied low and ``scan_in`` is
-unread. A scan shift simulation flushes all chains.
+scripts on the database. Once the clock tree is built, each chain is walked
+again clock gate by clock gate and leaf by leaf, keeping its flip-flops, ports
+and end cell, so that few shift paths cross between clock leaves. In the RTL
+``scan_out`` is tied low and ``scan_in`` is unread. A scan shift simulation
+flushes all chains.
 
 
 Kit-update ECO
