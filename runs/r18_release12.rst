@@ -1,5 +1,5 @@
-r18: hold repair recovered at both levels (release 1.2 candidate)
-=================================================================
+r18: release 1.2, hold repair recovered at both levels
+======================================================
 
 Release 1.1 (r17) placed 17,676 hold buffers in the block: 3,508 in each
 partition and 3,644 at the top. This run finds where they came from, with a
@@ -8,13 +8,12 @@ the causes, and rebuilds both designs. The RTL stays frozen at b6bde37, and
 the testbench, the limits, the port budgets, the outline, the pins, the
 macro places and the spare plan are unchanged.
 
-The signed-off design's layouts come from commit 687638e, the kit-update
-ECO's from b53e5f7, whose later commits change only the ECO's hold repair
-and the documents. ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean
-clone in two parts (below): the build and the two sign-off runs of the
-signed-off design at 687638e, and the rest at b53e5f7. The release runs
-(``signoff run --release``) and further DRC draws of the new layouts have
-not been made, so release 1.2 is not yet recorded.
+Release 1.2 is commit 1d19982. One ``make signoff SIGNOFF_FLAGS=--record``
+ran in a clean clone of it, then ``signoff run --release`` for each
+configuration in its own ``--out`` and one further DRC draw of each, all in
+that clone (below). The commits after 1d19982 add the record table script,
+the renewed ``runs/signoff.csv``, this record and the documents; none of
+them is an input of a layout or of a sign-off run.
 
 Changes
 -------
@@ -311,6 +310,38 @@ as in every release. The ``--record`` runs renewed ``runs/signoff.csv``
 (cell area fell past the record check's 2%: 5,541.4 to 5,333.1 um2 in the
 partition).
 
+Release runs and further DRC draws
+----------------------------------
+
+Once ``make signoff`` had ended, in the same clone: ``signoff run CONFIG
+--release -j 8 --out build/release/CONFIG``, one at a time, and beside them
+``signoff run CONFIG --only drc --seed 18 -j 3 --out build/drc_seed18/CONFIG``,
+two at a time.
+
+=====================================  ================================================  =======
+run                                    result                                            time
+=====================================  ================================================  =======
+``--release`` rge_partition            SIGNOFF PASS, 30 passed (record among them)       724 s
+``--release`` rge_partition_eco        SIGNOFF PASS, 31 passed (record among them)       685 s
+``--release`` despina_rge              SIGNOFF FAIL: ir; 29 passed (record among them)   1,131 s
+``--release`` despina_rge_eco          SIGNOFF FAIL: ir; 30 passed (record among them)   1,121 s
+DRC draw, seed 18, rge_partition       pass                                              439 s
+DRC draw, seed 18, rge_partition_eco   pass                                              436 s
+DRC draw, seed 18, despina_rge         pass                                              2,033 s
+DRC draw, seed 18, despina_rge_eco     pass                                              2,011 s
+=====================================  ================================================  =======
+
+Last lines of the release runs::
+
+    SIGNOFF PASS rge_partition: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS rge_partition_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF FAIL despina_rge (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL despina_rge_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+Under the release bars nothing may stay open, so the tops fail there on
+the two ``ir`` rows alone, as in release 1.1; the partition is signed off in
+both designs. Draws can repeat windows, so they are not a full cover.
+
 Before and after, sign-off runs
 -------------------------------
 
@@ -324,7 +355,7 @@ r17's; the same run of r17's top read a total of 78.06 mW, not r17's
 ``rge_partition``:
 
 ===========================  =================  ===================  ======
-figure                       1.1 (r17)          1.2 candidate (r18)  change
+figure                       1.1 (r17)          1.2 (r18)            change
 ===========================  =================  ===================  ======
 verdict                      SIGNOFF PASS       SIGNOFF PASS
 placed cells                 31,998             29,717               -2,281
@@ -350,7 +381,7 @@ leakage power, TT (mW)       not in the record  1.063
 ``despina_rge``:
 
 ===========================  =================  ===================  ======
-figure                       1.1 (r17)          1.2 candidate (r18)  change
+figure                       1.1 (r17)          1.2 (r18)            change
 ===========================  =================  ===================  ======
 verdict                      SIGNOFF OPEN       SIGNOFF OPEN
 placed cells                 25,378             22,512               -2,866
@@ -376,7 +407,7 @@ leakage power, TT (mW)       not in the record  1.184
 ``rge_partition_eco``:
 
 ===========================  =================  ===================  ======
-figure                       1.1 (r17)          1.2 candidate (r18)  change
+figure                       1.1 (r17)          1.2 (r18)            change
 ===========================  =================  ===================  ======
 verdict                      SIGNOFF PASS       SIGNOFF PASS
 placed cells                 32,853             29,737               -3,116
@@ -402,7 +433,7 @@ leakage power, TT (mW)       not in the record  1.063
 ``despina_rge_eco``:
 
 ===========================  =================  ===================  ======
-figure                       1.1 (r17)          1.2 candidate (r18)  change
+figure                       1.1 (r17)          1.2 (r18)            change
 ===========================  =================  ===================  ======
 verdict                      SIGNOFF OPEN       SIGNOFF OPEN
 placed cells                 25,989             22,541               -3,448
@@ -572,8 +603,6 @@ have the clean clone's checksums.
 Not done, and weaknesses
 ------------------------
 
-* **Release 1.2 is not recorded yet**: the release runs and further DRC
-  draws on these layouts are not made yet.
 * The top is not signed off: ``ir`` stays open on its two ``tool:`` rows.
 * The partition's input ports keep most of its hold buffers (1,225
   endpoints under the margin at FF before the clock-tree repair): their

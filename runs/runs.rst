@@ -25,7 +25,7 @@ r14   all four               release      --         --        --         --    
 r15   all four               release      --         --        --         --           --        --           r15_release
 r16   all four, spares       sign-off     --         --        --         --           --        --           r16_spares
 r17   all four, spares       release      --         --        --         --           --        --           r17_release11
-r18   all four, hold repair  sign-off     --         --        --         --           --        --           r18_release12
+r18   all four, hold repair  release      --         --        --         --           --        --           r18_release12
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
