@@ -192,3 +192,29 @@ views-eco: eco
 check-vt-final: $(PNR_BUILD)/final/$(PNR_DESIGN).def $(TOP_BUILD)/final/$(TOP_DESIGN).def
 	tclsh scripts/vt_share.tcl $(PNR_BUILD)/final/$(PNR_DESIGN).def
 	tclsh scripts/vt_share.tcl $(TOP_BUILD)/final/$(TOP_DESIGN).def
+
+# revision 2: the patches in eco/rev2 applied to a copy of the RTL, the model and the benches, which the
+# revision-2 designs (designs/*_rev2.json) name
+REV2_SOURCE := build/rev2/src
+REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
+REV2_INPUTS := $(RTL) $(MACRO_MODELS) $(BENCH) $(sort $(wildcard tb/partition/*.sv tb/cells/*.sv tb/sim/*.sv))
+
+$(REV2_SOURCE)/patches.txt: $(REV2_PATCHES) $(REV2_INPUTS)
+	rm -rf $(REV2_SOURCE)
+	mkdir -p $(REV2_SOURCE)
+	cp -r rtl model tb $(REV2_SOURCE)/
+	for patch in $(REV2_PATCHES); do \
+	  patch -s -p1 -d $(REV2_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	  printf '%s %s\n' $$(sha256sum $$patch | cut -c1-16) $$patch; \
+	done > $@.partial
+	mv $@.partial $@
+
+.PHONY: rev2-source rev2-bench rev2-lint
+rev2-source: $(REV2_SOURCE)/patches.txt
+
+rev2-lint: rev2-source
+	verilator --lint-only -Wall --top-module despina_rge $(addprefix $(REV2_SOURCE)/,$(RTL)) $(MACRO_MODELS) \
+	  $(sort $(wildcard tb/cells/*.sv))
+
+rev2-bench: rev2-source
+	signoff run signoff/despina_rge_rev2.toml --only design,bench --out $(SIGNOFF_OUT)/bench_despina_rge_rev2 -v
