@@ -15,6 +15,14 @@ The block is built on the ASAP7 kit for a core clock of 1.1 GHz at the SS
 corner (0.63 V, 100 C). It is planned at about 111,000 placed cells and 41
 SRAM macros.
 
+Two revisions are specified. Revision 1 is release 1.2. Revision 2 changes
+two functions of it in the metal and via layers alone, with spare cells that
+are already on the die (see Spare cells): a half closed by timeout ships as
+an urgent list, and STATUS bit 3 becomes a sticky summary of errors. The ID
+register names the revision. Where the revisions differ, both are given, and
+everything else holds for both. The RTL of revision 2 is that of revision 1
+with the patches in ``eco/rev2`` applied.
+
 The ports, the registers and the outcome of collisions at the ports are
 given in *Despina-RGE Interface*. Clocks, resets and the views handed to chip
 integration are described in *Despina-RGE Integration Notes*.
@@ -111,10 +119,33 @@ replay             after a network reset, the outstanding halves that had
 The shipper examines one bucket a cycle in a continuous scan, which serves the
 timeout and window-pressure checks and the barrier sweep. Only one
 window-pressure close is pending at a time, until the half it closed has been
-granted. Halves closed by barrier, window pressure or replay are urgent. They
-wait in an urgent ship queue, which goes ahead of the queue of halves closed as
-full or by timeout, and their list flits carry the urgent bit, which allows a
-remote node to serve them first.
+granted.
+
+A closed half waits in one of two ship queues. The shipper takes the next half
+from the urgent queue whenever that queue is not empty, and from the normal
+queue otherwise. Each queue keeps the order in which halves entered it, at
+their close or, for a replay, when the replay scan reaches them. The list
+flits of a half from the urgent queue carry the urgent bit, which allows a
+remote node to serve them first. The revisions differ in the queue of a half
+closed by timeout:
+
+======  ======================================  ======================================
+queue   revision 1                              revision 2
+======  ======================================  ======================================
+urgent  barrier, window pressure and replay     barrier, window pressure, timeout and
+        halves, in order of closing             replay halves, in order of closing
+normal  full and timeout halves, in order of    full halves, in order of closing
+        closing
+======  ======================================  ======================================
+
+A half closed by timeout holds requests that have waited at least ``TIMEOUT``
+cycles, so revision 2 ships it as it ships a half closed by barrier or window
+pressure. In revision 2 a list of fewer than 16 entries is therefore always
+urgent, and a list of 16 entries is urgent only when it is replayed.
+
+The shipper takes the next half from a queue once the list before it has
+been presented to the top, so besides the halves ahead of it in its queue, a
+queued half waits for at most two lists already taken by the shipper.
 
 The shipper reads the ceil(n/2) words of a half of n entries from its bucket
 macro, one read a cycle, and collects them in a 512-bit list buffer. A write
@@ -229,6 +260,35 @@ At 0.8 indices a cycle per partition a round trip of about 170 cycles consumes
 cycles for a window-pressure half that waits behind a list already in the
 shipper and for the head's drain.
 
+In revision 2 the half of the head can also wait behind halves closed by
+timeout, which now share its queue. The head is the oldest request without a
+response, so the head's half is older than every other open half. When any
+half has reached ``TIMEOUT``, the head's half has therefore reached it too,
+and the scan closes it in the same pass, by window pressure or by timeout.
+The timeout halves ahead of it are those closed earlier in that pass, at most
+one for each of the other 31 buckets, each of at most 15 entries and four
+list flits. The top grants a partition again no sooner than three cycles
+after the last flit of its previous list, so the 31 lists take at least
+31 x 7 = 217 cycles when the partition ships alone. When each of the other
+three partitions sends a list of four flits between two of them, the link
+carries 31 x 16 = 496 flits first, which takes 546 core cycles. At the
+target rate 546 cycles consume 437 slots, so the threshold of 160 slots does
+not cover this worst case.
+
+The case needs the head's half to reach ``TIMEOUT`` before the free slots
+fall below ``PRESSURE``. At the target rate the free slots fall below 160
+about (1,024 - 160) / 0.8 = 1,080 cycles after the head is accepted, so with
+the reset ``TIMEOUT`` of 2,048 cycles pressure closes the head's half first
+and no timeout half is queued ahead of it. The case arises only when a
+requester takes fewer than 864 requests in the 2,048 cycles after the head,
+below 0.42 indices a cycle, and then fills the window while the head's list
+waits. ``req_ready`` is then low until the head's list returns, at most about
+546 + 168 = 714 cycles after the close. No request is lost and the responses
+stay in order, so the case costs throughput only, and it is accepted as a
+risk. In revision 1 the head's half, if closed by timeout in such a pass,
+waited in the normal queue behind the same timeout halves and every full half
+queued before it.
+
 Timeouts
 --------
 
@@ -240,6 +300,41 @@ close takes three more, so the design needs at most 35. A value of 0 disables
 timeouts. Under uniform traffic at the target rate a half fills in 640 cycles
 (standard deviation about 160), so halves fill long before 2,048 cycles and
 window pressure covers the slow tail.
+
+A half closed by timeout ships after the halves ahead of it in its queue and
+the at most two lists that the shipper has already taken. In revision 1 that
+is every urgent half and the normal halves closed before it, and in revision
+2 the urgent halves closed before it.
+
+Wait of a full list
+-------------------
+
+In revision 1 a full half waits for the halves queued before it in the normal
+queue, at most 63, and for urgent halves, which are few: one pressure half at
+a time, the halves of a barrier sweep, during which ingress stops, and the
+replay after a network reset. In revision 2 timeout halves join the urgent
+queue and can keep it busy while the normal queue waits, most of all with a
+small ``TIMEOUT``. The window then bounds the wait, and the queue no longer
+does.
+
+A full half F keeps its 16 slots in the window until its values return, and
+the head cannot pass the first of them before then. While F waits, at most
+1,024 - 16 = 1,008 further requests are accepted. Once the window is full the
+requester stalls and no half receives a new entry, so after the open halves
+have closed and shipped no new urgent half appears, and F ships. The lists
+that go ahead of F are the other 63 halves that were open or queued when F
+closed, of at most four flits each, and the lists of the later requests, at
+most one for each request and at most one flit for each of them. That is at
+most 1,071 lists of 63 x 4 + 1,008 = 1,260 flits. With a list of four flits
+from each of the other three partitions between two lists of this partition,
+the link carries at most 1,260 + 12 x 1,071 = 14,112 flits before F's grant,
+which takes about 15,500 core cycles (14 us) when the network takes a flit in
+every network cycle.
+
+The bound needs lists of one entry, which arise only with a ``TIMEOUT`` far
+below the fill time of a half (640 cycles at the target rate). With the reset
+``TIMEOUT`` of 2,048 cycles at the target rate no half closes by timeout (see
+Throughput), and a full list waits as in revision 1.
 
 
 Partition and top
@@ -453,7 +548,8 @@ port                      during the core reset and after it
                           then low until the owed count is zero
 ``ni_val_ready``          high, so that value flits still owed are taken and
                           dropped
-AXI4-Lite                 transfers continue, and the counters read 0
+AXI4-Lite                 transfers continue, and the counters read 0, as
+                          does STATUS bit 3 in revision 2
 ========================  ====================================================
 
 On the flush request the network port first completes a list it has started
@@ -497,7 +593,8 @@ port                      during the network reset and after it
 ``req*_ready``            follows the window and the buckets, and requests
                           are accepted throughout
 ``rsp*_valid``            responses continue for values already returned
-AXI4-Lite                 unaffected
+AXI4-Lite                 unaffected, and STATUS bit 3 of revision 2 keeps
+                          its value, because no counter is cleared
 ========================  ====================================================
 
 Requests in flight complete in order with correct values. Flits of the old
@@ -511,7 +608,8 @@ Register reset alone
 ``rst_axi_n`` aborts the AXI4-Lite transfer in progress and returns all
 registers to their reset values. ``axi_awready``, ``axi_wready``, ``axi_arready``,
 ``axi_bvalid`` and ``axi_rvalid`` fall at the assertion. The event counters
-are held at 0 until two ``clk_core`` cycles after the synchronized release.
+are held at 0 until two ``clk_core`` cycles after the synchronized release,
+and STATUS bit 3 of revision 2 with them.
 Traffic continues under the reset values of ``TIMEOUT`` and ``PRESSURE``, and
 requests in flight complete in order with correct values. The source engine
 number in the list header comes from the static input ``ni_engine_id`` and is
@@ -542,6 +640,16 @@ The arbiter moves one list flit per core cycle into the outbound FIFO, which
 is 10% above the link rate, and a granted list leaves without gaps. The value
 bus carries one flit per core cycle for all four partitions, against 0.8 value
 flits a cycle at the target rate.
+
+Revision 2 changes the queue of timeout halves alone, and at the target rate
+such halves are rare. A half whose first entry has waited 2,048 cycles has
+received fewer than 15 further entries where 51 are expected, which has a
+probability below 10^-9 at 0.025 indices a cycle, and window pressure closes
+the head's half about 1,080 cycles after the head is accepted in any case.
+Full lists therefore carry the load in both revisions, the urgent queue
+holds the pressure halves that it held in revision 1, and the bench figure of
+3.60 indices a cycle, measured on revision 1, is expected to hold for
+revision 2, whose benches measure it again.
 
 Macro ports
 -----------
@@ -576,7 +684,10 @@ free. Earlier flits in the return path are the conflict that the bound leaves
 out, as it leaves out a queued bank write: each flit ahead of the head adds
 its cycle. The head value takes 6 cycles (see Partition pipelines), so a tag
 read delayed by a full tag write buffer also meets the bound. The RTL asserts
-the bound.
+the bound. The bound starts when the flit is at the partition's pins, after
+its list has shipped, and revision 2 changes neither the return path nor the
+reorder, so the order of the ship queues does not enter it, and the figures
+measured on revision 1 apply to revision 2.
 
 The testbenches measure the bound at the partition's ports from the cycle
 the flit is taken at ``val_*`` to the cycle its value is on ``rsp_data`` with
@@ -1048,6 +1159,25 @@ if one is missing, resized or moved. The final stage copies the list into
 ``final/``, and so does the kit-update ECO. The placed netlist that the
 equivalence check compares has no spares.
 
+Revision 2 is made with these spares on the kit-update ECO's layouts of both
+levels. No cell is added, removed, moved or resized. Spare gates are joined
+to the logic by new wires below M4, and the wires that they replace are cut.
+In the partition the gates set the urgent flag of the ship queue for a
+timeout close. At the top they change the two bits of the ID value that
+differ, and form the OR of the five error event registers and the set and
+clear of STATUS bit 3. The bit is held in the register of the
+status word that revision 1 kept at 0 (``u_reset_ctrl.status[3]``), which
+already exists in the layouts as a scan flip-flop on an ungated ``clk_core``
+leaf in a top chain. There its D input is tied low and it has no reset term,
+so the gates that drive D take the counters' clear, which is asserted
+throughout the synchronized core reset, and the bit is reset through it. No
+spare flip-flop is used, so the clock tree and the scan chains keep their
+sinks and order. The sign-off configurations of revision 2 hold the base
+layers, the clock tree, the pins, the outline, the metal layers M4 to M9 and
+the via layers V3 to V8 to the kit-update ECO's layouts, and check the patched
+netlists for equivalence with the netlists synthesized from the revision-2
+RTL.
+
 
 Clocking
 ========
@@ -1321,9 +1451,9 @@ instead of 1,024 and lists of up to two flits of two lanes. A run holds at most
 two core resets and one network reset, so a second network reset during a
 replay is not checked. It has no address errors and no register reset. Timeout
 and window pressure are one rule that can close any non-empty open half at any
-time, and the ship queues may be served in any order. The outbound FIFO is
-folded into the network port, the inbound FIFO has one entry and credits
-return without delay. Values are checked by ownership instead of per lane.
+time, and the ship queues may be served in any order, which covers the order
+of both revisions. The outbound FIFO is folded into the network port, the
+inbound FIFO has one entry and credits return without delay. Values are checked by ownership instead of per lane.
 There is no clock-domain timing and no four-phase reset handshake.
 
 return_pipe.m models one bucket, 3 slots and 2 banks, with a special-slot queue
