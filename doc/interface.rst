@@ -13,6 +13,11 @@ and the payload stable until the transfer.
 The function behind the ports, the budgets and the resets are given in
 *Despina-RGE Specification*.
 
+Both revisions of the block have the same ports. Revision 2 differs from
+revision 1 in the urgent bit of lists closed by timeout and in the ``ID`` and
+``STATUS`` registers, and these differences are given below beside revision
+1. ``ID`` tells the revisions apart.
+
 
 Top ports
 =========
@@ -162,9 +167,19 @@ bits      field             value
 7:6       flit index        0 to 3
 5:2       entry count       count minus 1, 0 to 15
 1         last              high on the last flit of the list
-0         urgent            high for a list shipped by barrier, window pressure or
-                            replay
+0         urgent            revision 1: high for a list closed by barrier or window
+                            pressure and for a replay. Revision 2: also high for a
+                            list closed by timeout, so high for every list of fewer
+                            than 16 entries and for a replay
 ========  ================  ========================================================
+
+In revision 1 a list of fewer than 16 entries without the urgent bit was closed
+by timeout. In revision 2 the header does not tell a timeout list from one
+closed by barrier or window pressure, and ``Pk_TIMEOUTS`` and ``Pk_PRESSURE``
+count the closes by reason. A list closed by timeout holds an entry accepted
+at least ``TIMEOUT`` core cycles before the close, and the close follows
+within 40 cycles of that age. Its first flit then waits for the lists ahead of
+it in its ship queue (*Despina-RGE Specification*, section Shipping).
 
 A padding flit finishes a list that a core reset cut short. It has
 ``ni_lst_data`` of 0 and the header of the list it finishes, with the next
@@ -225,7 +240,9 @@ Offsets are byte addresses. ``k`` is the partition number, 0 to 3.
 ====================  ================  ========  ============  ======================================
 offset                name              access    reset         function
 ====================  ================  ========  ============  ======================================
-0x000                 ID                RO        0x5247_0001   identification
+0x000                 ID                RO        by revision   identification, 0x5247_0001 in
+                                                                revision 1 and 0x5247_0002 in
+                                                                revision 2
 0x004                 TIMEOUT           RW 15:0   2,048         age in core cycles at which an open
                                                                 non-empty half closes, 0 disables
                                                                 timeouts
@@ -261,6 +278,9 @@ STATUS      meaning
 1           replay in progress, from the network reset until the replay
             pulse
 2           value flits still owed by the network after a core reset
+3           revision 1: reads 0. Revision 2: error summary, set when
+            ``Pk_ERRORS`` of any partition or ``STALE_DROPS`` counts, and
+            cleared with them
 7:4         bit 4 + k is set when partition k has no open non-empty half
             and no outstanding half
 ==========  ==============================================================
@@ -273,6 +293,18 @@ at the port. Up to three requests transferred before a register reset or an
 ``EVENT_CLEAR`` can therefore still be counted after it. ``TIMEOUT`` and
 ``PRESSURE`` are held in the ``clk_axi`` domain and copied into the
 ``clk_core`` domain for the partitions.
+
+In revision 2, STATUS bit 3 reads 1 exactly when ``Pk_ERRORS`` of some
+partition or ``STALE_DROPS`` has counted since the counters were last
+cleared. The bit is set at the ``clk_core`` edge at which such a counter
+counts, one cycle after the event register, and it is cleared by whatever
+clears the counters: ``EVENT_CLEAR`` bit 0, ``rst_core_n`` and ``rst_axi_n``.
+When a clear acts at the edge at which an error would be counted, the clear
+wins for the bit as for the counter, so the error is lost and the bit reads 0.
+``rst_ni_n`` clears no counter, so the bit keeps its value through a network
+reset. The bit stays set if a counter wraps to 0. Like ``Pk_ERRORS``, it can be
+set after a clear by an address error transferred before the clear. A read
+returns the bit as it stands at the edge at which it returns the counters.
 
 
 Partition ports
@@ -304,7 +336,8 @@ port                    dir    width   function
 ``lst_flit``            out    2       flit index
 ``lst_count``           out    5       entry count, 1 to 16
 ``lst_last``            out    1       last flit of the list
-``lst_urgent``          out    1       shipped by barrier, window pressure or replay
+``lst_urgent``          out    1       closed by barrier or window pressure, or a replay, and in
+                                       revision 2 also closed by timeout
 ``val_valid``           in     1       a value flit for this partition is on ``val_*``
 ``val_data``            in     256     four values
 ``val_bucket``          in     5       bucket, from the list ID
@@ -526,6 +559,62 @@ Register writes during traffic
    * - a write to ``TIMEOUT`` or ``PRESSURE`` with one byte strobe
      - Only the selected byte changes, and the partitions can run for a while
        with the value of the first byte written.
+
+Error summary in revision 2
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - ``EVENT_CLEAR`` acting at the edge at which an address error or a
+       stale drop is counted
+     - The clear wins for the counter and for STATUS bit 3. The event is lost,
+       the counter reads 0 and the bit reads 0. An error at any later edge
+       sets the bit.
+   * - address errors of several partitions and a stale drop counted at one
+       edge
+     - Each counter counts its event, and the bit is set once.
+   * - ``rst_ni_n`` while the bit is set
+     - The bit and the counters keep their values through the reset and the
+       replay.
+   * - ``rst_axi_n`` while the bit is set, and an error while the counters
+       are held at 0 after it
+     - The bit is cleared with the counters, and both read 0 when the register
+       port leaves reset. An error that comes while the counters are held at
+       0 is lost for both, and the first error counted after the hold sets
+       the bit.
+   * - ``rst_core_n`` while the bit is set
+     - The bit reads 0 from the edge at which the counters read 0, and stays 0
+       until an error is counted after the release.
+   * - a read of ``STATUS`` at the edge at which the bit is set
+     - The order is free, as for a counter read while it counts.
+
+Ship order
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a half closed as full, then a half closed by timeout, while the
+       shipper is busy
+     - Revision 1: both wait in the normal queue and ship in the order of
+       closing. Revision 2: the timeout half is urgent and ships first.
+   * - halves closed by timeout and by window pressure in one pass of the
+       scan
+     - Revision 1: the pressure half ships ahead of the timeout halves.
+       Revision 2: all are urgent and ship in the order of closing.
+   * - a close and a replay reaching the urgent queue in the same cycle
+     - The closed half enters the queue first, and the replay half follows in
+       the next cycle without a close.
+   * - a barrier sweep while timeout halves are queued (revision 2)
+     - The barrier's halves queue behind them. The barrier still completes
+       after all earlier lists have returned.
 
 One register read and written together
 --------------------------------------
