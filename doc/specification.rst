@@ -265,15 +265,30 @@ timeout, which now share its queue. The head is the oldest request without a
 response, so the head's half is older than every other open half. When any
 half has reached ``TIMEOUT``, the head's half has therefore reached it too,
 and the scan closes it in the same pass, by window pressure or by timeout.
-The timeout halves ahead of it are those closed earlier in that pass, at most
-one for each of the other 31 buckets, each of at most 15 entries and four
-list flits. The top grants a partition again no sooner than three cycles
-after the last flit of its previous list, so the 31 lists take at least
-31 x 7 = 217 cycles when the partition ships alone. When each of the other
-three partitions sends a list of four flits between two of them, the link
-carries 31 x 16 = 496 flits first, which takes 546 core cycles. At the
-target rate 546 cycles consume 437 slots, so the threshold of 160 slots does
-not cover this worst case.
+The timeout halves ahead of it are those closed earlier in that pass, whose
+first entries came in the 31 cycles after the head: at most one for each of
+the other 31 buckets, each of at most 15 entries and four list flits. The top
+grants a partition again no sooner than three cycles after the last flit of
+its previous list, so the 31 lists take at least 31 x 7 = 217 cycles when the
+partition ships alone. When each of the other three partitions sends a list
+of four flits between two of them, the link carries 31 x 16 = 496 flits
+first, which takes 546 core cycles, 17.6 cycles a list.
+
+The window limits how much of this wait can fall after pressure starts. With
+m timeout halves ahead, the head's bucket and those m buckets hold at most 15
+entries each in their open halves and 30 in all in their other halves (the
+requests of those 31 cycles), and every other bucket at most 32. At most
+15 (m + 1) + 30 + 32 (31 - m) = 1,037 - 17m requests are then waiting, so the
+free slots fall below 160 no sooner than 17m - 172 cycles after the pass, at
+one request a cycle. At that moment the lists ahead of the head's half need
+at most 17.6m - (17m - 172), about 0.6m + 172 cycles, or 17.6m cycles where
+m is 10 or less and pressure can already be active at the pass. The largest
+is about 190 cycles, for m = 31. The head's list can therefore start its
+round trip about 190 cycles after pressure starts, where the threshold
+allows 30, so 160 slots do not cover the worst case. The head's list then
+returns up to about 190 + 168 = 358 cycles after pressure starts, and the 160
+free slots last at least 160 cycles, so ``req_ready`` can stay low for up to
+about 200 cycles.
 
 The case needs the head's half to reach ``TIMEOUT`` before the free slots
 fall below ``PRESSURE``. At the target rate the free slots fall below 160
@@ -281,13 +296,12 @@ about (1,024 - 160) / 0.8 = 1,080 cycles after the head is accepted, so with
 the reset ``TIMEOUT`` of 2,048 cycles pressure closes the head's half first
 and no timeout half is queued ahead of it. The case arises only when a
 requester takes fewer than 864 requests in the 2,048 cycles after the head,
-below 0.42 indices a cycle, and then fills the window while the head's list
-waits. ``req_ready`` is then low until the head's list returns, at most about
-546 + 168 = 714 cycles after the close. No request is lost and the responses
-stay in order, so the case costs throughput only, and it is accepted as a
-risk. In revision 1 the head's half, if closed by timeout in such a pass,
-waited in the normal queue behind the same timeout halves and every full half
-queued before it.
+below 0.42 indices a cycle, and then fills the window while the other
+partitions keep the link busy. No request is lost and the responses stay in
+order, so the case costs throughput only, and it is accepted as a risk. In
+revision 1 a pressure half went ahead of the timeout halves of its pass, but
+a head's half closed by timeout waited in the normal queue behind them and
+every full half queued before it, where pressure could not reach it.
 
 Timeouts
 --------
