@@ -5,7 +5,7 @@ Despina-RGE Design Review
 Each finding below is a case worked through the plan that fails, with its
 severity, the change made to the plan or the reason for none, and the test or
 run that covers it. R1 to R11 concern the first plan, S1 to S4 the revised
-plan and C1 to C30 the first full pass. The status column shows whether the covering test has been run and
+plan, C1 to C30 the first full pass and C31 to C38 revision 2. The status column shows whether the covering test has been run and
 names the run. "Bench" means the eleven runs of the top-level testbench on the
 RTL, run by ``make ci`` at the commit that carries this table.
 
@@ -617,3 +617,164 @@ repeater in each channel), the SRAM stages within the period with the 10%
 derate, the clock insertion sum (550 ps against 595 ps), the IR split, the pin
 counts on the east and north edges, the scan chain length, and the macro port
 loads of about 0.4 accesses a cycle.
+
+Review of revision 2
+--------------------
+
+C31 to C38 come from a review of revision 2 against the specification of
+revision 1, the patches of its RTL, its sign-off configurations and the
+kit-update ECO netlists of release 1.2 (r18), on which revision 2 is made.
+The revision-2 bench adds the runs ``urgent_order``, ``timeout_load`` and
+``error_summary`` to the eleven above, and run r19 is the record of
+revision 2. ``equiv`` and ``frozen`` are the checks of the sign-off command
+on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C31
+     - ``TIMEOUT`` is written as 16 and a requester sends one index a cycle
+       spread over the 32 buckets. Most halves close by timeout with one or
+       two entries and enter the urgent queue, which the shipper serves
+       first. A half that fills meanwhile waits in the normal queue while
+       new timeout halves keep arriving, so in revision 2 the normal queue
+       no longer bounds its wait.
+     - moderate
+     - None in the function: the window bounds the wait. The full half's 16
+       slots keep the head from passing it, so at most 1,008 further requests
+       are accepted before the requester stalls, and at most 1,071 lists of
+       1,260 flits ship ahead of it, about 15,500 core cycles with the link
+       shared. The specification derives the bound (section Wait of a full
+       list).
+     - ``timeout_load``, ``urgent_order``
+     - not yet run
+   * - C32
+     - Port 0 takes the head index to bucket 0, one index to each of buckets
+       1 to 31 in the next 31 cycles and 14 more to each bucket, and pauses
+       with 480 requests waiting. About 2,048 cycles after the head the scan
+       closes all 32 halves by timeout in one pass, reaching the head's
+       bucket last, and port 0 then sends one index a cycle. Pressure starts
+       385 cycles later, but the 31 lists ahead of the head's, with the other
+       partitions sending lists of four flits between them, take 546 cycles,
+       so the head's list starts its round trip about 160 cycles after
+       pressure starts, where the 160-slot threshold allows 30. At most about
+       190 cycles are possible. The window fills, and ``req_ready`` is low for
+       up to about 200 cycles.
+     - minor
+     - None. The case needs a requester below 0.42 indices a cycle for 2,048
+       cycles and then a burst, costs a stall with responses in order, and
+       cannot arise at the target rate with the reset ``TIMEOUT``. A larger
+       ``PRESSURE`` would close partial halves in ordinary traffic. The
+       specification restates the derivation and states the risk (section
+       Window and pressure threshold).
+     - ``timeout_load``, ``urgent_order``
+     - not yet run
+   * - C33
+     - Timeout lists ahead of full lists could lower the sustained rate or
+       delay the head. At the target rate and ``TIMEOUT`` 2,048 a half's
+       first entry would have to wait 2,048 cycles for fewer than 15 further
+       entries where 51 are expected (probability below 10^-9), and pressure
+       closes the head's half after about 1,080 cycles. No timeout half forms,
+       and the latency bound starts at the partition's ``val_*`` pins, after
+       shipping.
+     - no fault
+     - None needed. Throughput (3.60 indices a cycle, bench) and the
+       head-of-order latency (5 cycles idle, 10 queued, own benches) are
+       those of revision 1 and are measured again on revision 2.
+     - ``workload``, ``latency`` and the partition-port latency benches on
+       revision 2
+     - not yet run
+   * - C34
+     - The error summary written as set-first (bit = bit and not clear, or
+       error): ``EVENT_CLEAR`` acts at the edge at which partition 2's address
+       error leaves the event register, ``P2_ERRORS`` loses the event, and
+       STATUS bit 3 reads 1 with every error counter at 0. Reset by the
+       network-side reset or with the link flag, the bit would be cleared by
+       ``rst_ni_n`` alone while the counters keep their counts. Reset by the
+       core reset alone, it would stay 1 after ``rst_axi_n`` while the
+       counters read 0.
+     - moderate
+     - The bit's next state is (bit or error) and not clear, with the
+       counters' own clear (synchronized core reset, the hold after a
+       register reset, the ``EVENT_CLEAR`` pulse) and the OR of the event
+       registers that the counters count. The interface gives the outcome of
+       each case.
+     - ``error_summary``, ``registers``, ``reset_core``, ``reset_ni`` and
+       ``reset_axi`` on revision 2, ``equiv`` of the top
+     - not yet run
+   * - C35
+     - In the kit-update ECO netlist of r18, ``u_reset_ctrl.status[3]`` is a
+       scan flip-flop whose D input is tied low by a tie cell of its own,
+       with no reset term, because synthesis saw a constant. A patch that
+       drives D with (bit or error) alone keeps a set bit through
+       ``rst_core_n``. Its clock is an ungated ``clk_core`` leaf, so it
+       samples every cycle. Its QN output feeds the read multiplexer through
+       an inverter and the scan input of the next flip-flop of a top
+       ``clk_core`` chain, so taking the bit from QN without that inverter
+       inverts it, and moving the QN wire breaks the chain.
+     - serious
+     - The gates on D take the counters' clear, which covers the
+       synchronized core reset, and the bit from the existing inverter. SI,
+       SE, the clock and the QN wire to the chain stay as they are.
+     - ``equiv`` and ``frozen`` (clock tree) of the top, the scan shift
+       simulation through every chain of revision 2's top, r19
+     - not yet run
+   * - C36
+     - A hand-written metal patch takes the error OR from the partitions'
+       ``evt_error`` inputs at the top in place of the event registers. The
+       bit is then set one cycle before the counters count, and an
+       ``EVENT_CLEAR`` at the next edge clears the counter's event but not
+       the bit. The bench on the RTL of revision 2 cannot see a patch that
+       differs from it.
+     - serious
+     - The patch stands only when ``equiv`` proves each level's patched
+       netlist equal, register by register, to the netlist synthesized from
+       the revision-2 RTL, with no undecided point, and when the revision-2
+       bench passes on the patched netlists.
+     - ``equiv`` of both levels, the revision-2 bench on the netlists, r19
+     - not yet run
+   * - C37
+     - The bench of revision 1 takes a list of fewer than 16 entries without
+       header bit 0 as closed by timeout, checks its age against ``TIMEOUT``
+       and ``TIMEOUT`` + 40 cycles with a fixed shipping allowance, and
+       counts it against ``Pk_TIMEOUTS``. On revision 2 the ``timeout`` run
+       at ``TIMEOUT`` 120 fails on every timeout list as urgent without a
+       barrier or pressure, and counts no timeout list. With that check just
+       dropped, the age check is skipped and a half closed early would pass,
+       and a list behind 31 other timeout lists leaves up to 546 cycles after
+       its close.
+     - moderate
+     - The revision-2 bench takes the close reason from the phase of its
+       stimulus (every partial list of a phase without barriers and without
+       pressure is a timeout list), holds each such list's oldest entry to at
+       least ``TIMEOUT`` cycles at the close, allows the urgent queue ahead of
+       it in the upper bound, and checks the totals against ``Pk_TIMEOUTS``
+       and ``Pk_PRESSURE``.
+     - ``timeout_load``, ``urgent_order``, ``timeout`` and ``pressure`` on
+       revision 2
+     - not yet run
+   * - C38
+     - The top's patch joins five event registers of the register block and
+       the status register in the top region's rows, 26.46 um wide, beside
+       the arbiter and the steering stage. Routed with M4 free, a detour on
+       M4 fails the frozen check on a held layer. And DRC checks 202 of the
+       top's 1,008 windows of 10 um in a draw (42 of 210 in the partition), so
+       a patch that crosses six windows is checked whole by one draw with a
+       probability of 0.2^6, and missed whole with 0.8^6 = 26%.
+     - moderate
+     - The patch is routed with M4 to M9 barred, so that a detour shows as a
+       router marker, and stands only with no marker and the frozen check
+       passing on M4 to M9, V3 to V8 and the base layers. DRC is drawn with
+       several seeds on the revision-2 layouts, and the record lists each
+       window that holds a patch wire with the draws that covered it, and
+       the windows left unchecked.
+     - ``frozen`` of both levels, the router's marker count, the DRC draws
+       of r19
+     - not yet run
