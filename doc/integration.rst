@@ -6,12 +6,14 @@ Despina-RGE is delivered as one hardened block, ``despina_rge``, which contains
 four copies of the hardened partition ``rge_partition``. The die carries eight
 engines, one beside each compute cluster. Each engine stands in a strip between
 its cluster, which abuts the south edge, and the memory-controller row, which
-abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r11), inside
+abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r18), inside
 the 97,000 um2 fixed at RTL freeze.
 
 The ports and registers are given in *Despina-RGE Interface*, and the function,
-budgets and floorplan in *Despina-RGE Specification*. The block is not signed
-off. The items that remain open are listed at the end of these notes.
+budgets and floorplan in *Despina-RGE Specification*. The figures in these
+notes are those of release 1.2 (run r18) unless another run is named. The
+block is not signed off. The items that remain open are listed at the end of
+these notes, and revision 2 of the block is described before them.
 
 
 Outline and pins
@@ -105,24 +107,47 @@ In shift mode the three clocks run at 200 MHz (5 ns) with the same
 uncertainties. The constraints define each on its own port with one waveform,
 so the tester must drive the three clock pins in phase.
 
-The block's clock arrival at SS is given below, from
-``build/despina_rge/final/summary.txt`` of the r11 layout, and the tree through
-the hierarchy from the same run's own check (``make clock-tree``). The port budgets count from the mean arrivals.
+The clock tree through the hierarchy at SS, from the own check of release
+1.2 (``make clock-tree``, r18), against the limits of *Despina-RGE
+Specification*, section Clock tree:
 
-=======================================  =================  ==========
-sinks                                    arrival (ps)       mean (ps)
-=======================================  =================  ==========
-``clk_core``, the four partition pins    96.5 to 99.6
-``clk_core``, partition registers        366.2 to 415.5     390.9
-``clk_core``, top registers (3,252)      363.3 to 384.6     381.0
-``clk_axi``, registers (113)             394.9 to 396.8     395.9
-``clk_ni``, registers (539)              105.8 to 111.0     107.7
-=======================================  =================  ==========
+=============================================  ==========  ==============  ======
+figure at SS (ps)                              signed off  kit-update ECO  limit
+=============================================  ==========  ==============  ======
+insertion of ``clk_core`` to its latest sink   401.5       412.3           595
+skew over every sink                           43.7        48.3            100
+skew inside a partition                        33.9        38.4            50
+spread of the four partition ``clk`` pins      9.8         9.9             20
+top registers against the partitions' mean     5.5         11.1            30
+=============================================  ==========  ==============  ======
 
-The insertion of ``clk_core`` to its latest sink is 407.4 ps at SS, 317.1 ps
-at TT and 266.7 ps at FF, and its skew over every sink 44.1 ps at SS and
-43.0 ps at FF (r11); in the ECO design 415.6 ps and 51.4 ps at SS (r13), against the specification's limits of 595 ps and 100 ps
-(*Despina-RGE Specification*, section Clock tree).
+The partition's clock pin, as the partition's timing views give it to the
+top at a pin slew of 20 ps, reaches its sinks as follows (r18):
+
+======  =========================  =========================
+corner  earliest / mean / latest   kit-update ECO
+        sink, signed off (ps)      (ps)
+======  =========================  =========================
+SS      239.2 / 262.3 / 285.3      244.7 / 270.0 / 295.3
+TT      188.0 / 204.6 / 221.2      192.5 / 210.3 / 228.0
+FF      155.3 / 170.2 / 185.1      158.8 / 174.7 / 190.7
+======  =========================  =========================
+
+The port budgets count from the mean arrival of each clock at the block's
+registers. The final stage of the top writes the arrivals of each clock by
+class of sink and corner to ``build/despina_rge/final/clocks.txt``, and
+release 1.2's record does not list them.
+
+Setup at SS and hold at FF from the sign-off runs of release 1.2 (r18), and
+from the project's flat timing of the whole block in the functional mode:
+
+=====================  =================  =================
+timing                 signed off         kit-update ECO
+=====================  =================  =================
+partition              +27.0 / +8.1 ps    +23.2 / +11.8 ps
+top                    +48.8 / +8.7 ps    +43.8 / +11.5 ps
+flat, functional mode  +38.4 / +8.7 ps    +28.8 / +12.1 ps
+=====================  =================  =================
 
 
 Port budgets and loads
@@ -261,12 +286,13 @@ scan ports       clock         chains  flops a chain   stitched in
 19               ``clk_axi``   1       111             top
 ===============  ============  ======  ==============  ============
 
-The lengths are traced through the r11 layout by the top's scan shift
-simulation (``make check-scan-top``, ``build/checks/scan_top/chains.log``),
-37,640 flops in all. Its 50-bit pattern passed through every chain with no bit
-wrong. Ordering the partition's chains by clock gate left their lengths and
-ports as they were (r08). The longest chain sets the load time, 2,113 shift
-cycles or 10.6 us at 200 MHz.
+The lengths were traced through the r11 layout by the top's scan shift
+simulation (``make check-scan-top``, ``build/checks/scan_top/chains.log``).
+Release 1.2 walks each chain again leaf by leaf once the clock tree is built,
+keeping its flops, ports and end cell, and the same simulation passes through
+all 20 chains, 37,640 flops in all (r18). The spare flip-flops are in no
+chain. The longest chain sets the load time, 2,113 shift cycles or 10.6 us at
+200 MHz.
 
 The macros and the synchronizers' flip-flops with asynchronous reset are
 outside the chains, and no chain ends on the first stage of a synchronizer. Only shift is
@@ -278,8 +304,10 @@ Power
 =====
 
 The block has one supply, VDD, and its ground, VSS, for the logic and the
-macros. It draws 301.1 mW at TT on the bench workload (r11; 302.6 mW after the ECO, r13), an estimate
-because the macros have typical-only power views. Its supply pins are the M9 straps of its mesh. M8 carries horizontal
+macros. It draws 299.6 mW at TT on the bench workload, 55.5 mW of it in each
+partition (r18; 300.6 mW and 55.7 mW after the kit-update ECO). These figures
+are estimates, because the macros have typical-only power views. Its supply
+pins are the M9 straps of its mesh. M8 carries horizontal
 straps of the same width and pitch inside the block and is obstructed in the
 abstract.
 
@@ -314,22 +342,23 @@ Specification*, section IR drop). The die's drop above the bumps is not part of
 these figures. The analyses below run at 0.70 V and give the drop in percent
 of that supply.
 
-=======================================================  =====  =====  =====  ========
-analysis                                                 VDD    VSS    limit  run
-=======================================================  =====  =====  =====  ========
-partition alone, sign-off command                        0.21%  0.29%  0.5%   r10
-top, sign-off command, at the partitions' load nodes     2.95%  2.32%  2.0%   r11
-top, sign-off command, at every other node               1.67%  1.53%  2.0%   r09, r11
-whole die (``make ir-die``), the top's cells and macros  1.67%  1.53%  2.0%   r11
-whole die (``make ir-die``), the worst partition cell    0.95%  0.98%  2.5%   r11
-=======================================================  =====  =====  =====  ========
+=========================================================  ======  ======  =====  ====
+analysis                                                   VDD     VSS     limit  run
+=========================================================  ======  ======  =====  ====
+partition alone, sign-off command, worse rail              0.28%           0.5%   r18
+top, sign-off command, at the partitions' load nodes       2.93%   2.30%   2.0%   r18
+whole die (``make ir-die``), the top's cells and macros    1.66%   1.53%   2.0%   r18
+whole die (``make ir-die``), the worst partition cell      0.96%   0.98%   2.5%   r18
+=========================================================  ======  ======  =====  ====
 
-The whole-die analysis places every partition's cells and grid in the top's
-grid and draws 301.5 mW in all, with the partitions' powers from their own
-bench workload and the specification's macro figures. Its worst figure at the
-top is 11.69 mV, which is 1.86% of the SS supply of 0.63 V and still inside
-the top's share. The command's figure at the partitions is a limit of its
-model of a hardened block and is listed as open.
+After the kit-update ECO the command reads 0.29% for the partition and 2.94%
+and 2.31% at the top's load nodes, and the whole-die analysis reads the same
+figures as above (r18). The whole-die analysis places every partition's cells
+and grid in the top's grid, with the partitions' powers from their own bench
+workload and the specification's macro figures. Its worst figure at the top,
+1.66% of 0.70 V, is 11.6 mV, which is 1.84% of the SS supply of 0.63 V and
+still inside the top's share. The command's figure at the partitions is a
+limit of its model of a hardened block and is listed as open.
 
 
 Derived kit
@@ -361,10 +390,10 @@ GDS and LEF come from the ECO layouts, which were repaired on the derived kit.
 The SDC files are the same as those of the signed-off design. A die that takes
 the ECO views should be timed with the derived kit as well.
 
-The ECO moved no partition pin and no macro (r12, r13, by the frozen check
-of the sign-off command and by ``make check-frozen-macros``). The abstracts built for the two designs are equal byte for byte at
-both levels, so the pin map, the supply pins and the bump plan above apply to
-both.
+The ECO moved no partition pin and no macro (r18, by the frozen check of the
+sign-off command and by ``make check-frozen-macros``). The abstracts built for
+the two designs are equal byte for byte at both levels (r18), so the pin map,
+the supply pins and the bump plan above apply to both.
 
 
 Hand-off views
@@ -429,26 +458,78 @@ parameter override at the top. Its pins and macros are not moved by the
 kit-update ECO, so the top's routing to the partitions stays valid across it.
 
 
+Revision 2
+==========
+
+Revision 2 changes two functions of the block in the metal and via layers
+alone, with spare cells placed in release 1.1. Lists closed by timeout carry
+the urgent bit of the list header, so a remote node that serves urgent lists
+first now serves these too. The ``ID`` register reads 0x5247_0002 in place of
+0x5247_0001, and STATUS bit 3 becomes a sticky error summary. Software that
+uses the bit must read ``ID`` first. The function is given in *Despina-RGE
+Specification*, and what is seen at the ports and registers in *Despina-RGE
+Interface*.
+
+Revision 2 is made on the layouts of the kit-update ECO design of both
+levels, and is timed with the derived kit as that design is. Its ports, pins,
+outline, abstract, cells and clock tree are those of the kit-update ECO
+design, so the LEF of both levels, the pin map, the supply pins and the bump
+plan above apply unchanged. The sign-off configurations of revision 2 hold
+the base layers, the metal layers M4 to M9 and the via layers V3 to V8 to the
+kit-update ECO's layouts, so a die built with the kit-update ECO design of
+release 1.2 can take revision 2 with new masks of at most M1 to M3, V1 and
+V2. Which of these masks change is
+recorded with the sign-off of revision 2.
+
+The views of revision 2 are built by ``make`` from the kit-update ECO
+databases with the patch, in the folders below. Each holds the same files as
+the views above, with ``manifest.txt`` listing the name, size and SHA-256 of
+each. The netlists, the SPEF and the timing models change with the patch.
+
+==========  ======================================  ========================================
+design      partition                               block
+==========  ======================================  ========================================
+revision 2  ``build/rge_partition_rev2/views``      ``build/despina_rge_rev2/views``
+==========  ======================================  ========================================
+
+The figures of revision 2 come from its own sign-off run, which has not yet
+been made. The table gives those of the kit-update ECO design beside them.
+
+===========================================  ================================  =================
+figure                                       kit-update ECO, revision 1 (r18)  revision 2
+===========================================  ================================  =================
+masks changed                                --                                not yet measured
+setup at SS / hold at FF, partition          +23.2 / +11.8 ps                  not yet measured
+setup at SS / hold at FF, top                +43.8 / +11.5 ps                  not yet measured
+flat timing, functional mode                 +28.8 / +12.1 ps                  not yet measured
+clock insertion / skew through the           412.3 / 48.3 ps                   not yet measured
+hierarchy, SS
+power at TT, bench workload                  300.6 mW                          not yet measured
+===========================================  ================================  =================
+
+
 Open items
 ==========
 
-The partition is signed off (SIGNOFF PASS in r15, in the signed-off design
+The partition is signed off (SIGNOFF PASS in r18, in the signed-off design
 and the kit-update ECO); the top, and so the block, is not. These items stand
 open in the pending list of the sign-off configurations, or are left unchecked
 by the sign-off runs:
 
-* The sign-off command reads a static drop of 2.95% on VDD and 2.32% on VSS at
-  the top against the top's 2.0% (r11; 2.96% and 2.33% in the ECO design, r13). Its analysis loads each partition's
-  whole current at one node in the middle of each of its supply straps, which
-  the layout does not do. The whole-die analysis (``make ir-die``) stands in
-  and passes at every node (r11, r13).
+* The sign-off command reads a static drop of 2.93% on VDD and 2.30% on VSS at
+  the top against the top's 2.0% (r18; 2.94% and 2.31% in the ECO design). Its
+  analysis loads each partition's whole current at one node in the middle of
+  each of its supply straps, which the layout does not do. The whole-die
+  analysis (``make ir-die``, ``make ir-die-eco``) stands in and passes at every
+  node (r18).
 * The specification's 8-cycle bound of the head-of-order latency at the
   partition's ports is measured by the project's own benches (``make
   partition-bench`` and the top's bound monitors): 5 cycles on an idle return
   path. A head value behind up to three earlier flits takes 10 cycles, which
   the pending list records as a miss of the bound.
 * DRC runs on a sample of windows, 42 of 210 in the partition and 202 of
-  1,008 at the top (r10, r11); the further draws on the release layouts are
-  listed in the release records (r14, r15).
+  1,008 at the top in each draw. Release 1.2 was checked by the draws of its
+  sign-off and release runs and by one further draw of each configuration
+  (r18).
 * The SRAM and register-file macros have typical-only views, so the slack of
   their paths, the power and the IR-drop figures are estimates.
