@@ -347,8 +347,8 @@ every network cycle.
 
 The bound needs lists of one entry, which arise only with a ``TIMEOUT`` far
 below the fill time of a half (640 cycles at the target rate). With the reset
-``TIMEOUT`` of 2,048 cycles at the target rate no half closes by timeout (see
-Throughput), and a full list waits as in revision 1.
+``TIMEOUT`` of 2,048 cycles at the target rate practically no half closes by
+timeout (see Throughput), and a full list waits as in revision 1.
 
 
 Partition and top
@@ -1177,10 +1177,9 @@ Revision 2 is made with these spares on the kit-update ECO's layouts of both
 levels. No cell is added, removed, moved or resized. Spare gates are joined
 to the logic by new wires below M4, and the wires that they replace are cut.
 In the partition the gates set the urgent flag of the ship queue for a
-timeout close. At the top they change the two bits of the ID value that
-differ, and form the OR of the five error event registers and the set and
-clear of STATUS bit 3. The bit is held in the register of the
-status word that revision 1 kept at 0 (``u_reset_ctrl.status[3]``), which
+timeout close. At the top the patch changes the ID value, and spare gates
+form the OR of the five error event registers and the set and clear of STATUS
+bit 3. The bit is held in the register of the status word that revision 1 kept at 0 (``u_reset_ctrl.status[3]``), which
 already exists in the layouts as a scan flip-flop on an ungated ``clk_core``
 leaf in a top chain. There its D input is tied low and it has no reset term,
 so the gates that drive D take the counters' clear, which is asserted
