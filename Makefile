@@ -20,6 +20,7 @@ include scripts/eco_kit/eco_kit.mk
 include model/murphi/model.mk
 include tb/mutant_equivalence.mk
 include tools/spares.mk
+include tools/rev2.mk
 # last, since it turns on second expansion for the rules after it
 include tools/cell_classes.mk
 

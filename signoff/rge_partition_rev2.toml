@@ -33,8 +33,8 @@ rcx = "build/kit_eco/rcx_eco.rules"
 [frozen]
 start = "build/rge_partition_eco/final/rge_partition.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "revision 2 is a metal-only change of function: spare gates already placed are joined to the logic by new wires on the lower layers, and the base layers and every other layer stay as the kit-update ECO left them"
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "Pad", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "revision 2 is a metal-only change of function: spare gates already placed are joined to the logic by new wires on M1 to M3 and their vias, and the base layers and every other layer stay as the kit-update ECO left them"
 
 # size of the patch, recorded without a bound
 [[goal]]
