@@ -26,6 +26,7 @@ SCAN_TOP_FAULTS := tests/cases/scan_cut_chain.tcl tests/cases/scan_top_partition
 	tests/cases/scan_top_mixed_clocks.tcl tests/cases/scan_gate_off.tcl tests/cases/scan_flop_off_chain.tcl
 VT_INPUT ?= $(PNR_BUILD)/place/place.def
 VT_FAULT := tests/cases/vt_share_slvt_heavy.v
+RESET_X_RTL ?= rtl
 RESET_X_FAULT := tests/cases/reset_x_bvalid_no_reset.patch
 RESET_X_FAULT_OUTPUT := axi_bvalid
 
@@ -111,7 +112,7 @@ reset_x = mkdir -p $(1) \
 # the design's own assertions are left to the testbench, because here they also see the unknown state before the first reset edge
 check-reset-x:
 	@rm -rf $(CHECKS_BUILD)/reset_x
-	@$(call reset_x,$(CHECKS_BUILD)/reset_x,rtl) || { grep -hE 'unknown in|reset x: FAIL|error:' $(CHECKS_BUILD)/reset_x/sim.log; exit 1; }
+	@$(call reset_x,$(CHECKS_BUILD)/reset_x,$(RESET_X_RTL)) || { grep -hE 'unknown in|reset x: FAIL|error:' $(CHECKS_BUILD)/reset_x/sim.log; exit 1; }
 	@grep -h 'reset x: PASS' $(CHECKS_BUILD)/reset_x/sim.log
 
 # a copy of the RTL with one control register's reset removed must fail on that output

@@ -13,8 +13,16 @@ SPARES_FAULTS := \
 	despina_rge:tests/cases/spares_input_floating.tcl:'is not tied to the tie cell' \
 	despina_rge:tests/cases/spares_wrong_clock.tcl:'is clocked from .clk_core., *listed on clk_ni'
 
+# after a metal patch each final folder also lists the spares in use (spares_used.txt), which SPARES_USED=1 reads
+SPARES_USED ?=
+ifneq ($(SPARES_USED),)
+SPARES_FAULTS += rge_partition:tests/cases/spares_used_tied.tcl:'listed in use, but its Y drives nothing' \
+	despina_rge:tests/cases/spares_used_tied.tcl:'listed in use, but its Y drives nothing'
+endif
+
 # one check of a level, with its log beside the report: final folder, design, report, edits
 spares_check = mkdir -p $$(dirname $(3)) && SPARES_DB=$$(realpath -m $(1)/$(2).odb) SPARES_LIST=$$(realpath -m $(1)/spares.txt) \
+	SPARES_USED=$(if $(SPARES_USED),$$(realpath -m $(1)/spares_used.txt)) \
 	SPARES_OUT=$$(realpath -m $(3)) SPARES_EDITS=$(if $(4),$$(realpath $(4))) \
 	$(LAYPNR) -threads $(SPARES_THREADS) -exit scripts/check_spares.tcl > $$(dirname $(3))/$$(basename $(3) .rpt).log 2>&1
 
