@@ -219,3 +219,65 @@ rev2-lint: rev2-source
 
 rev2-bench: rev2-source
 	signoff run signoff/despina_rge_rev2.toml --only design,bench --out $(SIGNOFF_OUT)/bench_despina_rge_rev2 -v
+
+# revision 2 on the layouts: the sign-off command on both configurations, then every own check of the kit-update
+# design on the patched layouts. The top's configuration reads the revision-2 partition's sign-off report.
+.PHONY: signoff-rev2 signoff-partition-rev2 signoff-top-rev2 signoff-own-rev2 views-rev2 ir-die-rev2 rev2-wires-faults
+signoff-rev2: signoff-partition-rev2 signoff-top-rev2 signoff-own-rev2
+
+signoff-partition-rev2: pnr-final kit-eco eco-partition rev2-source rev2-synth rev2-partition
+	signoff run signoff/rge_partition_rev2.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top-rev2: top-final kit-eco eco rev2-source rev2-synth rev2-layouts signoff/despina_rge_bumps.toml
+	signoff run signoff/despina_rge_rev2.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+
+REV2_CHECKS := build/checks_rev2
+signoff-own-rev2: rev2-layouts rev2-source kit-eco views-rev2 ir-die-rev2 rev2-wires-faults
+	$(MAKE) check-scan-top check-scan-top-faults CHECKS_BUILD=$(REV2_CHECKS) \
+	  SCAN_TOP_DEF=$(REV2_TOP_BUILD)/final/despina_rge.def SCAN_TOP_SPARES=$(REV2_TOP_BUILD)/final/spares.txt \
+	  SCAN_PARTITION_SPARES=$(REV2_PARTITION_BUILD)/final/spares.txt PARTITION_VIEWS=$(REV2_PARTITION_BUILD)/views
+	$(MAKE) check-reset-x CHECKS_BUILD=$(REV2_CHECKS) RESET_X_RTL=$(REV2_SOURCE)/rtl
+	$(MAKE) flat-timing flat-timing-faults clock-tree clock-tree-faults FLAT_BUILD=build/flat_rev2 \
+	  FLAT_TOP_ODB=$(REV2_TOP_BUILD)/final/despina_rge.odb FLAT_TOP_SPEF=$(REV2_TOP_BUILD)/final/despina_rge.spef \
+	  FLAT_PARTITION_ODB=$(REV2_PARTITION_BUILD)/final/rge_partition.odb \
+	  FLAT_PARTITION_SPEF=$(REV2_PARTITION_BUILD)/final/rge_partition.spef
+	$(MAKE) partition-loads LOADS_BUILD=build/loads_rev2 LOADS_DEF=$(REV2_TOP_BUILD)/final/despina_rge.def \
+	  LOADS_SPEF=$(REV2_TOP_BUILD)/final/despina_rge.spef LOADS_VIEWS=$(REV2_PARTITION_BUILD)/views
+	$(MAKE) check-banned BANNED_LAYOUTS="$(REV2_PARTITION_BUILD)/final/rge_partition.def $(REV2_TOP_BUILD)/final/despina_rge.def"
+	$(MAKE) check-frozen-macros PARTITION_START_DEF=$(ECO_PARTITION_BUILD)/final/rge_partition.def \
+	  TOP_START_DEF=$(ECO_TOP_BUILD)/final/despina_rge.def PARTITION_ECO_DEF=$(REV2_PARTITION_BUILD)/final/rge_partition.def \
+	  TOP_ECO_DEF=$(REV2_TOP_BUILD)/final/despina_rge.def
+	$(MAKE) check-spares check-spares-faults SPARES_USED=1 SPARES_PARTITION=$(REV2_PARTITION_BUILD)/final \
+	  SPARES_TOP=$(REV2_TOP_BUILD)/final SPARES_BUILD=build/spare_checks/rev2
+	$(MAKE) partition-bench-rev2
+	$(MAKE) worst-paths WORST_LEVELS="rge_partition_rev2 despina_rge_rev2" WORST_BUILD=build/worst_paths_rev2
+
+# the whole-die drop of revision 2, fed by its sign-off runs under the base names
+ir-die-rev2: rev2-layouts
+	mkdir -p build/signoff_rev2_names
+	ln -sfn ../signoff/despina_rge_rev2 build/signoff_rev2_names/despina_rge
+	ln -sfn ../signoff/rge_partition_rev2 build/signoff_rev2_names/rge_partition
+	$(MAKE) ir-die CHECKS_BUILD=$(REV2_CHECKS) IR_SIGNOFF=build/signoff_rev2_names \
+	  IR_TOP_DEF=$(REV2_TOP_BUILD)/final/despina_rge.def IR_PARTITION_DEF=$(REV2_PARTITION_BUILD)/final/rge_partition.def \
+	  PARTITION_VIEWS=$(REV2_PARTITION_BUILD)/views
+
+# hand-off views of revision 2 with their checksum list
+views-rev2: rev2-layouts
+	$(call view_extras,$(REV2_PARTITION_BUILD)/final,$(REV2_PARTITION_BUILD)/views,rge_partition)
+	$(call view_extras,$(REV2_TOP_BUILD)/final,$(REV2_TOP_BUILD)/views,despina_rge)
+
+# the wiring script must stop on a bad input: a net list it cannot read, and a routed layout that lost a net's wires
+REV2_WIRES_FAULTS := build/rev2_wires_faults
+rev2-wires-faults: rev2-partition
+	@rm -rf $(REV2_WIRES_FAULTS) && mkdir -p $(REV2_WIRES_FAULTS)
+	@sed '1s/^net /met /' $(REV2_PARTITION_BUILD)/patch/nets.txt > $(REV2_WIRES_FAULTS)/garbled.txt
+	@if $(PYTHON_EXE) scripts/rev2_wires.py prune $(REV2_PARTITION_BUILD)/patch/rge_partition.def \
+	  $(REV2_WIRES_FAULTS)/garbled.txt $(REV2_WIRES_FAULTS)/pruned.def > $(REV2_WIRES_FAULTS)/garbled.log 2>&1; then \
+	  echo "the prune passed a garbled net list"; exit 1; fi
+	@grep -h 'unreadable line' $(REV2_WIRES_FAULTS)/garbled.log
+	@awk '/^    - rev2_urgent_reason /{cut=1} cut && /ROUTED|NEW/{if ($$0 ~ /;$$/) cut=0; next} {print}' \
+	  $(REV2_PARTITION_BUILD)/route/routed.def | sed '/^    - rev2_urgent_reason /s/$$/ ;/' > $(REV2_WIRES_FAULTS)/unrouted.def
+	@if $(PYTHON_EXE) scripts/rev2_wires.py splice $(REV2_PARTITION_BUILD)/prune/rge_partition.def \
+	  $(REV2_WIRES_FAULTS)/unrouted.def $(REV2_PARTITION_BUILD)/patch/nets.txt $(REV2_WIRES_FAULTS)/spliced.def \
+	  > $(REV2_WIRES_FAULTS)/unrouted.log 2>&1; then echo "the splice passed a net without wires"; exit 1; fi
+	@grep -h 'no wire after routing' $(REV2_WIRES_FAULTS)/unrouted.log

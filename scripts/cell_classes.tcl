@@ -10,6 +10,7 @@ set classes {
   hold_macro     "hold buffers, macro inputs only"
   setup_buffers  "setup repair buffers (rebuffer, split)"
   setup_logic    "setup repair logic (remap, clone)"
+  eco_split      "gates split off banned cells in the kit-update ECO"
   fanout         "fanout repair buffers"
   slew           "slew repair buffers (load_slew)"
   capacitance    "capacitance repair buffers (max_cap)"
@@ -37,6 +38,7 @@ set prefixes {
   {^hold\d+$}               hold
   {^(rebuffer|split)\d+$}   setup_buffers
   {^(remap|clone)\d+$}      setup_logic
+  {_split\d+$}              eco_split
   {^fanout\d+$}             fanout
   {^load_slew\d+$}          slew
   {^max_cap\d+$}            capacitance

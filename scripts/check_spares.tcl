@@ -11,6 +11,8 @@ source $root/scripts/spares_list.tcl
 set database $::env(SPARES_DB)
 set list_file $::env(SPARES_LIST)
 set out $::env(SPARES_OUT)
+# spares that a metal patch has put to use, one name a line
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
 
 set failures 0
 proc fail {message} {
@@ -49,6 +51,21 @@ if {[info exists ::env(SPARES_EDITS)] && $::env(SPARES_EDITS) ne ""} {
 if {[catch { read_spares $list_file } spares]} {
   puts "FAIL $spares"
   exit 1
+}
+set used {}
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    puts "FAIL cannot read $used_file"
+    exit 1
+  }
+  set handle [open $used_file]
+  set used [lsort -unique [split [string trim [read $handle]] \n]]
+  close $handle
+  foreach name $used {
+    if {![dict exists $spares $name] || [dict get $spares $name kind] eq "tie"} {
+      fail "$name is listed in use but is no spare gate or flop of $list_file"
+    }
+  }
 }
 
 # every listed cell in place with its master
@@ -118,11 +135,42 @@ proc clock_path {iterm} {
   return [list "" $gates]
 }
 
+# a spare in use drives logic, and each input is either on logic or still on its group's tie cell
+set unused_inputs 0
+foreach name $used {
+  if {$name ni $present} {
+    continue
+  }
+  set inst [dict get $spares $name inst]
+  set group [dict get $spares $name group]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        fail "$name is listed in use, but its [[$iterm getMTerm] getName] drives nothing"
+      }
+    } elseif {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      fail "$name [[$iterm getMTerm] getName] is listed in use and floats"
+    } elseif {[listed_tie $iterm $group]} {
+      incr unused_inputs
+    }
+  }
+}
+if {[llength $used]} {
+  pass "[llength $used] spares in use from $used_file, each driving logic, $unused_inputs of their inputs left on the tie cell"
+}
+
 set floating 0
 set loaded 0
 set scan_faults 0
 set clock_faults 0
 foreach name $present {
+  if {$name in $used} {
+    continue
+  }
   set inst [dict get $spares $name inst]
   set kind [dict get $spares $name kind]
   set group [dict get $spares $name group]
@@ -180,7 +228,7 @@ if {$misplaced == 0 && [llength $present] == [dict size $spares]} {
   pass "all [dict size $spares] listed spares in place with their masters"
 }
 if {$floating == 0 && $loaded == 0} {
-  pass "every spare input on its group's tie cell, every spare output without load, every spare tie cell for its group alone"
+  pass "every spare input not in use on its group's tie cell, every such output without load, every spare tie cell for its group alone"
 }
 if {$scan_faults == 0} {
   set placed_flops [llength [lmap name $present { expr {[dict get $spares $name kind] eq "flop" ? 1 : [continue]} }]]
@@ -237,7 +285,7 @@ proc regions_at {x y} {
 set centres [dict create]
 foreach name $present {
   set kind [dict get $spares $name kind]
-  if {$kind eq "tie"} {
+  if {$kind eq "tie" || $name in $used} {
     continue
   }
   set key [expr {$kind eq "gate" ? "gates" : "flops [dict get $spares $name clock]"}]
@@ -273,6 +321,9 @@ proc reach {key x y} {
 set tally [dict create]
 set group_points [dict create]
 foreach name $present {
+  if {$name in $used} {
+    continue
+  }
   set entry [dict get $spares $name]
   lassign [inst_center [dict get $entry inst]] x y
   set inside [regions_at $x $y]
@@ -339,7 +390,10 @@ proc um {value} {
 # the table, then each figure against its limit
 set report [list "$design: [dict size $spares] spares in [llength [lsort -unique [lmap name [dict keys $spares] {
   dict get $spares $name group }]]] groups, [dict get $counts gate] gates, [dict get $counts flop] flops,\
-  [dict get $counts tie] tie cells, from $list_file"]
+  [dict get $counts tie] tie cells, from $list_file; [llength $used] in use"]
+if {[llength $used]} {
+  lappend report "in use: [join $used {, }]"
+}
 set masters [dict create]
 set flop_clocks [dict create]
 dict for {name entry} $spares {
