@@ -45,8 +45,8 @@ rcx = "build/kit_eco/rcx_eco.rules"
 [frozen]
 start = "build/despina_rge_eco/final/despina_rge.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["M6", "M7", "M8", "M9", "Pad", "V5", "V6", "V7", "V8", "V9"]
-reason = "revision 2 is a metal-only change of function: spare gates already placed are joined to the logic by new wires on M1 to M5 and their vias, since some branches leave from nets whose wires reach M5, and the base layers and every other layer stay as the kit-update ECO left them"
+layers = ["M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "revision 2 is a metal-only change of function: spare gates already placed are joined to the logic by new wires on M1 to M4 and their vias, since the branches that reach the status register run about 100 um, and the base layers and every other layer stay as the kit-update ECO left them"
 
 [[goal]]
 figure = "cells_added"

@@ -89,19 +89,17 @@ if {$step eq "route"} {
   read_def $::env(PNR_BUILD)/prune/$design.def
   set block [ord::get_db_block]
   lassign [hold_wires $block $::env(PNR_BUILD)/patch/nets.txt] held routed
-  # new wires keep to the patch's layers. the router routes a net anew where its kept wires leave its
-  # layers or the router's top layer, so its top is the highest layer of those wires, and a net with wires
-  # above the patch's layers is left without a range of its own
+  # new wires keep to the patch's layers. the router routes a net anew where its kept wires lie above its
+  # top layer, so its top is the highest layer of those wires
   set_routing_layers -signal $bottom_layer-$top_layer
   set route_top [wire_top_layer $block $routed $top_layer]
-  set within [lmap name $routed { expr {[wire_top_layer $block [list $name] $top_layer] eq $top_layer ? $name : [continue]} }]
-  patch_net_layers $within $bottom_layer $top_layer
+  patch_net_layers $routed $bottom_layer $top_layer
   global_route -verbose
   detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $route_top \
     -verbose 1
   write_def $out/routed.def
   set lines [list "nets held as fixed shapes: $held" \
-    "nets routed: [llength $routed], [llength $within] held to $bottom_layer to $top_layer, kept wires up to $route_top" \
+    "nets routed: [llength $routed], held to $bottom_layer to $top_layer, kept wires up to $route_top" \
     "routing violations [routing_violations $out/drc.rpt]"]
 }
 
