@@ -59,7 +59,8 @@
    "+test=registers",
    "+test=reset_core",
    "+test=reset_ni",
-   "+test=reset_axi"
+   "+test=reset_axi",
+   "+test=error_summary,urgent_order,timeout_load"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_part0"
