@@ -74,3 +74,18 @@ partition-bench-unmatched:
 	$(PARTITION_BENCH_BUILD)/unmatched/obj/bench +test=latency +period_ns=0.909 > $(PARTITION_BENCH_BUILD)/unmatched.latency.log 2>&1 || true
 	grep -m 1 'BENCH FAIL.*no head-of-order value was measured at the partition ports' $(PARTITION_BENCH_BUILD)/unmatched.latency.log
 	$(call partition_verdict,$(PARTITION_BENCH_BUILD)/unmatched.latency.log) | grep -v -qx 'BENCH PASS'
+
+# revision 2: the same runs and the order of urgent and full lists, built from the patched copy
+.PHONY: partition-bench-rev2
+partition-bench-rev2: rev2-source
+	rm -rf $(PARTITION_BENCH_BUILD)/rev2
+	mkdir -p $(PARTITION_BENCH_BUILD)
+	$(call partition_bench_build,$(PARTITION_BENCH_BUILD)/rev2,$(REV2_SOURCE))
+	for test in $(PARTITION_BENCH_TESTS) urgent_order; do \
+	  $(PARTITION_BENCH_BUILD)/rev2/bench +test=$$test +period_ns=0.909 > $(PARTITION_BENCH_BUILD)/rev2.$$test.log 2>&1; \
+	  grep -E '^(FIGURE|partition head|traffic|note)' $(PARTITION_BENCH_BUILD)/rev2.$$test.log; \
+	  $(call partition_verdict,$(PARTITION_BENCH_BUILD)/rev2.$$test.log) | grep -qx 'BENCH PASS' || exit 1; \
+	done
+	for test in $(PARTITION_BENCH_TESTS); do \
+	  grep -q '^FIGURE partition_head_latency_cycles ' $(PARTITION_BENCH_BUILD)/rev2.$$test.log || exit 1; \
+	done
