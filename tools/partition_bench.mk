@@ -89,3 +89,14 @@ partition-bench-rev2: rev2-source
 	for test in $(PARTITION_BENCH_TESTS); do \
 	  grep -q '^FIGURE partition_head_latency_cycles ' $(PARTITION_BENCH_BUILD)/rev2.$$test.log || exit 1; \
 	done
+
+# the latency run of revision 2 held to the bound of 8 cycles, which the return path's faults must break
+.PHONY: partition-bench-bound-rev2
+partition-bench-bound-rev2: rev2-source
+	rm -rf $(PARTITION_BENCH_BUILD)/bound_rev2
+	mkdir -p $(PARTITION_BENCH_BUILD)
+	$(call partition_bench_build,$(PARTITION_BENCH_BUILD)/bound_rev2,$(REV2_SOURCE))
+	$(PARTITION_BENCH_BUILD)/bound_rev2/bench +test=latency +period_ns=0.909 +partition_latency_bound=8 \
+	  > $(PARTITION_BENCH_BUILD)/bound_rev2.latency.log 2>&1 || true
+	grep -E '^(FIGURE partition|BENCH FAIL)' $(PARTITION_BENCH_BUILD)/bound_rev2.latency.log | head -n 3
+	$(call partition_verdict,$(PARTITION_BENCH_BUILD)/bound_rev2.latency.log) | grep -qx 'BENCH PASS'
