@@ -29,7 +29,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint bench ci ci-function ci-flow ci-early ci-check place netlist-placed
+.PHONY: help lint bench ci ci-function ci-flow ci-early ci-check ci-rev2 place netlist-placed
 
 help:
 	@echo "make lint         lint the RTL"
@@ -64,7 +64,12 @@ ci-early: build/rge_partition/place/place.odb $(SYNTH_NETLIST_despina_rge) parti
 	signoff run signoff/despina_rge.toml --early $(SYNTH_NETLIST_despina_rge) -D partition_views=$(PARTITION_ABSTRACT) \
 	  --out $(SIGNOFF_OUT)/early_despina_rge
 
-CI_STEPS := lint ci-function ci-flow checks ci-early
+# revision 2 is applied and its bench run in CI, so that the patches cannot rot unseen
+ci-rev2: rev2-lint
+	signoff run signoff/despina_rge_rev2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_despina_rge_rev2
+	$(MAKE) partition-bench-rev2
+
+CI_STEPS := lint ci-function ci-flow checks ci-early ci-rev2
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -133,7 +138,7 @@ spare-pictures:
 # applies the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
-signoff: signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
+signoff: signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco signoff-rev2
 
 signoff-partition: pnr-final pnr-views
 	signoff run signoff/rge_partition.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)

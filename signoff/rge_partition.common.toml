@@ -54,10 +54,3 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes its reset already synchronized from the top, where test_mode bypasses the synchronizers; the port stays so that every partition copy has the interface of the specification"
-
-# four more register stages in the return path must break the 8-cycle bound at the partition's ports
-[[fault]]
-name = "return_extra_stages"
-patch = "tests/faults/return_extra_stages.patch"
-command = "make partition-bench-bound"
-says = "bound 8"

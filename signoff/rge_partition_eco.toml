@@ -47,3 +47,10 @@ figure = "cells_removed"
 
 [[goal]]
 figure = "cells_moved"
+
+# four more register stages in the return path must break the 8-cycle bound at the partition's ports
+[[fault]]
+name = "return_extra_stages"
+patch = "tests/faults/return_extra_stages.patch"
+command = "make partition-bench-bound"
+says = "bound 8"

@@ -51,3 +51,10 @@ figure = "cells_resized"
 
 [[goal]]
 figure = "nets_rerouted"
+
+# four more register stages in the return path must break the 8-cycle bound at the partition's ports
+[[fault]]
+name = "return_extra_stages"
+patch = "tests/faults/return_extra_stages.patch"
+command = "make partition-bench-bound-rev2"
+says = "bound 8"
