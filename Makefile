@@ -64,8 +64,9 @@ ci-early: build/rge_partition/place/place.odb $(SYNTH_NETLIST_despina_rge) parti
 	signoff run signoff/despina_rge.toml --early $(SYNTH_NETLIST_despina_rge) -D partition_views=$(PARTITION_ABSTRACT) \
 	  --out $(SIGNOFF_OUT)/early_despina_rge
 
-# revision 2 is applied and its bench run in CI, so that the patches cannot rot unseen
-ci-rev2: rev2-lint
+# revision 2 is applied and its bench run in CI, so that the patches cannot rot unseen; its configurations
+# time the derived kit, so that is derived first
+ci-rev2: rev2-lint kit-eco
 	signoff run signoff/despina_rge_rev2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_despina_rge_rev2
 	$(MAKE) partition-bench-rev2
 

@@ -769,12 +769,14 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        a patch that crosses six windows is checked whole by one draw with a
        probability of 0.2^6, and missed whole with 0.8^6 = 26%.
      - moderate
-     - The patch is routed with M4 to M9 barred, so that a detour shows as a
-       router marker, and stands only with no marker and the frozen check
-       passing on M4 to M9, V3 to V8 and the base layers. DRC is drawn with
-       several seeds on the revision-2 layouts, and the record lists each
-       window that holds a patch wire with the draws that covered it, and
-       the windows left unchecked.
+     - The patch's new wires are held to M2 and M3 in the partition and to
+       M2 to M4 at the top, where three branches run 40 to 100 um, and every
+       other wire is a fixed shape while they are routed. The patch stands
+       only with no router marker and the frozen check passing on every
+       layer that it does not change (M4 to M9 and V3 to V9 in the
+       partition, M5 to M9 and V4 to V9 at the top) and the base layers. The
+       record lists each DRC window that holds a patch wire with the draws
+       that covered it, and the windows left unchecked.
      - ``frozen`` of both levels, the router's marker count, the DRC draws
        of r19
      - not yet run

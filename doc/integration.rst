@@ -474,14 +474,15 @@ Revision 2 is made on the layouts of the kit-update ECO design of both
 levels, and is timed with the derived kit as that design is. Its ports, pins,
 outline, abstract, cells and clock tree are those of the kit-update ECO
 design, so the LEF of both levels, the pin map, the supply pins and the bump
-plan above apply unchanged. The sign-off configurations of revision 2 hold
-the base layers, the metal layers M4 to M9 and the via layers V3 to V8 to the
-kit-update ECO's layouts, so a die built with the kit-update ECO design of
-release 1.2 can take revision 2 with new masks of at most M1 to M3, V1 and
-V2. Which of these masks change is
-recorded with the sign-off of revision 2.
+plan above apply unchanged. The patch changes M1, V1, M2, V2 and M3 in the
+partition, and M1 to M4 with V1 to V3 at the top, where three of its
+branches run 40 to 100 um. The sign-off configurations of revision 2 hold
+the base layers and every other layer (M4 to M9 and V3 to V9 in the
+partition, M5 to M9 and V4 to V9 at the top, and Pad) to the kit-update
+ECO's layouts, so a die built with the kit-update ECO design of release 1.2
+takes revision 2 with seven new masks: M1 to M4 and V1 to V3 (run r19).
 
-The views of revision 2 are built by ``make`` from the kit-update ECO
+The views of revision 2 are built by ``make views-rev2`` from the kit-update ECO
 databases with the patch, in the folders below. Each holds the same files as
 the views above, with ``manifest.txt`` listing the name, size and SHA-256 of
 each. The netlists, the SPEF and the timing models change with the patch.

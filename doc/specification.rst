@@ -1175,7 +1175,8 @@ equivalence check compares has no spares.
 
 Revision 2 is made with these spares on the kit-update ECO's layouts of both
 levels. No cell is added, removed, moved or resized. Spare gates are joined
-to the logic by new wires below M4, and the wires that they replace are cut.
+to the logic by new wires on M1 to M3 in the partition and on M1 to M4 at the
+top, and the wires that they replace are cut.
 In the partition the gates set the urgent flag of the ship queue for a
 timeout close. At the top the patch changes the ID value, and spare gates
 form the OR of the five error event registers and the set and clear of STATUS
@@ -1186,8 +1187,9 @@ so the gates that drive D take the counters' clear, which is asserted
 throughout the synchronized core reset, and the bit is reset through it. No
 spare flip-flop is used, so the clock tree and the scan chains keep their
 sinks and order. The sign-off configurations of revision 2 hold the base
-layers, the clock tree, the pins, the outline, the metal layers M4 to M9 and
-the via layers V3 to V8 to the kit-update ECO's layouts, and check the patched
+layers, the clock tree, the pins, the outline and every layer that the patch
+does not change (M4 to M9 and V3 to V9 in the partition, M5 to M9 and V4 to V9
+at the top) to the kit-update ECO's layouts, and check the patched
 netlists for equivalence with the netlists synthesized from the revision-2
 RTL.
 
