@@ -5,7 +5,7 @@ after column from the command's report.json of the new run. The rows are those o
 the leakage power after them. A row that the earlier table lacks reads "not in the record" in its column;
 a figure that the report lacks, or a row of the earlier table that cannot be read, fails the run.
 
-usage: record_table.py RECORD.rst COLUMN REPORT.json LABEL_AFTER
+usage: record_table.py RECORD.rst COLUMN REPORT.json LABEL_AFTER [BEFORE_NAME]
 """
 import json
 import re
@@ -61,15 +61,16 @@ def number(text, path, label):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         sys.exit(__doc__)
-    record, column, report_path, label_after = sys.argv[1:]
+    record, column, report_path, label_after = sys.argv[1:5]
     with open(report_path) as handle:
         report = json.load(handle)
     name = report["name"]
     after = dict(report["figures"])
     after["verdict"] = "SIGNOFF " + report["verdict"]
-    before = read_record(record, name, column)
+    # a design patched from another takes its before column from that design's table
+    before = read_record(record, sys.argv[5] if len(sys.argv) == 6 else name, column)
     rows = []
     for key, label, scale, fmt in ROWS + EXTRA:
         if key not in after:
