@@ -287,3 +287,15 @@ rev2-wires-faults: rev2-partition
 	  $(REV2_WIRES_FAULTS)/unrouted.def $(REV2_PARTITION_BUILD)/patch/nets.txt $(REV2_WIRES_FAULTS)/spliced.def \
 	  > $(REV2_WIRES_FAULTS)/unrouted.log 2>&1; then echo "the splice passed a net without wires"; exit 1; fi
 	@grep -h 'no wire after routing' $(REV2_WIRES_FAULTS)/unrouted.log
+
+# pictures of each level's patch for the run record: the patch's nets over the cells, every other wire left out
+.PHONY: rev2-pictures
+rev2-pictures: rev2-layouts
+	for level in partition:rge_partition top:despina_rge; do \
+	  name=$${level#*:}; folder=build/$${name}_rev2; \
+	  PICTURE_LEVEL=$${level%%:*} PICTURE_DEF=$(abspath .)/$$folder/final/$$name.def \
+	    PICTURE_NETS=$(abspath .)/$$folder/patch/nets.txt PICTURE_PNG=$(abspath .)/$$folder/final/patch.png \
+	    PNR_ABSTRACT=$(abspath $(REV2_PARTITION_BUILD)/views) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/common/patch_picture.tcl > $$folder/final/patch_picture.log 2>&1 || exit 1; \
+	  convert $$folder/final/patch.png -resize 700x -colors 64 runs/images/$${name}_rev2_patch.png || exit 1; \
+	done
