@@ -41,6 +41,32 @@ despina_rge_eco,setup_slack_ns,0.043788
 despina_rge_eco,synth_cells,15059
 despina_rge_eco,timed_endpoints,20682
 despina_rge_eco,wire_length_um,634135
+despina_rge_rev2,bench_cycles,10610
+despina_rge_rev2,bench_head_latency_cycles,13.2
+despina_rge_rev2,bench_indices_per_cycle,3.6
+despina_rge_rev2,bench_indices_per_cycle_interleave32,3.349
+despina_rge_rev2,bench_indices_per_cycle_interleave4,3.559
+despina_rge_rev2,bench_normal_list_passed_lists,55
+despina_rge_rev2,bench_normal_list_wait_bound_cycles,18911
+despina_rge_rev2,bench_normal_list_wait_cycles,542
+despina_rge_rev2,bench_pressure_ships,12
+despina_rge_rev2,bench_timeout_load_indices_per_cycle,1.939
+despina_rge_rev2,bench_timeout_load_window_peak,614
+despina_rge_rev2,bench_window_end_ns,8192
+despina_rge_rev2,bench_window_start_ns,2738
+despina_rge_rev2,cell_area_um2,3567.7
+despina_rge_rev2,core_area_um2,95124
+despina_rge_rev2,die_area_um2,96815.8
+despina_rge_rev2,excepted_endpoints,146
+despina_rge_rev2,exceptions,13
+despina_rge_rev2,hold_slack_ns,0.011497
+despina_rge_rev2,max_delays_ns,0.909
+despina_rge_rev2,period_ns,0.909
+despina_rge_rev2,power_mw,300.504
+despina_rge_rev2,setup_slack_ns,0.043784
+despina_rge_rev2,synth_cells,15049
+despina_rge_rev2,timed_endpoints,20684
+despina_rge_rev2,wire_length_um,634526
 rge_partition,bench_cycles,10570
 rge_partition,bench_head_latency_cycles,13.2
 rge_partition,bench_indices_per_cycle,3.6
@@ -81,3 +107,28 @@ rge_partition_eco,setup_slack_ns,0.023196
 rge_partition_eco,synth_cells,24967
 rge_partition_eco,timed_endpoints,35514
 rge_partition_eco,wire_length_um,250194
+rge_partition_rev2,bench_cycles,10610
+rge_partition_rev2,bench_head_latency_cycles,13.2
+rge_partition_rev2,bench_indices_per_cycle,3.6
+rge_partition_rev2,bench_indices_per_cycle_interleave32,3.349
+rge_partition_rev2,bench_indices_per_cycle_interleave4,3.559
+rge_partition_rev2,bench_normal_list_passed_lists,55
+rge_partition_rev2,bench_normal_list_wait_bound_cycles,18911
+rge_partition_rev2,bench_normal_list_wait_cycles,542
+rge_partition_rev2,bench_pressure_ships,12
+rge_partition_rev2,bench_timeout_load_indices_per_cycle,1.939
+rge_partition_rev2,bench_timeout_load_window_peak,614
+rge_partition_rev2,bench_window_end_ns,8192
+rge_partition_rev2,bench_window_start_ns,2738
+rge_partition_rev2,cell_area_um2,5333.79
+rge_partition_rev2,core_area_um2,18837.7
+rge_partition_rev2,die_area_um2,19416.3
+rge_partition_rev2,excepted_endpoints,0
+rge_partition_rev2,exceptions,2
+rge_partition_rev2,hold_slack_ns,0.011788
+rge_partition_rev2,period_ns,0.909
+rge_partition_rev2,power_mw,55.7206
+rge_partition_rev2,setup_slack_ns,0.023196
+rge_partition_rev2,synth_cells,24974
+rge_partition_rev2,timed_endpoints,35514
+rge_partition_rev2,wire_length_um,250236
