@@ -493,21 +493,20 @@ design      partition                               block
 revision 2  ``build/rge_partition_rev2/views``      ``build/despina_rge_rev2/views``
 ==========  ======================================  ========================================
 
-The figures of revision 2 come from its own sign-off run, which has not yet
-been made. The table gives those of the kit-update ECO design beside them.
+The figures of revision 2 come from its own sign-off run (r19), with those
+of the kit-update ECO design beside them.
 
-===========================================  ================================  =================
-figure                                       kit-update ECO, revision 1 (r18)  revision 2
-===========================================  ================================  =================
-masks changed                                --                                not yet measured
-setup at SS / hold at FF, partition          +23.2 / +11.8 ps                  not yet measured
-setup at SS / hold at FF, top                +43.8 / +11.5 ps                  not yet measured
-flat timing, functional mode                 +28.8 / +12.1 ps                  not yet measured
-clock insertion / skew through the           412.3 / 48.3 ps                   not yet measured
+===========================================  ================================  ================================
+figure                                       kit-update ECO, revision 1 (r18)  revision 2 (r19)
+===========================================  ================================  ================================
+masks changed                                --                                M1 to M4, V1 to V3
+setup at SS / hold at FF, partition          +23.2 / +11.8 ps                  +23.2 / +11.8 ps
+setup at SS / hold at FF, top                +43.8 / +11.5 ps                  +43.8 / +11.5 ps
+flat timing, functional mode                 +28.8 / +12.1 ps                  +27.7 / +12.1 ps
+clock insertion / skew through the           412.3 / 48.3 ps                   412.3 / 48.3 ps
 hierarchy, SS
-power at TT, bench workload                  300.6 mW                          not yet measured
-===========================================  ================================  =================
-
+power at TT, bench workload                  300.6 mW                          300.5 mW
+===========================================  ================================  ================================
 
 Open items
 ==========

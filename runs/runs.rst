@@ -26,6 +26,8 @@ r15   all four               release      --         --        --         --    
 r16   all four, spares       sign-off     --         --        --         --           --        --           r16_spares
 r17   all four, spares       release      --         --        --         --           --        --           r17_release11
 r18   all four, hold repair  release      --         --        --         --           --        --           r18_release12
+r19   rge_partition, rev2    sign-off     +23.2      0         +11.8      0            pass      19,416 die   r19_rev2
+r19   despina_rge, rev2      sign-off     +43.8      0         +11.5      0            pass      96,816 die   r19_rev2
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
