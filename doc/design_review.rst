@@ -654,7 +654,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        shared. The specification derives the bound (section Wait of a full
        list).
      - ``timeout_load``, ``urgent_order``
-     - not yet run
+     - r19: pass, longest wait 542 of 18,911 cycles
    * - C32
      - Port 0 takes the head index to bucket 0, one index to each of buckets
        1 to 31 in the next 31 cycles and 14 more to each bucket, and pauses
@@ -675,7 +675,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        specification restates the derivation and states the risk (section
        Window and pressure threshold).
      - ``timeout_load``, ``urgent_order``
-     - not yet run
+     - r19: the runs pass; the case itself is not driven
    * - C33
      - Timeout lists ahead of full lists could lower the sustained rate or
        delay the head. At the target rate and ``TIMEOUT`` 2,048 a half's
@@ -690,7 +690,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        those of revision 1 and are measured again on revision 2.
      - ``workload``, ``latency`` and the partition-port latency benches on
        revision 2
-     - not yet run
+     - r19: 3.60 indices a cycle; 5 and 10 cycles
    * - C34
      - The error summary written as set-first (bit = bit and not clear, or
        error): ``EVENT_CLEAR`` acts at the edge at which partition 2's address
@@ -708,7 +708,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        each case.
      - ``error_summary``, ``registers``, ``reset_core``, ``reset_ni`` and
        ``reset_axi`` on revision 2, ``equiv`` of the top
-     - not yet run
+     - r19: pass
    * - C35
      - In the kit-update ECO netlist of r18, ``u_reset_ctrl.status[3]`` is a
        scan flip-flop whose D input is tied low by a tie cell of its own,
@@ -725,7 +725,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        SE, the clock and the QN wire to the chain stay as they are.
      - ``equiv`` and ``frozen`` (clock tree) of the top, the scan shift
        simulation through every chain of revision 2's top, r19
-     - not yet run
+     - r19: pass
    * - C36
      - A hand-written metal patch takes the error OR from the partitions'
        ``evt_error`` inputs at the top in place of the event registers. The
@@ -739,7 +739,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        the revision-2 RTL, with no undecided point, and when the revision-2
        bench passes on the patched netlists.
      - ``equiv`` of both levels, the revision-2 bench on the netlists, r19
-     - not yet run
+     - r19: pass at both levels
    * - C37
      - The bench of revision 1 takes a list of fewer than 16 entries without
        header bit 0 as closed by timeout, checks its age against ``TIMEOUT``
@@ -759,7 +759,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        and ``Pk_PRESSURE``.
      - ``timeout_load``, ``urgent_order``, ``timeout`` and ``pressure`` on
        revision 2
-     - not yet run
+     - r19: pass
    * - C38
      - The top's patch joins five event registers of the register block and
        the status register in the top region's rows, 26.46 um wide, beside
@@ -779,4 +779,4 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        that covered it, and the windows left unchecked.
      - ``frozen`` of both levels, the router's marker count, the DRC draws
        of r19
-     - not yet run
+     - r19: frozen pass, 0 markers; 6 die windows unchecked
