@@ -6,6 +6,8 @@ if {$threads eq ""} {
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+# the 1.2 GHz grade maps to the derived kit's copies of the cell libraries, with its banned cells barred
+set cell_lib_dir [expr {[info exists ::env(SYNTH_LIB_DIR)] ? $::env(SYNTH_LIB_DIR) : $lib_dir}]
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -13,11 +15,11 @@ set_thread_count $threads
 # lvt comes first, as it sets the time unit and gives the flops, and the macros come last
 set libs {}
 foreach group {SIMPLE INVBUF AO OA} {
-  lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
+  lappend libs {*}[glob $cell_lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
 }
-lappend libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+lappend libs $cell_lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 foreach group {SIMPLE INVBUF AO OA} {
-  lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib.gz]
+  lappend libs {*}[glob $cell_lib_dir/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib.gz]
 }
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
   lappend libs $lib_dir/$macro.lib
@@ -38,6 +40,20 @@ set_layout_estimate -figures {derate 0.05}
 # scan flops are swapped in after the floorplan, so only flops with a scan twin are used here.
 # slvt is not read at all and is left to the layout repair, which is held to 25% of the cells.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
+if {[info exists ::env(SYNTH_BAN_LIST)]} {
+  set banned {}
+  foreach line [split [read [set ban_file [open $::env(SYNTH_BAN_LIST)]]] \n] {
+    set name [lindex [regsub {#.*$} $line ""] 0]
+    if {$name ne ""} {
+      lappend banned $name
+    }
+  }
+  close $ban_file
+  if {[llength $banned] == 0} {
+    error "no banned cell in $::env(SYNTH_BAN_LIST)"
+  }
+  set_dont_use $banned
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # registers keep their names and polarity, as sign-off compares them one by one with the rtl
