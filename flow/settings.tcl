@@ -178,3 +178,8 @@ set hold_repair_options {}
 if {[info exists ::env(PNR_REPAIR_HOOK)] && $::env(PNR_REPAIR_HOOK) ne ""} {
   source $::env(PNR_REPAIR_HOOK)
 }
+
+# the 1.2 GHz grade's kit and outline
+if {[info exists ::env(PNR_GRADE_KIT)] && $::env(PNR_GRADE_KIT) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] grade.tcl]
+}

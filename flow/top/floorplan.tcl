@@ -55,6 +55,10 @@ set count [llength $partitions]
 set strip_east [expr {$partition_x + $count * $partition_width + ($count - 1) * $channel_width}]
 set region_width [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $top_utilization / $core_height}]
 set core_width [expr {ceil(($strip_east + $region_width - $margin_left) / $site_width) * $site_width}]
+# a grade laid out in another's outline keeps its die width
+if {[info exists top_die_width]} {
+  set core_width [expr {floor(($top_die_width - $margin_left - $margin_right) / $site_width) * $site_width}]
+}
 set die_width [expr {$core_width + $margin_left + $margin_right}]
 puts [format "outline: top cells %.0f um2 (scan), top macros %.0f um2, top region %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $region_width $die_width $die_height]

@@ -1,0 +1,48 @@
+# the 1.2 GHz grade: the derived kit of the technology update from synthesis on, with SLVT cells for
+# repair by slack, in the outline of the 1.1 GHz grade
+set grade_kit $::env(PNR_GRADE_KIT)
+set ban_file [open $grade_kit/ban_list.txt]
+set banned_cells {}
+foreach line [split [read $ban_file] \n] {
+  set name [lindex [regsub {#.*$} $line ""] 0]
+  if {$name ne ""} {
+    lappend banned_cells $name
+  }
+}
+close $ban_file
+if {[llength $banned_cells] == 0} {
+  error "no banned cell in $grade_kit/ban_list.txt"
+}
+
+set grade_vts {L R SL}
+set cell_lefs [lmap vt $grade_vts { string cat $kit_dir/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef }]
+set cell_gds [lmap vt $grade_vts { string cat $kit_dir/gds/asap7sc7p5t_28_ ${vt} _220121a.gds }]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $grade_kit/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+set corner_libs {}
+foreach corner $timing_corners {
+  dict set corner_libs $corner [string map [list _SS_ _${corner}_] $slow_libs]
+}
+set rc_script $grade_kit/setRC_eco.tcl
+set rcx_rules $grade_kit/rcx_eco.rules
+foreach file [concat $slow_libs [list $rc_script $rcx_rules]] {
+  if {![file readable $file]} {
+    error "derived kit file $file is missing"
+  }
+}
+
+# flops, clock gates, clock buffers and delay cells stay LVT; every other SLVT cell is open to repair
+lappend dont_use {*}$banned_cells SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL HB*_ASAP7_75t_SL
+
+foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fill_cells ${cell}_ASAP7_75t_SL
+}
+
+# outline of the 1.1 GHz grade's partition
+set die_width 132.084
+set top_die_width 624.618
