@@ -3,6 +3,9 @@
 GRADE_PARTITION_BUILD ?= build/rge_partition_1200
 GRADE_TOP_BUILD ?= build/despina_rge_1200
 GRADE_THREADS ?= 8
+# the top's pins take their places from release 1.3's revision-2 top, named by absolute path so that no rule
+# of revision 2 is asked to remake it; make signoff builds revision 2 first
+GRADE_PIN_DEF ?= $(abspath $(REV2_TOP_BUILD)/final/despina_rge.def)
 
 # $(call grade_synth_rule,LEVEL,BUILD,HARDENED BLOCKS)
 define grade_synth_rule
@@ -38,14 +41,15 @@ grade-partition-views: $(GRADE_PARTITION_BUILD)/synth/rge_partition.v
 
 GRADE_TOP_MAKE = $(MAKE) TOP_BUILD=$(GRADE_TOP_BUILD) TOP_NETLIST=$(GRADE_TOP_BUILD)/synth/despina_rge.v \
 	TOP_SDC=constraints/despina_rge_1200.func.sdc TOP_THREADS=$(GRADE_THREADS) PNR_GRADE_KIT=$(abspath $(KIT_ECO)) \
-	PARTITION_BUILD=$(GRADE_PARTITION_BUILD) PARTITION_SDC=constraints/rge_partition_1200.func.sdc
+	PARTITION_BUILD=$(GRADE_PARTITION_BUILD) PARTITION_SDC=constraints/rge_partition_1200.func.sdc \
+	PNR_GRADE_PINS=$(abspath $(GRADE_PIN_DEF))
 
 .PHONY: grade-top-place grade-top-final grade-top-views
-grade-top-place: $(GRADE_TOP_BUILD)/synth/despina_rge.v
+grade-top-place: $(GRADE_TOP_BUILD)/synth/despina_rge.v $(GRADE_PIN_DEF)
 	$(GRADE_TOP_MAKE) top-report
 
-grade-top-final: $(GRADE_TOP_BUILD)/synth/despina_rge.v
+grade-top-final: $(GRADE_TOP_BUILD)/synth/despina_rge.v $(GRADE_PIN_DEF)
 	$(GRADE_TOP_MAKE) top-final
 
-grade-top-views: $(GRADE_TOP_BUILD)/synth/despina_rge.v
+grade-top-views: $(GRADE_TOP_BUILD)/synth/despina_rge.v $(GRADE_PIN_DEF)
 	$(GRADE_TOP_MAKE) top-views
