@@ -37,7 +37,7 @@ if {$die_width eq ""} {
   set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
   set die_width [expr {$core_width + $margin_left + $margin_right}]
 } else {
-  set core_width [expr {floor(($die_width - $margin_left - $margin_right) / $site_width) * $site_width}]
+  set core_width [expr {floor(($die_width - $margin_left - $margin_right) / $site_width + 1e-6) * $site_width}]
 }
 puts [format "outline: cells %.0f um2 (scan), macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]

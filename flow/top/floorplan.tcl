@@ -57,7 +57,7 @@ set region_width [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $
 set core_width [expr {ceil(($strip_east + $region_width - $margin_left) / $site_width) * $site_width}]
 # a grade laid out in another's outline keeps its die width
 if {[info exists top_die_width]} {
-  set core_width [expr {floor(($top_die_width - $margin_left - $margin_right) / $site_width) * $site_width}]
+  set core_width [expr {floor(($top_die_width - $margin_left - $margin_right) / $site_width + 1e-6) * $site_width}]
 }
 set die_width [expr {$core_width + $margin_left + $margin_right}]
 puts [format "outline: top cells %.0f um2 (scan), top macros %.0f um2, top region %.2f um, die %.2f x %.2f um" \
@@ -178,5 +178,33 @@ foreach band $east_pin_bands {
     -region right:[expr {$low * $die_height}]-[expr {$high * $die_height}]
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+
+# a grade that drops into another's place on the die takes every signal pin's place and layer from its layout
+if {[info exists top_pin_def]} {
+  set file [open $top_pin_def]
+  set text [read $file]
+  close $file
+  set pins [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set copied 0
+  foreach {entry name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+(?: \+ DIRECTION \S+)?(?: \+ USE SIGNAL)?\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) N ;} $pins] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $top_pin_def is not a port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set signals [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }]]
+  if {$copied != $signals} {
+    error "$copied pin places copied from $top_pin_def for $signals signal ports"
+  }
+  puts "pins: $copied places copied from $top_pin_def"
+}
 
 write_stage floorplan
