@@ -21,6 +21,7 @@ include model/murphi/model.mk
 include tb/mutant_equivalence.mk
 include tools/spares.mk
 include tools/rev2.mk
+include scripts/grade_checks.mk
 # last, since it turns on second expansion for the rules after it
 include tools/cell_classes.mk
 
