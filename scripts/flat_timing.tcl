@@ -47,6 +47,9 @@ proc read_flat_design {mode corner} {
   set top_spef [input_file FLAT_TOP_SPEF]
   set partition_spef [input_file FLAT_PARTITION_SPEF]
   set sdc $::root/constraints/despina_rge.$mode.sdc
+  if {$mode eq "func" && [info exists ::env(FLAT_FUNC_SDC)] && $::env(FLAT_FUNC_SDC) ne ""} {
+    set sdc $::env(FLAT_FUNC_SDC)
+  }
   if {![file readable $sdc]} {
     error "no constraints for mode $mode"
   }

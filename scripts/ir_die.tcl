@@ -24,10 +24,15 @@ file mkdir $out
 set lines {}
 
 # limits: the top's share, and the sum of both levels' shares per rail
-foreach level {top partition} design [list despina_rge $partition_master] {
-  set limits($level) [read_text $root/signoff/$design.limits.toml]
+foreach level {top partition} design [list despina_rge $partition_master] variable {IR_LIMITS_TOP IR_LIMITS_PARTITION} {
+  set limits_file $root/signoff/$design.limits.toml
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set limits_file [input_file $variable]
+    lappend lines "limits $level: $limits_file"
+  }
+  set limits($level) [read_text $limits_file]
   if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} $limits($level) -> share($level)]} {
-    error "no ir_drop_pct in signoff/$design.limits.toml"
+    error "no ir_drop_pct in $limits_file"
   }
 }
 set top_limit $share(top)
