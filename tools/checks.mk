@@ -139,6 +139,9 @@ IR_SIGNOFF ?= build/signoff
 IR_BUMPS ?= signoff/$(TOP_DESIGN)_bumps.toml
 IR_THREADS ?= 4
 IR_FAULT := tests/cases/ir_die_middle_stacks.tcl
+# the levels' limits files, by default those named after each design
+IR_LIMITS_TOP ?=
+IR_LIMITS_PARTITION ?=
 
 # folder, edits
 ir_die = mkdir -p $(1) \
@@ -147,6 +150,8 @@ ir_die = mkdir -p $(1) \
 	  IR_TOP_REPORT=$(abspath $(IR_SIGNOFF)/$(TOP_DESIGN)/report.json) \
 	  IR_PARTITION_POWER=$(abspath $(IR_SIGNOFF)/$(PARTITION_DESIGN)/power/instances.tsv) \
 	  IR_PARTITION_REPORT=$(abspath $(IR_SIGNOFF)/$(PARTITION_DESIGN)/report.json) \
+	  IR_LIMITS_TOP=$(if $(IR_LIMITS_TOP),$(abspath $(IR_LIMITS_TOP))) \
+	  IR_LIMITS_PARTITION=$(if $(IR_LIMITS_PARTITION),$(abspath $(IR_LIMITS_PARTITION))) \
 	  IR_BUMPS=$(abspath $(IR_BUMPS)) PNR_ABSTRACT=$(abspath $(PARTITION_VIEWS)) THREADS=$(IR_THREADS) \
 	  IR_OUT=$$(realpath -m $(1)) IR_EDITS=$(if $(2),$$(realpath $(2))) \
 	  $(OPENROAD) -no_init -threads $(IR_THREADS) -exit scripts/ir_die.tcl > $(1)/ir_die.log 2>&1

@@ -1,5 +1,7 @@
 # the partition's own bench: head-of-order latency at its ports, in Verilator and in Poppy
 POPPY ?= poppy
+# core clock period of the benches, in ns
+PARTITION_BENCH_PERIOD ?= 0.909
 PARTITION_BENCH_BUILD ?= build/partition_bench
 PARTITION_BENCH_TESTS := latency workload
 PARTITION_BENCH_UNMATCHED ?= tests/cases/partition_bench_unmatched.patch
@@ -27,7 +29,7 @@ partition-bench:
 	mkdir -p $(PARTITION_BENCH_BUILD)
 	$(call partition_bench_build,$(PARTITION_BENCH_BUILD)/rtl,.)
 	for test in $(PARTITION_BENCH_TESTS); do \
-	  $(PARTITION_BENCH_BUILD)/rtl/bench +test=$$test +period_ns=0.909 > $(PARTITION_BENCH_BUILD)/rtl.$$test.log 2>&1; \
+	  $(PARTITION_BENCH_BUILD)/rtl/bench +test=$$test +period_ns=$(PARTITION_BENCH_PERIOD) > $(PARTITION_BENCH_BUILD)/rtl.$$test.log 2>&1; \
 	  grep -E '^(FIGURE|partition head)' $(PARTITION_BENCH_BUILD)/rtl.$$test.log; \
 	  $(call partition_verdict,$(PARTITION_BENCH_BUILD)/rtl.$$test.log) | grep -qx 'BENCH PASS' || exit 1; \
 	  grep -q '^FIGURE partition_head_latency_cycles ' $(PARTITION_BENCH_BUILD)/rtl.$$test.log || exit 1; \
@@ -38,7 +40,7 @@ partition-bench-bound:
 	rm -rf $(PARTITION_BENCH_BUILD)/bound
 	mkdir -p $(PARTITION_BENCH_BUILD)
 	$(call partition_bench_build,$(PARTITION_BENCH_BUILD)/bound,.)
-	$(PARTITION_BENCH_BUILD)/bound/bench +test=latency +period_ns=0.909 +partition_latency_bound=8 \
+	$(PARTITION_BENCH_BUILD)/bound/bench +test=latency +period_ns=$(PARTITION_BENCH_PERIOD) +partition_latency_bound=8 \
 	  > $(PARTITION_BENCH_BUILD)/bound.latency.log 2>&1 || true
 	grep -E '^(FIGURE partition|BENCH FAIL)' $(PARTITION_BENCH_BUILD)/bound.latency.log | head -n 3
 	$(call partition_verdict,$(PARTITION_BENCH_BUILD)/bound.latency.log) | grep -qx 'BENCH PASS'
@@ -48,7 +50,7 @@ partition-bench-sim:
 	printf '%s\n' $(PARTITION_BENCH_MODELS) $(PARTITION_BENCH_RTL) $(PARTITION_BENCH_FILES) > $(PARTITION_BENCH_BUILD)/sim/files.f
 	for test in $(PARTITION_BENCH_TESTS); do \
 	  $(POPPY) sim -f $(PARTITION_BENCH_BUILD)/sim/files.f --top rge_partition_tb --timescale 1ns/1ps --seed 1 \
-	    --threads 1 --build-threads $(THREADS) +test=$$test +period_ns=0.909 > $(PARTITION_BENCH_BUILD)/sim/$$test.log 2>&1 \
+	    --threads 1 --build-threads $(THREADS) +test=$$test +period_ns=$(PARTITION_BENCH_PERIOD) > $(PARTITION_BENCH_BUILD)/sim/$$test.log 2>&1 \
 	    || { tail -n 5 $(PARTITION_BENCH_BUILD)/sim/$$test.log; exit 1; }; \
 	  grep -E '^(FIGURE|partition head)' $(PARTITION_BENCH_BUILD)/sim/$$test.log; \
 	  tail -n 1 $(PARTITION_BENCH_BUILD)/sim/$$test.log | grep -qx 'BENCH PASS' || exit 1; \
@@ -59,7 +61,7 @@ partition-bench-stages: partition-bench
 	for fault in return_extra_cycle return_extra_stages; do \
 	  $(call partition_bench_copy,$(PARTITION_BENCH_BUILD)/$$fault,tests/faults/$$fault.patch) || exit 1; \
 	  $(call partition_bench_build,$(PARTITION_BENCH_BUILD)/$$fault/obj,$(PARTITION_BENCH_BUILD)/$$fault) || exit 1; \
-	  $(PARTITION_BENCH_BUILD)/$$fault/obj/bench +test=latency +period_ns=0.909 > $(PARTITION_BENCH_BUILD)/$$fault.latency.log 2>&1; \
+	  $(PARTITION_BENCH_BUILD)/$$fault/obj/bench +test=latency +period_ns=$(PARTITION_BENCH_PERIOD) > $(PARTITION_BENCH_BUILD)/$$fault.latency.log 2>&1; \
 	done
 	clean=$$($(call partition_figure,$(PARTITION_BENCH_BUILD)/rtl.latency.log)); \
 	one=$$($(call partition_figure,$(PARTITION_BENCH_BUILD)/return_extra_cycle.latency.log)); \
@@ -71,7 +73,7 @@ partition-bench-stages: partition-bench
 partition-bench-unmatched:
 	$(call partition_bench_copy,$(PARTITION_BENCH_BUILD)/unmatched,$(PARTITION_BENCH_UNMATCHED))
 	$(call partition_bench_build,$(PARTITION_BENCH_BUILD)/unmatched/obj,$(PARTITION_BENCH_BUILD)/unmatched)
-	$(PARTITION_BENCH_BUILD)/unmatched/obj/bench +test=latency +period_ns=0.909 > $(PARTITION_BENCH_BUILD)/unmatched.latency.log 2>&1 || true
+	$(PARTITION_BENCH_BUILD)/unmatched/obj/bench +test=latency +period_ns=$(PARTITION_BENCH_PERIOD) > $(PARTITION_BENCH_BUILD)/unmatched.latency.log 2>&1 || true
 	grep -m 1 'BENCH FAIL.*no head-of-order value was measured at the partition ports' $(PARTITION_BENCH_BUILD)/unmatched.latency.log
 	$(call partition_verdict,$(PARTITION_BENCH_BUILD)/unmatched.latency.log) | grep -v -qx 'BENCH PASS'
 
@@ -82,7 +84,7 @@ partition-bench-rev2: rev2-source
 	mkdir -p $(PARTITION_BENCH_BUILD)
 	$(call partition_bench_build,$(PARTITION_BENCH_BUILD)/rev2,$(REV2_SOURCE))
 	for test in $(PARTITION_BENCH_TESTS) urgent_order; do \
-	  $(PARTITION_BENCH_BUILD)/rev2/bench +test=$$test +period_ns=0.909 > $(PARTITION_BENCH_BUILD)/rev2.$$test.log 2>&1; \
+	  $(PARTITION_BENCH_BUILD)/rev2/bench +test=$$test +period_ns=$(PARTITION_BENCH_PERIOD) > $(PARTITION_BENCH_BUILD)/rev2.$$test.log 2>&1; \
 	  grep -E '^(FIGURE|partition head|traffic|note)' $(PARTITION_BENCH_BUILD)/rev2.$$test.log; \
 	  $(call partition_verdict,$(PARTITION_BENCH_BUILD)/rev2.$$test.log) | grep -qx 'BENCH PASS' || exit 1; \
 	done
@@ -96,7 +98,7 @@ partition-bench-bound-rev2: rev2-source
 	rm -rf $(PARTITION_BENCH_BUILD)/bound_rev2
 	mkdir -p $(PARTITION_BENCH_BUILD)
 	$(call partition_bench_build,$(PARTITION_BENCH_BUILD)/bound_rev2,$(REV2_SOURCE))
-	$(PARTITION_BENCH_BUILD)/bound_rev2/bench +test=latency +period_ns=0.909 +partition_latency_bound=8 \
+	$(PARTITION_BENCH_BUILD)/bound_rev2/bench +test=latency +period_ns=$(PARTITION_BENCH_PERIOD) +partition_latency_bound=8 \
 	  > $(PARTITION_BENCH_BUILD)/bound_rev2.latency.log 2>&1 || true
 	grep -E '^(FIGURE partition|BENCH FAIL)' $(PARTITION_BENCH_BUILD)/bound_rev2.latency.log | head -n 3
 	$(call partition_verdict,$(PARTITION_BENCH_BUILD)/bound_rev2.latency.log) | grep -qx 'BENCH PASS'
