@@ -44,7 +44,7 @@ signoff-own-1200: kit-eco check-grade-floorplan check-grade-floorplan-faults vie
 	$(MAKE) check-banned BANNED_LAYOUTS="$(GRADE_PARTITION_BUILD)/final/rge_partition.def $(GRADE_TOP_BUILD)/final/despina_rge.def"
 	$(MAKE) check-spares check-spares-faults SPARES_PARTITION=$(GRADE_PARTITION_BUILD)/final \
 	  SPARES_TOP=$(GRADE_TOP_BUILD)/final SPARES_BUILD=build/spare_checks/grade_1200
-	$(MAKE) partition-bench PARTITION_BENCH_PERIOD=0.833 PARTITION_BENCH_BUILD=build/partition_bench_1200
+	$(MAKE) partition-bench-rev2 PARTITION_BENCH_PERIOD=0.833 PARTITION_BENCH_BUILD=build/partition_bench_1200
 
 # the whole-die drop with the grade's limits, fed by the grade's sign-off runs under the base names
 ir-die-1200:
