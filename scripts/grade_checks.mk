@@ -8,6 +8,8 @@ GRADE_CHECKS ?= build/checks_1200
 GRADE_SIGNOFF ?= build/signoff
 GRADE_LIMITS_TOP ?= signoff/despina_rge_1200.limits.toml
 GRADE_LIMITS_PARTITION ?= signoff/rge_partition_1200.limits.toml
+# SPARES_USED=1 once a metal patch has used spares in the grade
+GRADE_SPARES_USED ?=
 GRADE_FLOORPLAN_FAULTS := tests/cases/grade_floorplan_faults.py
 
 .PHONY: check-grade-floorplan check-grade-floorplan-faults
@@ -42,7 +44,7 @@ signoff-own-1200: kit-eco check-grade-floorplan check-grade-floorplan-faults vie
 	  LOADS_SPEF=$(GRADE_TOP_BUILD)/final/despina_rge.spef LOADS_VIEWS=$(GRADE_PARTITION_BUILD)/views \
 	  LOADS_SDC=constraints/rge_partition_1200.func.sdc
 	$(MAKE) check-banned BANNED_LAYOUTS="$(GRADE_PARTITION_BUILD)/final/rge_partition.def $(GRADE_TOP_BUILD)/final/despina_rge.def"
-	$(MAKE) check-spares check-spares-faults SPARES_PARTITION=$(GRADE_PARTITION_BUILD)/final \
+	$(MAKE) check-spares check-spares-faults SPARES_USED=$(GRADE_SPARES_USED) SPARES_PARTITION=$(GRADE_PARTITION_BUILD)/final \
 	  SPARES_TOP=$(GRADE_TOP_BUILD)/final SPARES_BUILD=build/spare_checks/grade_1200
 	$(MAKE) partition-bench-rev2 PARTITION_BENCH_PERIOD=0.833 PARTITION_BENCH_BUILD=build/partition_bench_1200
 
