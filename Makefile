@@ -22,6 +22,7 @@ include tb/mutant_equivalence.mk
 include tools/spares.mk
 include tools/rev2.mk
 include tools/grade.mk
+include scripts/grade_checks.mk
 # last, since it turns on second expansion for the rules after it
 include tools/cell_classes.mk
 
