@@ -29,15 +29,6 @@ lib = ["build/kit_eco/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*", "build/kit_eco/lib/
 rcx = "build/kit_eco/rcx_eco.rules"
 
 # kept:
-#   ports, pins, pin_order: the block's interface to the cluster and the network, and its pin places on the
-#     south and east edges, are fixed by the integration of the eight engines
-#   outline: the strip's die is fixed in the chip floorplan and in the locked die area
-#   clock_tree: no banned cell lies in the tree, whose buffers are BUFx4 and larger, so the tree keeps its
-#     cells, places and sinks, and the signed-off skew and insertion delay still hold
-# left out:
-#   logic, netlist: each banned AOI or OAI gate is replaced by a composition of other functions
-#   placement, base_layers: the new cells are legalized among the old ones, which move
-# kept:
 #   ports, pins, pin_order, outline: the interface and the die, as in the kit-update ECO
 #   clock_tree: the patch joins no clock net and adds no flop
 #   base_layers: the patch uses spare gates placed in revision 1, so every cell, fill included, stays where it was
