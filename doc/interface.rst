@@ -29,10 +29,12 @@ times the port (``core`` for ``clk_core``, ``ni`` for ``clk_ni``, ``axi`` for
 ========================  =====  ======  =======  ==============================================
 port                      dir    width   clock    function
 ========================  =====  ======  =======  ==============================================
-``clk_core``              in     1                core clock, 1.1 GHz
+``clk_core``              in     1                core clock, 1.1 GHz, or 1.2 GHz in the
+                                                  1.2 GHz grade
 ``clk_ni``                in     1                network clock, 1.0 GHz, asynchronous to
                                                   ``clk_core``
-``clk_axi``               in     1                register clock, 550 MHz, ``clk_core`` divided
+``clk_axi``               in     1                register clock, 550 MHz (600 MHz in the 1.2 GHz
+                                                  grade), ``clk_core`` divided
                                                   by 2 outside the block, rising edges aligned
 ``rst_core_n``            in     1                core reset, active low, asserted
                                                   asynchronously

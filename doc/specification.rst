@@ -824,6 +824,112 @@ SLVT is limited to 25% of the cells at each level. Flip-flops and clock
 buffers are LVT.
 
 
+1.2 GHz speed grade
+-------------------
+
+The 1.2 GHz grade is revision 2's function synthesized and laid out anew on
+the kit-update ECO's derived kit, in the outline, pins, pin order and layers
+of the 1.1 GHz grade, so that a die takes either grade. Its RTL and reset
+values are revision 2's. ``clk_core`` runs at 1.2 GHz (0.833 ns) at SS, with
+hold also at FF, ``clk_axi`` at 600 MHz divided by two from it, and
+``clk_ni`` at 1.0 GHz as before. Scan shift stays at 200 MHz. Uncertainty,
+OCV and the I/O delays in ns are those of the 1.1 GHz grade, and the bound
+for the clock-domain crossings is the shorter period, 0.833 ns. SLVT is
+used by slack within the 25% limit. Every figure in this section is an
+estimate until the grade's release run measures it.
+
+The figures that depend on the clock ratio or on time in ns are:
+
+==========================================  ==================  ==================
+figure                                      1.1 GHz             1.2 GHz
+==========================================  ==================  ==================
+link ceiling, indices per core cycle        4 x 0.909 = 3.64    4 x 0.833 = 3.33
+link occupancy at 3.2 indices a cycle       88%                 96%
+workload ceiling (4 of 256 network cycles   3.58                4 x 0.833 x 252 /
+held back), indices per core cycle                              256 = 3.28
+arbiter rate against the link               1.10                1.20
+half fill time at 0.8 indices a cycle       640 cycles, 582 ns  640 cycles, 533 ns
+round trip of the head's list               168 cycles          210 cycles
+window (1,024 slots) in cycles of requests  1,280               1,280
+oldest slot's return (960 + round trip)     1,130 cycles        1,170 cycles
+``PRESSURE`` written by software            160 (reset value)   192
+``TIMEOUT`` written by software             2,048 (reset)       2,048 (reset)
+stall of row C32 after pressure starts      about 200 cycles    about 290 cycles
+wait of a full list, revision 2 bound       15,500 cycles       16,900 cycles
+``clk_axi`` period                          1.818 ns            1.666 ns
+==========================================  ==================  ==================
+
+The target of 3.2 indices a core cycle needs 96% of the link and 97.6% of
+the workload's ceiling, so the throughput margin is thin at 1.2 GHz.
+
+The arbiter still moves one flit a core cycle, now 20% above the link rate.
+The outbound FIFO therefore fills by up to 4 - 4 / 1.2 = 0.7 flits for each
+list of four flits, and the arbiter grants only when the FIFO has room for
+the whole list, as at 1.1 GHz. The inbound FIFO is written at most once a
+network cycle and read once a core cycle, 1.2 times faster, so it backs up
+only behind list table writes for short lists.
+
+Round trip. Network time is in ns, so the network service of 100 network
+cycles takes 120 core cycles, the four flits at each network port about 6,
+and the synchronizer steps 6 and 5. The grant wait grows with occupancy:
+the queueing factor rho / (1 - rho) is 7.3 at 88% and 24 at 96%, so the 12
+cycles at 1.1 GHz become about 40. The round trip is then 10 + 40 + 6 + 6 +
+6 + 120 + 6 + 5 + 3 + 8 = 210 core cycles, against 168.
+
+Pressure threshold. At 0.8 indices a cycle a round trip of 210 cycles takes
+168 slots. Keeping the 30 cycles of margin of the 1.1 GHz grade, the
+threshold must cover 240 cycles, so ``PRESSURE`` = 0.8 x 240 = 192. The
+register resets to 160, so software writes 192 for this grade. Pressure then
+starts (1,024 - 192) / 0.8 = 1,040 cycles after the head is accepted.
+
+Timeout. ``TIMEOUT`` counts core cycles, so its reset value of 2,048 gives
+1.71 us, still about three fill times of a half, and still well above the
+1,040 cycles at which pressure closes the head's half at the target rate.
+Software leaves the reset value.
+
+Row C32 at 1.2 GHz. The 31 timeout lists ahead of the head's half carry
+31 x 16 = 496 flits, which take 496 ns, 595 core cycles, or 19.2 cycles a
+list. The free slots fall below 192 no sooner than 17m - 13 - 192 =
+17m - 205 cycles after the pass, at which point the lists ahead need at most
+19.2m - (17m - 205) = 2.2m + 205 cycles, 273 cycles for m = 31 (and
+19.2m <= 230 for m <= 12, where pressure is already active at the pass). The
+head's list returns up to 273 + 210 = 483 cycles after pressure starts, and
+the 192 free slots last at least 192 cycles, so ``req_ready`` can stay low
+for up to about 483 - 192 = 290 cycles. The case needs a requester below
+(1,024 - 192) / 2,048 = 0.41 indices a cycle, then a burst.
+
+Full-list wait. The 14,112 flits of the revision-2 bound take 14.1 us at one
+flit a network cycle, about 16,900 cycles at 1.2 GHz.
+
+Port budgets at 0.833 ns, with 27 ps of setup uncertainty:
+
+==========================  ===============  ===============================
+ports                       outside          inside, pin to register
+==========================  ===============  ===============================
+``req_*``, ``rsp_*``        0.42 ns          0.386 ns (0.46 ns at 1.1 GHz)
+``lst_*``, ``val_*``,       0.48 ns          0.326 ns (0.33 ns at 1.1 GHz)
+``rel_*``, ``cfg_*``,
+``evt_*``, ``sts_*``
+==========================  ===============  ===============================
+
+The requester ports keep 0.42 ns outside because the top's port budget of
+0.36 ns is in ns and does not scale, and 0.06 ns of top wire and buffer is
+added to it. The top-facing buses take 0.48 ns in place of 0.55 ns, because
+0.55 ns would leave 0.256 ns inside, less than the ``val_valid`` path of run
+r10. The return bus must then cross the strip to the far partition, 447 to
+538 um, in 0.48 ns with the top register's clock-to-output, where 400 um took
+about 0.39 ns at 1.1 GHz. It needs repeaters in each channel on M6 and M7 and
+may need SLVT repeaters.
+
+SRAM stages. The macros' clock-to-output of 218 ps and setup of 50 ps come
+from a typical-only model and are derated by 10%, to 240 ps and 55 ps. Of
+0.806 ns after uncertainty, a read stage leaves 0.566 ns to the next
+register and a write stage 0.751 ns for the logic in front of the macro.
+These are estimates. The head latency stays 6 cycles in the RTL against the
+8-cycle bound, which is counted in core cycles and is therefore 0.83 ns
+shorter in time.
+
+
 Floorplan
 =========
 
