@@ -508,6 +508,47 @@ hierarchy, SS
 power at TT, bench workload                  300.6 mW                          300.5 mW
 ===========================================  ================================  ================================
 
+1.2 GHz speed grade
+-------------------
+
+The 1.2 GHz grade is a new layout of revision 2 on the derived kit, in the
+outline, pin places, pin order and layers of the 1.1 GHz grade. A die
+therefore takes either grade in the same place, with the same abstract, and
+the bump plan and power grid plan above apply. Its function, registers and
+reset values are revision 2's.
+
+The integrator takes the hand-off views of both levels from
+``build/rge_partition_1200/views`` and ``build/despina_rge_1200/views``. Each
+folder holds the same files as the views of the 1.1 GHz grade, with
+``manifest.txt`` listing the name, size and SHA-256 of each.
+
+====================================  ==================  ==================
+item                                  1.1 GHz grade       1.2 GHz grade
+====================================  ==================  ==================
+``clk_core``                          1.1 GHz             1.2 GHz
+``clk_axi``                           550 MHz             600 MHz
+``clk_ni``, scan shift                1.0 GHz, 200 MHz    1.0 GHz, 200 MHz
+``PRESSURE`` written by software      160 (reset value)   192
+``TIMEOUT`` written by software       2,048 (reset)       2,048 (reset)
+cell flavours                         LVT, RVT            LVT, RVT, SLVT
+setup / hold, both levels             r19                 to be filled from
+                                                          the grade's
+                                                          release run
+power at TT, bench workload           300.5 mW (r19)      to be filled from
+                                                          the grade's
+                                                          release run
+static IR drop                        r19                 to be filled from
+                                                          the grade's
+                                                          release run
+====================================  ==================  ==================
+
+Software must write ``PRESSURE`` with 192 after every register reset, since
+the register resets to the 1.1 GHz grade's 160. The derivation is given in
+*Despina-RGE Specification*, section 1.2 GHz speed grade. The netlists, SPEF
+and timing models differ from those of the 1.1 GHz grade, and the IR figures
+use macro powers of 2.73, 1.64 and 1.31 mW for fakeram_256x64,
+fakeram7_256x32 and fakeregfile_64x64.
+
 Open items
 ==========
 
