@@ -780,3 +780,72 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - ``frozen`` of both levels, the router's marker count, the DRC draws
        of r19
      - r19: frozen pass, 0 markers; 6 die windows unchecked
+   * - C39
+     - At 1.2 GHz the link carries 3.33 indices a core cycle and the workload's
+       network holds back 4 of 256 network cycles, so its ceiling is 3.28 and
+       the 3.2 target needs 97.6% of it. A bench window that starts before the
+       pipeline is full reads below the target.
+     - high
+     - The bench measures in a window that starts once the window pressure and
+       the link are in steady state, and reports the ceiling beside the figure.
+     - ``workload`` on both 1.2 GHz configurations
+     - planned: the grade's release run
+   * - C40
+     - Network time is in ns, so the round trip grows from 168 to about 210
+       core cycles, with the grant wait at 96% occupancy about 40 cycles. The
+       reset ``PRESSURE`` of 160 covers only 200 cycles.
+     - high
+     - Software writes ``PRESSURE`` 192 for the grade. ``TIMEOUT`` stays 2,048,
+       and the C32 stall grows to about 290 cycles.
+     - ``pressure``, ``timeout_load`` and ``workload`` with ``PRESSURE`` 192
+     - planned: the grade's release run
+   * - C41
+     - At 0.833 ns the top-facing buses keep 0.256 ns inside with 0.55 ns
+       outside, below the ``val_valid`` path of r10.
+     - moderate
+     - The split is 0.48 ns outside and 0.326 ns inside, with requester ports
+       at 0.42 ns outside (0.386 ns inside).
+     - ``ports`` and flat timing of both 1.2 GHz levels
+     - planned: the grade's release run
+   * - C42
+     - The SRAM stages rest on typical-only views derated 10%, which leave
+       0.566 ns after a read at 0.833 ns. The SRAM clock advance of 5% against
+       hold buffers was set at 0.909 ns.
+     - moderate
+     - The figures are marked as estimates, and the hold census is taken again
+       on the grade's layouts against the 2,300 and 1,800 goals.
+     - setup at SS, ``make hold-census`` on the grade
+     - planned: the grade's release run
+   * - C43
+     - The requester ready inputs (``rsp*_ready``) at the top had +43.8 ps at
+       0.909 ns against a budget of 0.36 ns that does not scale, so the 76 ps
+       shorter period falls inside the top.
+     - high
+     - The paths are restructured at the top or given SLVT cells, within the
+       25% cap.
+     - setup of the top's ``rsp*_ready`` paths
+     - planned: the grade's release run
+   * - C44
+     - SLVT used by slack raises leakage and can pass the 25% cap at either
+       level.
+     - moderate
+     - The share is checked at each level, and power at TT is compared with the
+       1.1 GHz grade.
+     - ``make`` SLVT share check, power at TT
+     - planned: the grade's release run
+   * - C45
+     - The grade is a new layout, so the top's outline or a pin can move from
+       release 1.3.
+     - high
+     - The top's configuration holds ports, pins, pin order and outline against
+       revision 2's layout, and the partition's its outline.
+     - ``frozen`` of both 1.2 GHz levels
+     - planned: the grade's release run
+   * - C46
+     - An RTL change made for timing can add a stage to the return path or
+       change function.
+     - high
+     - No RTL change is planned. Any change is held to the 8-cycle bound and
+       proved equal to revision 2.
+     - ``make partition-bench-bound-rev2``, ``equiv``
+     - planned: if the RTL changes
