@@ -574,3 +574,15 @@ by the sign-off runs:
   (r18).
 * The SRAM and register-file macros have typical-only views, so the slack of
   their paths, the power and the IR-drop figures are estimates.
+* Mutants 96, 104 and 108 at the top and 6 in the partition survive the
+  bench, and ``make mutant-equivalence`` shows that they change nothing at the
+  ports in functional mode (design review, rows C6, C10 and C12).
+* Six die windows that hold the partition's revision-2 patch inside the top's
+  instances were checked by no draw of the top (r19).
+* The flow repairs hold in functional mode alone, and shift-mode hold rests
+  on the sign-off command's check of the final layouts.
+* In revision 2 the pressure threshold does not cover a head half queued
+  behind up to 31 timeout halves, which needs a slow requester and then a
+  burst (design review, row C32). No drawn mutant fell on a line that
+  revision 2 changed, and the ``timeout_load`` bound of 18,911 cycles is far
+  above the 542 cycles measured (r19).

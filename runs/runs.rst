@@ -49,3 +49,25 @@ The RTL is frozen at commit b6bde37 (the reset synchronizers' test-mode bypass
 built from kit cells, called for by the crossings check of the first whole top
 run). From there on, an RTL change names in its commit message the report,
 review finding or failing test that calls for it.
+
+Releases
+========
+
+=======  =======  ===  ==========================================================
+release  commit   run  content
+=======  =======  ===  ==========================================================
+1.0      d147f9b  r14  first sign-off of the partition, top open on ir, no spares
+1.0.1    dfa4b18  r15  locked limits, the derived kit's ban list by function and
+                       drive (90 cells), tests or equivalence runs for every
+                       mutant survivor, floorplan as built (review rows C1 to C30)
+1.1      155dfe5  r17  spare cells (partition 16 groups, 352 cells; top 35
+                       groups, 754 cells), at +0.24 mW and +1.07 mW
+1.2      1d19982  r18  hold repair held to endpoints under the margin, delay
+                       cells first, chains walked by leaf, SRAM clocks 5% early
+                       (hold buffers 3,508 to 1,243 and 3,644 to 852)
+1.3      788cb94  r19  revision 2 as a metal-only patch of the kit-update ECO's
+                       layouts (1 and 7 spares used, masks M1 to M4, V1 to V3)
+=======  =======  ===  ==========================================================
+
+The make signoff of release 1.3 from a clean clone took 10,461 s on 8 threads
+for six configurations, and that of release 1.2 6,301 s for four.
