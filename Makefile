@@ -84,7 +84,7 @@ views: pnr-views top-views views-extras
 
 # GDS, SDC by mode and manifest of one level's views: final folder, views folder, design
 view_extras = $(PYTHON_EXE) scripts/gds_nodate.py $(1)/$(3).gds $(2)/$(3).gds \
-	&& cp constraints/$(3).func.sdc $(2)/$(3).func.sdc && cp constraints/$(3).shift.sdc $(2)/$(3).shift.sdc \
+	&& cp constraints/$(or $(4),$(3)).func.sdc $(2)/$(3).func.sdc && cp constraints/$(3).shift.sdc $(2)/$(3).shift.sdc \
 	&& (cd $(2) && for file in $$(ls $(3).* $(3)_* | sort); do \
 	  printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done) > $(2)/manifest.txt \
 	&& cat $(2)/manifest.txt
@@ -141,7 +141,7 @@ spare-pictures:
 # applies the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
-signoff: signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco signoff-rev2
+signoff: signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco signoff-rev2 signoff-1200
 
 signoff-partition: pnr-final pnr-views
 	signoff run signoff/rge_partition.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
@@ -232,6 +232,16 @@ rev2-bench: rev2-source
 # design on the patched layouts. The top's configuration reads the revision-2 partition's sign-off report.
 .PHONY: signoff-rev2 signoff-partition-rev2 signoff-top-rev2 signoff-own-rev2 views-rev2 ir-die-rev2 rev2-wires-faults
 signoff-rev2: signoff-partition-rev2 signoff-top-rev2 signoff-own-rev2
+
+# the 1.2 GHz grade: a new layout of revision 2 on the derived kit, whose top takes revision 2's pin places
+.PHONY: signoff-1200 signoff-partition-1200 signoff-top-1200
+signoff-1200: signoff-partition-1200 signoff-top-1200 signoff-own-1200
+
+signoff-partition-1200: kit-eco rev2-source grade-partition-final grade-partition-views
+	signoff run signoff/rge_partition_1200.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top-1200: kit-eco rev2-source rev2-layouts grade-top-final grade-top-views signoff/despina_rge_bumps.toml
+	signoff run signoff/despina_rge_1200.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-partition-rev2: pnr-final kit-eco eco-partition rev2-source rev2-synth rev2-partition
 	signoff run signoff/rge_partition_rev2.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)

@@ -64,5 +64,5 @@ check-vt-1200:
 	tclsh scripts/vt_share.tcl $(GRADE_TOP_BUILD)/final/despina_rge.def
 
 views-1200:
-	$(call view_extras,$(GRADE_PARTITION_BUILD)/final,$(GRADE_PARTITION_BUILD)/views,rge_partition)
-	$(call view_extras,$(GRADE_TOP_BUILD)/final,$(GRADE_TOP_BUILD)/views,despina_rge)
+	$(call view_extras,$(GRADE_PARTITION_BUILD)/final,$(GRADE_PARTITION_BUILD)/views,rge_partition,rge_partition_1200)
+	$(call view_extras,$(GRADE_TOP_BUILD)/final,$(GRADE_TOP_BUILD)/views,despina_rge,despina_rge_1200)
