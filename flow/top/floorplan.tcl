@@ -186,8 +186,8 @@ if {[info exists top_pin_def]} {
   close $file
   set pins [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
   set copied 0
-  foreach {entry name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
-      {- (\S+) \+ NET \S+(?: \+ DIRECTION \S+)?(?: \+ USE SIGNAL)?\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) N ;} $pins] {
+  foreach {entry name layer x1 y1 x2 y2 status x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+(?: \+ DIRECTION \S+)?(?: \+ USE SIGNAL)?\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (\d+) (\d+) \) N ;} $pins] {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
       error "pin $name of $top_pin_def is not a port of the design"
@@ -197,7 +197,7 @@ if {[info exists top_pin_def]} {
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-    $bpin setPlacementStatus PLACED
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
     incr copied
   }
   set signals [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }]]
