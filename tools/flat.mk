@@ -7,8 +7,8 @@ FLAT_PARTITION_ODB ?= build/rge_partition/final/rge_partition.odb
 FLAT_PARTITION_SPEF ?= build/rge_partition/final/rge_partition.spef
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
-# the grade's core clock is in its own functional constraints; shift mode is shared
-FLAT_FUNC_SDC ?=
+# constraints/STEM.MODE.sdc; the 1.2 GHz grade has its own
+FLAT_SDC_STEM ?= despina_rge
 CLOCK_TREE_CORNERS := SS TT FF
 FLAT_TIMING_FAULT := tests/cases/flat_timing_late_partitions.tcl
 FLAT_SPEF_FAULT := tests/cases/flat_spef_cut.awk
@@ -17,7 +17,7 @@ CLOCK_TREE_FAULT := tests/cases/clock_tree_slow_trunk.tcl
 FLAT_NETLISTS := $(FLAT_BUILD)/netlist/despina_rge.v $(FLAT_BUILD)/netlist/rge_partition.v
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_BUILD)/netlist/despina_rge.v FLAT_PARTITION_NETLIST=$(FLAT_BUILD)/netlist/rge_partition.v \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) THREADS=$(FLAT_THREADS) \
-	FLAT_FUNC_SDC=$(if $(FLAT_FUNC_SDC),$(abspath $(FLAT_FUNC_SDC)))
+	FLAT_SDC_STEM=$(FLAT_SDC_STEM)
 
 # each level's netlist from its final database
 define flat_netlist
