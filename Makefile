@@ -84,7 +84,7 @@ views: pnr-views top-views views-extras
 
 # GDS, SDC by mode and manifest of one level's views: final folder, views folder, design
 view_extras = $(PYTHON_EXE) scripts/gds_nodate.py $(1)/$(3).gds $(2)/$(3).gds \
-	&& cp constraints/$(or $(4),$(3)).func.sdc $(2)/$(3).func.sdc && cp constraints/$(3).shift.sdc $(2)/$(3).shift.sdc \
+	&& cp constraints/$(or $(4),$(3)).func.sdc $(2)/$(3).func.sdc && cp constraints/$(or $(4),$(3)).shift.sdc $(2)/$(3).shift.sdc \
 	&& (cd $(2) && for file in $$(ls $(3).* $(3)_* | sort); do \
 	  printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done) > $(2)/manifest.txt \
 	&& cat $(2)/manifest.txt

@@ -46,10 +46,11 @@ proc read_flat_design {mode corner} {
   set partition_netlist [input_file FLAT_PARTITION_NETLIST]
   set top_spef [input_file FLAT_TOP_SPEF]
   set partition_spef [input_file FLAT_PARTITION_SPEF]
-  set sdc $::root/constraints/despina_rge.$mode.sdc
-  if {$mode eq "func" && [info exists ::env(FLAT_FUNC_SDC)] && $::env(FLAT_FUNC_SDC) ne ""} {
-    set sdc $::env(FLAT_FUNC_SDC)
+  set stem despina_rge
+  if {[info exists ::env(FLAT_SDC_STEM)] && $::env(FLAT_SDC_STEM) ne ""} {
+    set stem $::env(FLAT_SDC_STEM)
   }
+  set sdc $::root/constraints/$stem.$mode.sdc
   if {![file readable $sdc]} {
     error "no constraints for mode $mode"
   }

@@ -36,7 +36,7 @@ signoff-own-1200: kit-eco check-grade-floorplan check-grade-floorplan-faults vie
 	  SCAN_PARTITION_SPARES=$(GRADE_PARTITION_BUILD)/final/spares.txt PARTITION_VIEWS=$(GRADE_PARTITION_BUILD)/views
 	$(MAKE) check-reset-x CHECKS_BUILD=$(GRADE_CHECKS) RESET_X_RTL=$(REV2_SOURCE)/rtl
 	$(MAKE) flat-timing flat-timing-faults clock-tree clock-tree-faults FLAT_BUILD=build/flat_1200 \
-	  FLAT_FUNC_SDC=constraints/despina_rge_1200.func.sdc \
+	  FLAT_SDC_STEM=despina_rge_1200 \
 	  FLAT_TOP_ODB=$(GRADE_TOP_BUILD)/final/despina_rge.odb FLAT_TOP_SPEF=$(GRADE_TOP_BUILD)/final/despina_rge.spef \
 	  FLAT_PARTITION_ODB=$(GRADE_PARTITION_BUILD)/final/rge_partition.odb \
 	  FLAT_PARTITION_SPEF=$(GRADE_PARTITION_BUILD)/final/rge_partition.spef

@@ -4,7 +4,7 @@ sdc = ["constraints/despina_rge_1200.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/despina_rge.shift.sdc"]
+sdc = ["constraints/despina_rge_1200.shift.sdc"]
 
 [[macro]]
 name = "rge_partition"

@@ -4,7 +4,7 @@ sdc = ["constraints/rge_partition_1200.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rge_partition.shift.sdc"]
+sdc = ["constraints/rge_partition_1200.shift.sdc"]
 
 # port budgets of the 1.2 GHz grade, derived in the specification from the top's (Timing at the partition boundary):
 # the requester ports keep 0.42 ns outside, since the top port budget of 0.36 ns is in ns and does not scale;
