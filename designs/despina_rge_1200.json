@@ -71,18 +71,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=interleave4",
-   "+test=interleave32",
-   "+test=ordering",
-   "+test=timeout",
-   "+test=pressure",
-   "+test=latency",
-   "+test=registers",
-   "+test=reset_core",
-   "+test=reset_ni",
-   "+test=reset_axi",
-   "+test=error_summary,urgent_order,timeout_load"
+   "+test=workload +pressure=192",
+   "+test=interleave4 +pressure=192",
+   "+test=interleave32 +pressure=192",
+   "+test=ordering +pressure=192",
+   "+test=timeout +pressure=192",
+   "+test=pressure,head_stall +pressure=192",
+   "+test=latency +pressure=192",
+   "+test=registers,stale_clear +pressure=192",
+   "+test=reset_core,reset_error +pressure=192",
+   "+test=reset_ni +pressure=192",
+   "+test=reset_axi +pressure=192",
+   "+test=error_summary,urgent_order,timeout_load +pressure=192"
   ],
   "timescale": "1ns/1ps"
  },

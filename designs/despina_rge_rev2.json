@@ -76,10 +76,10 @@
    "+test=interleave32",
    "+test=ordering",
    "+test=timeout",
-   "+test=pressure",
+   "+test=pressure,head_stall",
    "+test=latency",
-   "+test=registers",
-   "+test=reset_core",
+   "+test=registers,stale_clear",
+   "+test=reset_core,reset_error",
    "+test=reset_ni",
    "+test=reset_axi",
    "+test=error_summary,urgent_order,timeout_load"
