@@ -674,8 +674,13 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        ``PRESSURE`` would close partial halves in ordinary traffic. The
        specification restates the derivation and states the risk (section
        Window and pressure threshold).
-     - ``timeout_load``, ``urgent_order``
-     - r19: the runs pass; the case itself is not driven
+     - ``timeout_load``, ``urgent_order``, ``head_stall`` against 200
+       cycles at 1.1 GHz and 290 at 1.2 GHz
+     - Bench of both top configurations: miss. With 30 timeout lists ahead
+       of the head's, ``req_ready`` is low for 116 cycles at 1.1 GHz and 319
+       at 1.2 GHz. Where the head's list ships first and the next requests
+       wait behind the other 30, it is low for up to 451 and 540 cycles.
+       The miss is listed as pending.
    * - C33
      - Timeout lists ahead of full lists could lower the sustained rate or
        delay the head. At the target rate and ``TIMEOUT`` 2,048 a half's
