@@ -803,7 +803,8 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - Software writes ``PRESSURE`` 192 for the grade. ``TIMEOUT`` stays 2,048,
        and the C32 stall grows to about 290 cycles.
      - ``pressure``, ``timeout_load`` and ``workload`` with ``PRESSURE`` 192
-     - planned: the grade's release run
+     - Bench of the 1.2 GHz top with ``PRESSURE`` 192: these runs pass
+       (3.278 indices a cycle). The release run is planned.
    * - C41
      - At 0.833 ns the top-facing buses keep 0.256 ns inside with 0.55 ns
        outside, below the ``val_valid`` path of r10.
