@@ -794,7 +794,8 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - The bench measures in a window that starts once the window pressure and
        the link are in steady state, and reports the ceiling beside the figure.
      - ``workload`` on both 1.2 GHz configurations
-     - planned: the grade's release run
+     - r20: 3.279 at 0.833 ns (accepted 3.279, responded 3.280) against the
+       3.28 ceiling; 3.580 at 0.909 ns; window 30,000 cycles
    * - C40
      - Network time is in ns, so the round trip grows from 168 to about 210
        core cycles, with the grant wait at 96% occupancy about 40 cycles. The
@@ -803,8 +804,9 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - Software writes ``PRESSURE`` 192 for the grade. ``TIMEOUT`` stays 2,048,
        and the C32 stall grows to about 290 cycles.
      - ``pressure``, ``timeout_load`` and ``workload`` with ``PRESSURE`` 192
-     - Bench of the 1.2 GHz top with ``PRESSURE`` 192: these runs pass
-       (3.278 indices a cycle). The release run is planned.
+     - the revision-2 bench with ``PRESSURE`` 192 (``+pressure=192`` on every
+       1.2 GHz run): pressure, timeout_load and workload pass, 3.278 indices a
+       cycle; the sign-off runs of r20 began before it and wrote 160
    * - C41
      - At 0.833 ns the top-facing buses keep 0.256 ns inside with 0.55 ns
        outside, below the ``val_valid`` path of r10.
@@ -812,7 +814,8 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - The split is 0.48 ns outside and 0.326 ns inside, with requester ports
        at 0.42 ns outside (0.386 ns inside).
      - ``ports`` and flat timing of both 1.2 GHz levels
-     - planned: the grade's release run
+     - r20: partition +20.8 ps at SS, its 50 worst paths all port inputs
+       (49 ``val_data``); flat timing +46.0 ps
    * - C42
      - The SRAM stages rest on typical-only views derated 10%, which leave
        0.566 ns after a read at 0.833 ns. The SRAM clock advance of 5% against
@@ -821,7 +824,8 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - The figures are marked as estimates, and the hold census is taken again
        on the grade's layouts against the 2,300 and 1,800 goals.
      - setup at SS, ``make hold-census`` on the grade
-     - planned: the grade's release run
+     - r20: 1,450 and 982 hold cells; no SRAM path among the partition's
+       50 worst; the clock tree misses 50 ps of skew inside (51.1 ps)
    * - C43
      - The requester ready inputs (``rsp*_ready``) at the top had +43.8 ps at
        0.909 ns against a budget of 0.36 ns that does not scale, so the 76 ps
@@ -837,16 +841,16 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - moderate
      - The share is checked at each level, and power at TT is compared with the
        1.1 GHz grade.
-     - ``make`` SLVT share check, power at TT
-     - planned: the grade's release run
+     - ``make check-vt-1200``, power at TT
+     - r20: 1.50% and 7.96%; partition leakage 1.067 mW (1.063 at 1.1 GHz)
    * - C45
      - The grade is a new layout, so the top's outline or a pin can move from
        release 1.3.
      - high
      - The top's configuration holds ports, pins, pin order and outline against
        revision 2's layout, and the partition's its outline.
-     - ``frozen`` of both 1.2 GHz levels
-     - planned: the grade's release run
+     - ``frozen`` of both 1.2 GHz levels, ``make check-grade-floorplan``
+     - r20: both pass; the top's pins are copied from revision 2's layout
    * - C46
      - An RTL change made for timing can add a stage to the return path or
        change function.
@@ -854,4 +858,4 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - No RTL change is planned. Any change is held to the 8-cycle bound and
        proved equal to revision 2.
      - ``make partition-bench-bound-rev2``, ``equiv``
-     - planned: if the RTL changes
+     - r20: no RTL change
