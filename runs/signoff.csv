@@ -20,6 +20,44 @@ despina_rge,setup_slack_ns,0.048829
 despina_rge,synth_cells,15059
 despina_rge,timed_endpoints,20682
 despina_rge,wire_length_um,634132
+despina_rge_1200,bench_cycles,34746
+despina_rge_1200,bench_head_latency_cycles,14.41
+despina_rge_1200,bench_indices_per_cycle,3.279
+despina_rge_1200,bench_indices_per_cycle_accepted,3.279
+despina_rge_1200,bench_indices_per_cycle_interleave32,3.112
+despina_rge_1200,bench_indices_per_cycle_interleave32_accepted,3.118
+despina_rge_1200,bench_indices_per_cycle_interleave32_link_list_flits,23399
+despina_rge_1200,bench_indices_per_cycle_interleave32_link_list_flits_per_core_cycle,0.78
+despina_rge_1200,bench_indices_per_cycle_interleave32_responded,3.112
+despina_rge_1200,bench_indices_per_cycle_interleave4,3.283
+despina_rge_1200,bench_indices_per_cycle_interleave4_accepted,3.283
+despina_rge_1200,bench_indices_per_cycle_interleave4_link_list_flits,24603
+despina_rge_1200,bench_indices_per_cycle_interleave4_link_list_flits_per_core_cycle,0.82
+despina_rge_1200,bench_indices_per_cycle_interleave4_responded,3.286
+despina_rge_1200,bench_indices_per_cycle_link_list_flits,24608
+despina_rge_1200,bench_indices_per_cycle_link_list_flits_per_core_cycle,0.82
+despina_rge_1200,bench_indices_per_cycle_responded,3.28
+despina_rge_1200,bench_normal_list_passed_lists,53
+despina_rge_1200,bench_normal_list_wait_bound_cycles,20631
+despina_rge_1200,bench_normal_list_wait_cycles,581
+despina_rge_1200,bench_pressure_ships,10
+despina_rge_1200,bench_timeout_load_indices_per_cycle,1.895
+despina_rge_1200,bench_timeout_load_window_peak,609
+despina_rge_1200,bench_window_end_ns,27499.2
+despina_rge_1200,bench_window_start_ns,2509.2
+despina_rge_1200,cell_area_um2,3582.71
+despina_rge_1200,core_area_um2,95124
+despina_rge_1200,die_area_um2,96815.8
+despina_rge_1200,excepted_endpoints,146
+despina_rge_1200,exceptions,13
+despina_rge_1200,hold_slack_ns,0.009444
+despina_rge_1200,max_delays_ns,0.833
+despina_rge_1200,period_ns,0.833
+despina_rge_1200,power_mw,322.902
+despina_rge_1200,setup_slack_ns,0.05623
+despina_rge_1200,synth_cells,15114
+despina_rge_1200,timed_endpoints,20684
+despina_rge_1200,wire_length_um,640682
 despina_rge_eco,bench_cycles,10570
 despina_rge_eco,bench_head_latency_cycles,13.2
 despina_rge_eco,bench_indices_per_cycle,3.6
@@ -87,6 +125,31 @@ rge_partition,setup_slack_ns,0.026959
 rge_partition,synth_cells,24967
 rge_partition,timed_endpoints,35514
 rge_partition,wire_length_um,250177
+rge_partition_1200,bench_cycles,11006
+rge_partition_1200,bench_head_latency_cycles,14.41
+rge_partition_1200,bench_indices_per_cycle,3.31
+rge_partition_1200,bench_indices_per_cycle_interleave32,3.1
+rge_partition_1200,bench_indices_per_cycle_interleave4,3.296
+rge_partition_1200,bench_normal_list_passed_lists,53
+rge_partition_1200,bench_normal_list_wait_bound_cycles,20631
+rge_partition_1200,bench_normal_list_wait_cycles,581
+rge_partition_1200,bench_pressure_ships,10
+rge_partition_1200,bench_timeout_load_indices_per_cycle,1.895
+rge_partition_1200,bench_timeout_load_window_peak,609
+rge_partition_1200,bench_window_end_ns,7507.2
+rge_partition_1200,bench_window_start_ns,2509.2
+rge_partition_1200,cell_area_um2,5372.18
+rge_partition_1200,core_area_um2,18837.7
+rge_partition_1200,die_area_um2,19416.3
+rge_partition_1200,excepted_endpoints,0
+rge_partition_1200,exceptions,2
+rge_partition_1200,hold_slack_ns,0.010281
+rge_partition_1200,period_ns,0.833
+rge_partition_1200,power_mw,59.8693
+rge_partition_1200,setup_slack_ns,0.020811
+rge_partition_1200,synth_cells,25542
+rge_partition_1200,timed_endpoints,35514
+rge_partition_1200,wire_length_um,252753
 rge_partition_eco,bench_cycles,10570
 rge_partition_eco,bench_head_latency_cycles,13.2
 rge_partition_eco,bench_indices_per_cycle,3.6
