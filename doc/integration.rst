@@ -531,15 +531,12 @@ item                                  1.1 GHz grade       1.2 GHz grade
 ``PRESSURE`` written by software      160 (reset value)   192
 ``TIMEOUT`` written by software       2,048 (reset)       2,048 (reset)
 cell flavours                         LVT, RVT            LVT, RVT, SLVT
-setup / hold, both levels             r19                 to be filled from
-                                                          the grade's
-                                                          release run
-power at TT, bench workload           300.5 mW (r19)      to be filled from
-                                                          the grade's
-                                                          release run
-static IR drop                        r19                 to be filled from
-                                                          the grade's
-                                                          release run
+setup / hold, both levels             r19                 +20.8 / +10.3 ps and
+                                                          +56.2 / +9.4 ps (r20)
+power at TT, bench workload           300.5 mW (r19)      322.9 mW (r20, with
+                                                          ``PRESSURE`` 160)
+static IR drop                        r19                 3.16 / 2.49% by the
+                                                          command (r20)
 ====================================  ==================  ==================
 
 Software must write ``PRESSURE`` with 192 after every register reset, since
@@ -548,6 +545,11 @@ the register resets to the 1.1 GHz grade's 160. The derivation is given in
 and timing models differ from those of the 1.1 GHz grade, and the IR figures
 use macro powers of 2.73, 1.64 and 1.31 mW for fakeram_256x64,
 fakeram7_256x32 and fakeregfile_64x64.
+
+The 1.2 GHz figures are from the first implementation (run r20), which is
+not a release: its own checks miss the clock tree inside the partitions at
+SS, two requester output loads and one spare reach, and its views were not
+handed off from a clean-clone build.
 
 Open items
 ==========

@@ -28,6 +28,8 @@ r17   all four, spares       release      --         --        --         --    
 r18   all four, hold repair  release      --         --        --         --           --        --           r18_release12
 r19   rge_partition, rev2    sign-off     +23.2      0         +11.8      0            pass      19,416 die   r19_rev2
 r19   despina_rge, rev2      sign-off     +43.8      0         +11.5      0            pass      96,816 die   r19_rev2
+r20   rge_partition, 1.2G    sign-off     +20.8      0         +10.3      0            pass      19,416 die   r20_grade1200
+r20   despina_rge, 1.2G      sign-off     +56.2      0         +9.4       0            pass      96,816 die   r20_grade1200
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
