@@ -55,7 +55,10 @@ The partition's 50 worst setup paths at SS in its sign-off run
 port paths: 49 from ``val_data`` into the return entries
 (``u_return.g_entry[*].data``, +20.8 to +34.0 ps) and one from ``rsp_*``
 (+26.1 ps). The value return across the strip is the limiting class, which
-the 480 ps outside budget sets. The placed trial met 833 ps with 50.0 ps in
+the 480 ps outside budget sets. At the top (``WORST_LEVELS=despina_rge_1200``), the four
+worst are the requester ready inputs ``rsp*_ready`` into the partitions
+(+56.2 to +57.1 ps), then 43 paths into the partitions' ``val_*`` pins (from
++79.0 ps) and three into their scan inputs; no SRAM path is among the 50. The placed trial met 833 ps with 50.0 ps in
 hand (``u_reorder.head_ready``), so no RTL change was made.
 
 Results
@@ -182,3 +185,15 @@ Not run
 ``make signoff`` of a clean clone with all eight configurations, the release
 runs, coverage and mutants of the grade beyond the sign-off runs' own, and
 the power at TT under the grade's workload with ``PRESSURE`` 192.
+
+Revision 2's die windows
+------------------------
+
+Four further DRC draws of ``despina_rge_rev2`` ran on release 1.3's
+clean-clone build (``signoff run signoff/despina_rge_rev2.toml --only drc
+--seed N``, seeds 20 to 23, each passing). With the sign-off run, the release
+run and seed 19, ``scripts/drc_windows.py`` now finds two of the six die
+windows that hold the partition's patch inside the top's instances checked
+(23,10 by seeds 21 and 22, 34,10 by seed 20). Windows 5,10, 22,10, 51,10 and
+52,10 are still unchecked; draws with seeds 24 to 29 were still running when
+this record was written.
