@@ -536,7 +536,8 @@ setup / hold, both levels             r19                 +20.8 / +10.3 ps and
 power at TT, bench workload           300.5 mW (r19)      322.9 mW (r20, with
                                                           ``PRESSURE`` 160)
 static IR drop                        r19                 3.16 / 2.49% by the
-                                                          command (r20)
+                                                          command, 1.76 / 1.61%
+                                                          whole die (r20)
 ====================================  ==================  ==================
 
 Software must write ``PRESSURE`` with 192 after every register reset, since

@@ -168,7 +168,8 @@ partition bench at 0.833 ns        head latency 5 cycles idle, 10 queued (the
                                    listed miss of 1.1 GHz)
 hold buffers                       1,450 partition, 982 top (goals 2,300 and
                                    1,800), ``make hold-census``
-whole-die drop                     not run in this record
+whole-die drop (``ir-die-1200``)   pass: top 1.76% VDD, 1.61% VSS; partition
+                                   cells 1.04% and 1.07% (limits 2.0 and 2.5%)
 =================================  ===========================================
 
 The three failing own checks stand in ``signoff/pending``. The clock tree's
@@ -181,7 +182,7 @@ how the tree builder clusters this netlist's sinks. It is not yet found.
 Not run
 -------
 
-``make ir-die-1200`` (the whole-die stand-in for the top's ``ir``), a
+A
 ``make signoff`` of a clean clone with all eight configurations, the release
 runs, coverage and mutants of the grade beyond the sign-off runs' own, and
 the power at TT under the grade's workload with ``PRESSURE`` 192.
