@@ -274,34 +274,79 @@ partition ships alone. When each of the other three partitions sends a list
 of four flits between two of them, the link carries 31 x 16 = 496 flits
 first, which takes 546 core cycles, 17.6 cycles a list.
 
+The values of these lists return more slowly than the lists leave. Each list
+of the pass holds fewer than 16 entries, so its grant writes the list table,
+and table writes go ahead of the steering's reads (see Top pipelines). The
+arbiter grants a list of four flits at most once in four cycles, so while
+such lists are granted back to back the steering reads at least three value
+flits in four cycles, and 16 value flits take up to 64 / 3 = 21.3 core cycles
+against the 17.6 cycles of the link. The partition writes the four lanes of a
+value flit in about four cycles even when they fall in one bank, as they do
+here because the entries of a bucket were accepted 32 slots apart, so the
+steering sets the pace.
+
+When the other three partitions make the same pass, the four passes carry
+4 x 32 x 4 = 512 flits. If the others start d cycles earlier, the arbiter
+grants them at most d flits before this partition's first grant, at one flit
+a cycle, and after it at most one list of four flits each between two of its
+lists. The k-th list of the partition then ends at flit
+min(d + 16k, 384 + 4k) of the four passes. The first list of the four passes
+is released at most one round trip (168 cycles) after its close, d cycles
+before this partition's first close, and the steering takes each further
+flit in at most 4/3 cycles. The k-th list is therefore released at most
+168 - d + 4/3 min(d + 16k, 384 + 4k) cycles after the first close of this
+partition's pass. The largest value over d is 168 + 128 + 17.3k cycles, and
+for the last list, k = 32, it is 168 + 683 = 851 cycles.
+
 The window limits how much of this wait can fall after pressure starts. With
 m timeout halves ahead, the head's bucket and those m buckets hold at most 15
 entries each in their open halves and 30 in all in their other halves (the
 requests of those 31 cycles), and every other bucket at most 32. At most
 15 (m + 1) + 30 + 32 (31 - m) = 1,037 - 17m requests are then waiting, so the
 free slots fall below 160 no sooner than 17m - 172 cycles after the pass, at
-one request a cycle. At that moment the lists ahead of the head's half need
-at most 17.6m - (17m - 172), about 0.6m + 172 cycles, or 17.6m cycles where
-m is 10 or less and pressure can already be active at the pass. The largest
-is about 190 cycles, for m = 31. The head's list can therefore start its
-round trip about 190 cycles after pressure starts, where the threshold
-allows 30, so 160 slots do not cover the worst case. The head's list then
-returns up to about 190 + 168 = 358 cycles after pressure starts, and the 160
-free slots last at least 160 cycles, so ``req_ready`` can stay low for up to
-about 200 cycles.
+one request a cycle. The head's list, the partition's (m + 1)-th, is released
+at most 313 + 17.3m cycles after the pass, which is at most 485 + 0.3m cycles
+after pressure starts, or 313 + 17.3m cycles where m is 10 or less and
+pressure can already be active at the pass. The largest is about 495 cycles,
+for m = 31. The threshold allows for a head's list that starts its round trip
+30 cycles after pressure starts, so 160 slots do not cover this case. The 160
+free slots last at least 160 cycles, so the full window can hold
+``req_ready`` low for up to about 495 - 160 = 335 cycles.
 
-The case needs the head's half to reach ``TIMEOUT`` before the free slots
-fall below ``PRESSURE``. At the target rate the free slots fall below 160
+The same burst can hold ``req_ready`` low for longer on a single bucket. When
+the pass closes a half, the bucket's other half opens and takes the burst's
+indices to that bucket. If 16 of them arrive before the closed half is
+released, the open half closes full, and the next index to the bucket holds
+``req_ready`` low until the closed half is released (see Binning). No request
+is accepted meanwhile, so the window does not fill. The stall is longest on
+the bucket whose half is the partition's last list of the pass. That half is
+either the last that the pass closes, or a half that a burst index fills to
+16 entries during the pass, which then waits in the normal queue until every
+timeout half of the pass has been taken. It is released at most 851 cycles
+after the pass starts. It closes no sooner than one cycle after the pass
+starts and the other half fills no sooner than 16 cycles after that, so
+``req_ready`` can stay low for up to 851 - 18 = 833 cycles. This is the
+longest stall of the case. It needs 16 of the first indices of the burst to
+reach the bucket that ships last, while uniformly spread indices reach a
+given bucket once in 32 cycles, so most bursts stall for much less.
+
+Both stalls need the halves to reach ``TIMEOUT`` before the free slots fall
+below ``PRESSURE``. At the target rate the free slots fall below 160
 about (1,024 - 160) / 0.8 = 1,080 cycles after the head is accepted, so with
 the reset ``TIMEOUT`` of 2,048 cycles pressure closes the head's half first
 and no timeout half is queued ahead of it. The case arises only when a
 requester takes fewer than 864 requests in the 2,048 cycles after the head,
-below 0.42 indices a cycle, and then fills the window while the other
-partitions keep the link busy. No request is lost and the responses stay in
-order, so the case costs throughput only, and it is accepted as a risk. In
-revision 1 a pressure half went ahead of the timeout halves of its pass, but
-a head's half closed by timeout waited in the normal queue behind them and
-every full half queued before it, where pressure could not reach it.
+below 0.42 indices a cycle, and then bursts while the other partitions keep
+the link busy. No request is lost and the responses stay in order, so the
+case costs throughput only, and it is accepted as a risk. In revision 1 a
+pressure half went ahead of the timeout halves of its pass, but a head's half
+closed by timeout waited in the normal queue behind them and every full half
+queued before it, where pressure could not reach it.
+
+When all four requesters burst at one index a cycle, they offer 4 indices a
+cycle, above the link's 3.64. Once the lists of the pass have returned, the
+window holds them to the link's rate. Those later stalls are flow control and
+are not bounded here.
 
 Timeouts
 --------
@@ -854,7 +899,8 @@ window (1,024 slots) in cycles of requests  1,280               1,280
 oldest slot's return (960 + round trip)     1,130 cycles        1,170 cycles
 ``PRESSURE`` written by software            160 (reset value)   192
 ``TIMEOUT`` written by software             2,048 (reset)       2,048 (reset)
-stall of row C32 after pressure starts      about 200 cycles    about 290 cycles
+stall of row C32 on one bucket              833 cycles          875 cycles
+stall of row C32 on a full window           335 cycles          378 cycles
 wait of a full list, revision 2 bound       15,500 cycles       16,900 cycles
 ``clk_axi`` period                          1.818 ns            1.666 ns
 ==========================================  ==================  ==================
@@ -889,14 +935,20 @@ Software leaves the reset value.
 
 Row C32 at 1.2 GHz. The 31 timeout lists ahead of the head's half carry
 31 x 16 = 496 flits, which take 496 ns, 595 core cycles, or 19.2 cycles a
-list. The free slots fall below 192 no sooner than 17m - 13 - 192 =
-17m - 205 cycles after the pass, at which point the lists ahead need at most
-19.2m - (17m - 205) = 2.2m + 205 cycles, 273 cycles for m = 31 (and
-19.2m <= 230 for m <= 12, where pressure is already active at the pass). The
-head's list returns up to 273 + 210 = 483 cycles after pressure starts, and
-the 192 free slots last at least 192 cycles, so ``req_ready`` can stay low
-for up to about 483 - 192 = 290 cycles. The case needs a requester below
-(1,024 - 192) / 2,048 = 0.41 indices a cycle, then a burst.
+list. The steering still reads at least three value flits in four core
+cycles while these lists are granted, so it sets the pace, and the k-th list
+of the pass is released at most 210 + 128 + 17.3k cycles after the pass
+starts. The free slots fall below 192 no sooner than
+17m - 13 - 192 = 17m - 205 cycles after the pass, so the head's list is
+released at most 355 + 17.3m - (17m - 205) = 560 + 0.3m cycles after
+pressure starts, 570 cycles for m = 31 (and 355 + 17.3m <= 563 for m <= 12,
+where pressure is already active at the pass). The 192 free slots last at
+least 192 cycles, so the full window can hold ``req_ready`` low for up to
+570 - 192 = 378 cycles. The partition's last list of the pass is released at
+most 210 + 683 = 893 cycles after the pass starts, so a bucket whose other
+half fills first can hold ``req_ready`` low for up to 893 - 18 = 875 cycles.
+The case needs a requester below (1,024 - 192) / 2,048 = 0.41 indices a
+cycle, then a burst.
 
 Full-list wait. The 14,112 flits of the revision-2 bound take 14.1 us at one
 flit a network cycle, about 16,900 cycles at 1.2 GHz.
