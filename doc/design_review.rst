@@ -659,28 +659,33 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - Port 0 takes the head index to bucket 0, one index to each of buckets
        1 to 31 in the next 31 cycles and 14 more to each bucket, and pauses
        with 480 requests waiting. About 2,048 cycles after the head the scan
-       closes all 32 halves by timeout in one pass, reaching the head's
-       bucket last, and port 0 then sends one index a cycle. Pressure starts
-       385 cycles later, but the 31 lists ahead of the head's, with the other
-       partitions sending lists of four flits between them, take 546 cycles,
-       so the head's list starts its round trip about 160 cycles after
-       pressure starts, where the 160-slot threshold allows 30. At most about
-       190 cycles are possible. The window fills, and ``req_ready`` is low for
-       up to about 200 cycles.
+       closes all 32 halves by timeout in one pass, and port 0 then sends
+       one index a cycle while the other partitions make the same pass. Each
+       grant of these short lists writes the list table ahead of the
+       steering, so 16 value flits take up to 21.3 cycles where the link
+       needs 17.6, and the port's last list of the pass is released up to
+       851 cycles after the pass (893 at 1.2 GHz). When 16 burst indices
+       fill the other half of that list's bucket first, the next index to
+       the bucket holds ``req_ready`` low until the release, for up to 833
+       cycles (875). When the head's half ships late in the pass, the window
+       fills first and holds ``req_ready`` low for up to 335 cycles (378).
      - minor
      - None. The case needs a requester below 0.42 indices a cycle for 2,048
        cycles and then a burst, costs a stall with responses in order, and
        cannot arise at the target rate with the reset ``TIMEOUT``. A larger
-       ``PRESSURE`` would close partial halves in ordinary traffic. The
-       specification restates the derivation and states the risk (section
-       Window and pressure threshold).
-     - ``timeout_load``, ``urgent_order``, ``head_stall`` against 200
-       cycles at 1.1 GHz and 290 at 1.2 GHz
-     - Bench of both top configurations: miss. With 30 timeout lists ahead
-       of the head's, ``req_ready`` is low for 116 cycles at 1.1 GHz and 319
-       at 1.2 GHz. Where the head's list ships first and the next requests
-       wait behind the other 30, it is low for up to 451 and 540 cycles.
-       The miss is listed as pending.
+       ``PRESSURE`` would close partial halves in ordinary traffic and would
+       not shorten the stall on a bucket. The specification derives both
+       bounds and states the risk (section Window and pressure threshold).
+     - ``timeout_load``, ``urgent_order``, ``head_stall`` against the
+       bound on one bucket, 833 cycles at 1.1 GHz and 875 at 1.2 GHz
+     - Bench run ``pressure,head_stall`` of both top configurations
+       (``+pressure=192`` at 1.2 GHz): within the bound, with the bench
+       still holding its earlier 200 and 290 cycles. The longest stall is
+       451 cycles at 1.1 GHz and 540 at 1.2 GHz (margins 382 and 335), each
+       on one bucket with 730 and 679 requests in the window. With 30
+       timeout lists ahead of the head's, the longest is 116 and 319, also
+       on one bucket. The miss stays pending until the bench takes the new
+       bound.
    * - C33
      - Timeout lists ahead of full lists could lower the sustained rate or
        delay the head. At the target rate and ``TIMEOUT`` 2,048 a half's
@@ -802,7 +807,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        reset ``PRESSURE`` of 160 covers only 200 cycles.
      - high
      - Software writes ``PRESSURE`` 192 for the grade. ``TIMEOUT`` stays 2,048,
-       and the C32 stall grows to about 290 cycles.
+       and the C32 stall on one bucket grows to about 875 cycles.
      - ``pressure``, ``timeout_load`` and ``workload`` with ``PRESSURE`` 192
      - the revision-2 bench with ``PRESSURE`` 192 (``+pressure=192`` on every
        1.2 GHz run): pressure, timeout_load and workload pass, 3.278 indices a
