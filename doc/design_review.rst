@@ -684,8 +684,11 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        451 cycles at 1.1 GHz and 540 at 1.2 GHz (margins 382 and 335), each
        on one bucket with 730 and 679 requests in the window. With 30
        timeout lists ahead of the head's, the longest is 116 and 319, also
-       on one bucket. The miss stays pending until the bench takes the new
-       bound.
+       on one bucket. A one-round run of the testbench with the first 20
+       burst indices of each port sent to bucket 0, the last to ship in
+       that round, stalls for up to 738 cycles at 1.1 GHz and 740 at
+       1.2 GHz, so the bench's uniform burst stays well below the bound. The
+       miss stays pending until the bench takes the new bound.
    * - C33
      - Timeout lists ahead of full lists could lower the sustained rate or
        delay the head. At the target rate and ``TIMEOUT`` 2,048 a half's
