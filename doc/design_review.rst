@@ -676,8 +676,8 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        ``PRESSURE`` would close partial halves in ordinary traffic and would
        not shorten the stall on a bucket. The specification derives both
        bounds and states the risk (section Window and pressure threshold).
-     - ``timeout_load``, ``urgent_order``, ``head_stall`` against the
-       bound on one bucket, 833 cycles at 1.1 GHz and 875 at 1.2 GHz
+     - ``timeout_load``, ``urgent_order``, ``head_stall`` (its bound of
+       200 and 290 cycles is to become 833 and 875)
      - Bench run ``pressure,head_stall`` of both top configurations
        (``+pressure=192`` at 1.2 GHz): within the bound, with the bench
        still holding its earlier 200 and 290 cycles. The longest stall is
@@ -687,8 +687,8 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        on one bucket. A one-round run of the testbench with the first 20
        burst indices of each port sent to bucket 0, the last to ship in
        that round, stalls for up to 738 cycles at 1.1 GHz and 740 at
-       1.2 GHz, so the bench's uniform burst stays well below the bound. The
-       miss stays pending until the bench takes the new bound.
+       1.2 GHz, far above what the bench's uniform burst shows. The miss
+       stays pending until the bench takes the new bound.
    * - C33
      - Timeout lists ahead of full lists could lower the sustained rate or
        delay the head. At the target rate and ``TIMEOUT`` 2,048 a half's
