@@ -323,9 +323,9 @@ the bucket whose half is the partition's last list of the pass. That half is
 either the last that the pass closes, or a half that a burst index fills to
 16 entries during the pass, which then waits in the normal queue until every
 timeout half of the pass has been taken. It is released at most 851 cycles
-after the pass starts. It closes no sooner than one cycle after the pass
-starts and the other half fills no sooner than 16 cycles after that, so
-``req_ready`` can stay low for up to 851 - 18 = 833 cycles. This is the
+after the first of the 32 halves closes, and it closes itself no sooner than
+one cycle after that. The other half fills no sooner than 16 cycles after
+it, so ``req_ready`` can stay low for up to 851 - 18 = 833 cycles. This is the
 longest stall of the case. It needs 16 of the first indices of the burst to
 reach the bucket that ships last, while uniformly spread indices reach a
 given bucket once in 32 cycles, so most bursts stall for much less.
