@@ -684,10 +684,11 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        451 cycles at 1.1 GHz and 540 at 1.2 GHz (margins 382 and 335), each
        on one bucket with 730 and 679 requests in the window. With 30
        timeout lists ahead of the head's, the longest is 116 and 319, also
-       on one bucket. A one-round run of the testbench with the first 20
-       burst indices of each port sent to bucket 0, the last to ship in
-       that round, stalls for up to 738 cycles at 1.1 GHz and 740 at
-       1.2 GHz, far above what the bench's uniform burst shows. The miss
+       on one bucket. A one-round run of the testbench changed to start
+       each port's burst at its first timeout close and to send its first
+       20 indices to bucket 0, the last to ship in that round, stalls for
+       up to 769 cycles at 1.1 GHz and 773 at 1.2 GHz, far above what the
+       bench's uniform burst shows. The miss
        stays pending until the bench takes the new bound.
    * - C33
      - Timeout lists ahead of full lists could lower the sustained rate or
