@@ -296,7 +296,9 @@ before this partition's first close, and the steering takes each further
 flit in at most 4/3 cycles. The k-th list is therefore released at most
 168 - d + 4/3 min(d + 16k, 384 + 4k) cycles after the first close of this
 partition's pass. The largest value over d is 168 + 128 + 17.3k cycles, and
-for the last list, k = 32, it is 168 + 683 = 851 cycles.
+for the last list, k = 32, it is 168 + 683 = 851 cycles. The bound takes the
+return path as empty when the passes start, as it is after a slow phase of
+all four requesters. A backlog of short lists from other traffic adds to it.
 
 The window limits how much of this wait can fall after pressure starts. With
 m timeout halves ahead, the head's bucket and those m buckets hold at most 15
