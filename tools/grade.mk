@@ -36,7 +36,7 @@ grade-partition-place: $(GRADE_PARTITION_BUILD)/synth/rge_partition.v
 grade-partition-final: $(GRADE_PARTITION_BUILD)/synth/rge_partition.v
 	$(GRADE_PARTITION_MAKE) pnr-final
 
-grade-partition-views: $(GRADE_PARTITION_BUILD)/synth/rge_partition.v
+grade-partition-views: $(GRADE_PARTITION_BUILD)/synth/rge_partition.v grade-partition-final
 	$(GRADE_PARTITION_MAKE) pnr-views
 
 GRADE_TOP_MAKE = $(MAKE) TOP_BUILD=$(GRADE_TOP_BUILD) TOP_NETLIST=$(GRADE_TOP_BUILD)/synth/despina_rge.v \
@@ -45,11 +45,12 @@ GRADE_TOP_MAKE = $(MAKE) TOP_BUILD=$(GRADE_TOP_BUILD) TOP_NETLIST=$(GRADE_TOP_BU
 	PNR_GRADE_PINS=$(abspath $(GRADE_PIN_DEF))
 
 .PHONY: grade-top-place grade-top-final grade-top-views
-grade-top-place: $(GRADE_TOP_BUILD)/synth/despina_rge.v $(GRADE_PIN_DEF)
+# each sub-make owns its folder: the top's waits for the partition's views, so that two never build one file
+grade-top-place: $(GRADE_TOP_BUILD)/synth/despina_rge.v $(GRADE_PIN_DEF) grade-partition-views
 	$(GRADE_TOP_MAKE) top-report
 
-grade-top-final: $(GRADE_TOP_BUILD)/synth/despina_rge.v $(GRADE_PIN_DEF)
+grade-top-final: $(GRADE_TOP_BUILD)/synth/despina_rge.v $(GRADE_PIN_DEF) grade-partition-views
 	$(GRADE_TOP_MAKE) top-final
 
-grade-top-views: $(GRADE_TOP_BUILD)/synth/despina_rge.v $(GRADE_PIN_DEF)
+grade-top-views: $(GRADE_TOP_BUILD)/synth/despina_rge.v $(GRADE_PIN_DEF) grade-top-final
 	$(GRADE_TOP_MAKE) top-views

@@ -11,6 +11,8 @@ PNR_CORNERS := SS TT FF
 # laypnr's own hold repair options (tools/repair_hook.tcl); PNR_REPAIR_HOOK= leaves them out
 PNR_REPAIR_HOOK ?= $(abspath tools/repair_hook.tcl)
 PNR_COMMON := flow/settings.tcl $(filter-out flow/common/kit_eco.tcl,$(wildcard flow/common/*.tcl)) $(PNR_REPAIR_HOOK)
+# the 1.2 GHz grade's settings, read where PNR_GRADE_KIT is set
+PNR_COMMON += $(if $(PNR_GRADE_KIT),flow/grade.tcl)
 PNR_ENV := PNR_DESIGN=$(PNR_DESIGN) PNR_BUILD=$(abspath $(PNR_BUILD)) PNR_NETLIST=$(abspath $(PNR_NETLIST)) \
 	PNR_SDC=$(abspath $(PNR_SDC)) THREADS=$(PNR_THREADS) PNR_REPAIR_HOOK=$(PNR_REPAIR_HOOK)
 

@@ -18,6 +18,7 @@ PARTITION_CORNERS := SS TT FF
 TOP_STAGES := floorplan pdn scan_swap scan_stitch place report cts route eco final
 TOP_COMMON := flow/settings.tcl flow/top/settings.tcl flow/top/buses.tcl flow/top/timing.tcl $(filter-out flow/common/kit_eco.tcl,$(wildcard flow/common/*.tcl)) \
 	$(PNR_REPAIR_HOOK)
+TOP_COMMON += $(if $(PNR_GRADE_KIT),flow/grade.tcl)
 TOP_VIEWS := $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef $(PARTITION_VIEWS)/$(PARTITION_DESIGN)_SS.lib
 TOP_LIBS := $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/$(PARTITION_DESIGN)_$(corner).lib)
 TOP_ENV := PNR_DESIGN=$(TOP_DESIGN) PNR_BUILD=$(abspath $(TOP_BUILD)) PNR_NETLIST=$(abspath $(TOP_NETLIST)) \
