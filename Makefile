@@ -139,22 +139,38 @@ spare-pictures:
 # every level from a clean checkout to GDS, the kit-update ECO of each, the sign-off command on all four
 # configurations, then the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release
 # applies the release bars.
+# With make -j, the layouts and the sign-off runs of independent configurations run side by side, each
+# top's run after its partition's, whose report it reads; the own checks then run one at a time.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
-signoff: signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco signoff-rev2 signoff-1200
+SIGNOFF_THREADS ?= $(PNR_THREADS)
+SIGNOFF_RUNS := signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-partition-rev2 \
+	signoff-top-rev2 signoff-partition-1200 signoff-top-1200
+.PHONY: signoff signoff-runs signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
+signoff:
+	@status=0; $(MAKE) signoff-runs || status=1; \
+	  $(MAKE) -j1 signoff-own signoff-own-eco signoff-own-rev2 signoff-own-1200 || status=1; exit $$status
+
+signoff-runs: $(SIGNOFF_RUNS)
+
+ifneq ($(filter signoff-runs,$(MAKECMDGOALS)),)
+signoff-top: signoff-partition
+signoff-top-eco: signoff-partition-eco
+signoff-top-rev2: signoff-partition-rev2
+signoff-top-1200: signoff-partition-1200
+endif
 
 signoff-partition: pnr-final pnr-views
-	signoff run signoff/rge_partition.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/rge_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-final top-views signoff/despina_rge_bumps.toml
-	signoff run signoff/despina_rge.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/despina_rge.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # the ECO starts from the signed-off databases, so those are built first
 signoff-partition-eco: pnr-final kit-eco eco-partition
-	signoff run signoff/rge_partition_eco.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/rge_partition_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-eco: top-final kit-eco eco-top signoff/despina_rge_bumps.toml
-	signoff run signoff/despina_rge_eco.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/despina_rge_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-own: views-extras pnr-check pnr-check-faults top-check top-check-faults checks check-scan-top check-scan-top-faults \
 	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-die ir-die-faults \
@@ -238,16 +254,16 @@ signoff-rev2: signoff-partition-rev2 signoff-top-rev2 signoff-own-rev2
 signoff-1200: signoff-partition-1200 signoff-top-1200 signoff-own-1200
 
 signoff-partition-1200: kit-eco rev2-source grade-partition-final grade-partition-views
-	signoff run signoff/rge_partition_1200.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/rge_partition_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-1200: kit-eco rev2-source rev2-layouts grade-top-final grade-top-views signoff/despina_rge_bumps.toml
-	signoff run signoff/despina_rge_1200.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/despina_rge_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-partition-rev2: pnr-final kit-eco eco-partition rev2-source rev2-synth rev2-partition
-	signoff run signoff/rge_partition_rev2.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/rge_partition_rev2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-rev2: top-final kit-eco eco rev2-source rev2-synth rev2-layouts signoff/despina_rge_bumps.toml
-	signoff run signoff/despina_rge_rev2.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/despina_rge_rev2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 REV2_CHECKS := build/checks_rev2
 signoff-own-rev2: rev2-layouts rev2-source kit-eco views-rev2 ir-die-rev2 rev2-wires-faults

@@ -152,6 +152,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_blocked_cells {BUFx*_ASAP7_75t_*}
 # flat timing at the top reads hold inside a block up to 6 ps worse than the block alone
 set hold_margin 12
+# ps, hold on extracted wires under which the routed stage's eco runs a round; 0 runs one only for a miss
+set eco_hold_floor 0
 # ps, the kit's max_transition on cell inputs, which sign-off holds every pin to
 set max_slew_limit 320
 set max_utilization 70

@@ -49,6 +49,7 @@ signoff-own-1200: kit-eco check-grade-floorplan check-grade-floorplan-faults vie
 	$(GRADE_MAKE) check-spares check-spares-faults SPARES_USED=$(GRADE_SPARES_USED) SPARES_PARTITION=$(GRADE_PARTITION_BUILD)/final \
 	  SPARES_TOP=$(GRADE_TOP_BUILD)/final SPARES_BUILD=build/spare_checks/grade_1200
 	$(GRADE_MAKE) partition-bench-rev2 PARTITION_BENCH_PERIOD=0.833 PARTITION_BENCH_BUILD=build/partition_bench_1200
+	$(GRADE_MAKE) worst-paths WORST_LEVELS="rge_partition_1200 despina_rge_1200" WORST_BUILD=build/worst_paths_1200
 
 # the whole-die drop with the grade's limits, fed by the grade's sign-off runs under the base names
 ir-die-1200:

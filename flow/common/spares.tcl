@@ -184,6 +184,7 @@ proc functional_cells {block} {
 proc spare_clocks {block sites clocks} {
   set tally [lrepeat [llength $sites] [dict create]]
   set registers [dict create]
+  set placed {}
   foreach inst [functional_cells $block] {
     if {![is_flop $inst]} {
       continue
@@ -192,6 +193,7 @@ proc spare_clocks {block sites clocks} {
     if {$clock ni $clocks} {
       continue
     }
+    lappend placed [list $clock [inst_center $inst]]
     set index [nearest_index [inst_center $inst] $sites]
     set counts [lindex $tally $index]
     dict incr counts $clock
@@ -223,6 +225,73 @@ proc spare_clocks {block sites clocks} {
     }
     if {[llength [lsearch -all -exact $assigned $clock]] < $::spare_clock_groups} {
       error "$clock has fewer than $::spare_clock_groups spare groups"
+    }
+  }
+  if {[info exists ::spare_flop_reach]} {
+    set assigned [spare_clocks_in_reach $sites $assigned $placed $clocks]
+  }
+  return $assigned
+}
+
+# farthest register of a clock from the groups that the assignment gives that clock
+proc spare_clock_reach {sites assigned placed clock} {
+  set indices [lsearch -all -exact $assigned $clock]
+  set farthest 0
+  foreach register $placed {
+    lassign $register register_clock center
+    if {$register_clock ne $clock} {
+      continue
+    }
+    set nearest Inf
+    foreach index $indices {
+      set nearest [expr {min($nearest, [manhattan $center [lindex $sites $index]])}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  return $farthest
+}
+
+# a register out of reach of every group on its clock takes the nearest group that another clock can spare:
+# one with more than spare_clock_groups groups, which keeps its own registers in reach without it. the
+# majority rule alone leaves a lone register far from its clock's groups.
+proc spare_clocks_in_reach {sites assigned placed clocks} {
+  set reach [expr {$::spare_flop_reach * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+  foreach register $placed {
+    lassign $register clock center
+    set nearest Inf
+    foreach index [lsearch -all -exact $assigned $clock] {
+      set nearest [expr {min($nearest, [manhattan $center [lindex $sites $index]])}]
+    }
+    if {$nearest <= $reach} {
+      continue
+    }
+    set order {}
+    for {set index 0} {$index < [llength $sites]} {incr index} {
+      lappend order [list $index [manhattan $center [lindex $sites $index]]]
+    }
+    set taken 0
+    foreach item [lsort -real -index 1 $order] {
+      lassign $item index distance
+      if {$distance > $reach} {
+        break
+      }
+      set current [lindex $assigned $index]
+      if {$current ne "" && [llength [lsearch -all -exact $assigned $current]] <= $::spare_clock_groups} {
+        continue
+      }
+      set trial [lreplace $assigned $index $index $clock]
+      if {$current ne "" && [spare_clock_reach $sites $trial $placed $current] > $reach} {
+        continue
+      }
+      puts [format "spare group %d moves from %s to %s, %.1f um from a register out of reach" $index \
+        [expr {$current eq "" ? "none" : $current}] $clock [microns $distance]]
+      set assigned $trial
+      set taken 1
+      break
+    }
+    if {!$taken} {
+      puts [format "a register on %s is %.1f um from its nearest spare flops, and no group within reach can be spared" \
+        $clock [microns $nearest]]
     }
   }
   return $assigned

@@ -33,7 +33,7 @@ proc extract {file} {
 }
 
 proc violations {} {
-  return [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)
+  return [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < $::eco_hold_floor)
     + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 

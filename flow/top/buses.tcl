@@ -266,3 +266,60 @@ proc buffer_partition_outputs {block} {
   }
   return $count
 }
+
+# an output of a partition on its requester edge whose load on the present parasitics passes the limit, and
+# whose one load is the port buffer of a top port, gets that buffer moved under its pin: the wire along the
+# band to the port is then the buffer's, and the partition drives only the stub. only a flow that sets
+# requester_output_limit runs this (the 1.2 GHz grade, whose requester outputs keep the 1.1 GHz grade's
+# places on the derived kit's heavier wires)
+proc pull_port_buffers {block} {
+  if {![info exists ::requester_output_limit]} {
+    return 0
+  }
+  set scene [sta::cmd_scene]
+  set moved 0
+  foreach inst [partitions_west_to_east $block] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[[$term getInst] getName] ne [$inst getName]} {
+          lappend loads $term
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+        continue
+      }
+      set sink [[lindex $loads 0] getInst]
+      set out_term [$sink findITerm Y]
+      if {$out_term eq "NULL"} {
+        continue
+      }
+      set out_net [$out_term getNet]
+      if {$out_net eq "NULL" || [llength [$out_net getBTerms]] != 1 || [llength [$out_net getITerms]] != 1} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set load [expr {([[get_nets -of_objects $pin] capacitance $scene max] \
+        - [[$pin liberty_port] capacitance NULL max]) * 1e15}]
+      if {$load <= $::requester_output_limit} {
+        continue
+      }
+      lassign [$sink getLocation] old_x y
+      set x [expr {[terminal_x $iterm] - [[$sink getMaster] getWidth] / 2}]
+      $sink setLocation $x $y
+      $sink setPlacementStatus PLACED
+      incr moved
+      puts [format "%s/%s: %.2f fF, port buffer %s moved from %.2f to %.2f um" [$inst getName] \
+        [[$iterm getMTerm] getName] $load [$sink getName] [microns $old_x] [microns $x]]
+    }
+  }
+  puts "$moved partition outputs over $::requester_output_limit fF with their port buffers moved under their pins"
+  if {$moved > 0} {
+    detailed_placement
+  }
+  return $moved
+}

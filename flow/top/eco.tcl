@@ -28,7 +28,7 @@ proc extract {file} {
 }
 
 proc failing_checks {} {
-  return [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)
+  return [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < $::eco_hold_floor)
     + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
@@ -194,6 +194,7 @@ report_clocks $block $out/clocks.txt
 set before [net_terminals $block]
 global_route -start_incremental
 set buffered [buffer_partition_outputs $block]
+incr buffered [pull_port_buffers $block]
 global_connect
 dict for {name terms} [net_terminals $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
