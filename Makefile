@@ -31,7 +31,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint bench ci ci-function ci-flow ci-early ci-check ci-rev2 place netlist-placed
+.PHONY: help lint bench ci ci-function ci-flow ci-early ci-check ci-rev2 ci-grade place netlist-placed
 
 help:
 	@echo "make lint         lint the RTL"
@@ -72,7 +72,14 @@ ci-rev2: rev2-lint kit-eco
 	signoff run signoff/despina_rge_rev2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_despina_rge_rev2
 	$(MAKE) partition-bench-rev2
 
-CI_STEPS := lint ci-function ci-flow checks ci-early ci-rev2
+# the 1.2 GHz grade's partition is synthesized on the derived kit and placed, and its constraints and taps are
+# judged before routing
+ci-grade: kit-eco rev2-source
+	$(MAKE) grade-partition-place GRADE_THREADS=4
+	signoff run signoff/rge_partition_1200.toml --early $(GRADE_PARTITION_BUILD)/place/place.def \
+	  --out $(SIGNOFF_OUT)/early_rge_partition_1200
+
+CI_STEPS := lint ci-function ci-flow checks ci-early ci-rev2 ci-grade
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -140,7 +147,8 @@ spare-pictures:
 # configurations, then the own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release
 # applies the release bars.
 # With make -j, the layouts and the sign-off runs of independent configurations run side by side, each
-# top's run after its partition's, whose report it reads; the own checks then run one at a time.
+# top's run after its partition's, whose report it reads; the own checks then run one at a time. A run that
+# compares its layout with another (frozen) names that layout among its prerequisites.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_RUNS := signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-partition-rev2 \
@@ -253,7 +261,7 @@ signoff-rev2: signoff-partition-rev2 signoff-top-rev2 signoff-own-rev2
 .PHONY: signoff-1200 signoff-partition-1200 signoff-top-1200
 signoff-1200: signoff-partition-1200 signoff-top-1200 signoff-own-1200
 
-signoff-partition-1200: kit-eco rev2-source grade-partition-final grade-partition-views
+signoff-partition-1200: kit-eco rev2-source rev2-partition grade-partition-final grade-partition-views
 	signoff run signoff/rge_partition_1200.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-1200: kit-eco rev2-source rev2-layouts grade-top-final grade-top-views signoff/despina_rge_bumps.toml
