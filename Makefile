@@ -155,10 +155,19 @@ SIGNOFF_RUNS := signoff-partition signoff-top signoff-partition-eco signoff-top-
 	signoff-top-rev2 signoff-partition-1200 signoff-top-1200
 .PHONY: signoff signoff-runs signoff-partition signoff-top signoff-partition-eco signoff-top-eco signoff-own signoff-own-eco
 signoff:
-	@status=0; $(MAKE) signoff-runs || status=1; \
+	@status=0; $(MAKE) signoff-layouts || status=1; $(MAKE) signoff-runs || status=1; \
 	  $(MAKE) -j1 signoff-own signoff-own-eco signoff-own-rev2 signoff-own-1200 || status=1; exit $$status
 
 signoff-runs: $(SIGNOFF_RUNS)
+
+# the layouts in the order of their starting points: revision 2 and the grade's top read earlier layouts by
+# absolute path, which make cannot tie to the rules that write them
+.PHONY: signoff-layouts
+signoff-layouts:
+	$(MAKE) pnr-final pnr-views top-final top-views signoff/despina_rge_bumps.toml kit-eco grade-synth
+	$(MAKE) eco grade-partition-views
+	$(MAKE) rev2-layouts
+	$(MAKE) grade-top-views
 
 ifneq ($(filter signoff-runs,$(MAKECMDGOALS)),)
 signoff-top: signoff-partition
