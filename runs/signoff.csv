@@ -20,44 +20,48 @@ despina_rge,setup_slack_ns,0.048829
 despina_rge,synth_cells,15059
 despina_rge,timed_endpoints,20682
 despina_rge,wire_length_um,634132
-despina_rge_1200,bench_cycles,34746
-despina_rge_1200,bench_head_latency_cycles,14.41
-despina_rge_1200,bench_indices_per_cycle,3.279
-despina_rge_1200,bench_indices_per_cycle_accepted,3.279
-despina_rge_1200,bench_indices_per_cycle_interleave32,3.112
-despina_rge_1200,bench_indices_per_cycle_interleave32_accepted,3.118
-despina_rge_1200,bench_indices_per_cycle_interleave32_link_list_flits,23399
-despina_rge_1200,bench_indices_per_cycle_interleave32_link_list_flits_per_core_cycle,0.78
-despina_rge_1200,bench_indices_per_cycle_interleave32_responded,3.112
-despina_rge_1200,bench_indices_per_cycle_interleave4,3.283
-despina_rge_1200,bench_indices_per_cycle_interleave4_accepted,3.283
-despina_rge_1200,bench_indices_per_cycle_interleave4_link_list_flits,24603
-despina_rge_1200,bench_indices_per_cycle_interleave4_link_list_flits_per_core_cycle,0.82
-despina_rge_1200,bench_indices_per_cycle_interleave4_responded,3.286
-despina_rge_1200,bench_indices_per_cycle_link_list_flits,24608
-despina_rge_1200,bench_indices_per_cycle_link_list_flits_per_core_cycle,0.82
-despina_rge_1200,bench_indices_per_cycle_responded,3.28
-despina_rge_1200,bench_normal_list_passed_lists,53
+despina_rge_1200,bench_cycles,34814
+despina_rge_1200,bench_head_latency_cycles,16.81
+despina_rge_1200,bench_head_stall_behind_cycles,319
+despina_rge_1200,bench_head_stall_bound_cycles,875
+despina_rge_1200,bench_head_stall_cycles,540
+despina_rge_1200,bench_head_stall_lists_ahead,30
+despina_rge_1200,bench_indices_per_cycle,3.278
+despina_rge_1200,bench_indices_per_cycle_accepted,3.28
+despina_rge_1200,bench_indices_per_cycle_interleave32,3.089
+despina_rge_1200,bench_indices_per_cycle_interleave32_accepted,3.089
+despina_rge_1200,bench_indices_per_cycle_interleave32_link_list_flits,23129
+despina_rge_1200,bench_indices_per_cycle_interleave32_link_list_flits_per_core_cycle,0.771
+despina_rge_1200,bench_indices_per_cycle_interleave32_responded,3.092
+despina_rge_1200,bench_indices_per_cycle_interleave4,3.276
+despina_rge_1200,bench_indices_per_cycle_interleave4_accepted,3.277
+despina_rge_1200,bench_indices_per_cycle_interleave4_link_list_flits,24544
+despina_rge_1200,bench_indices_per_cycle_interleave4_link_list_flits_per_core_cycle,0.818
+despina_rge_1200,bench_indices_per_cycle_interleave4_responded,3.276
+despina_rge_1200,bench_indices_per_cycle_link_list_flits,24563
+despina_rge_1200,bench_indices_per_cycle_link_list_flits_per_core_cycle,0.819
+despina_rge_1200,bench_indices_per_cycle_responded,3.278
+despina_rge_1200,bench_normal_list_passed_lists,63
 despina_rge_1200,bench_normal_list_wait_bound_cycles,20631
-despina_rge_1200,bench_normal_list_wait_cycles,581
-despina_rge_1200,bench_pressure_ships,10
-despina_rge_1200,bench_timeout_load_indices_per_cycle,1.895
-despina_rge_1200,bench_timeout_load_window_peak,609
-despina_rge_1200,bench_window_end_ns,27499.2
-despina_rge_1200,bench_window_start_ns,2509.2
-despina_rge_1200,cell_area_um2,3582.71
+despina_rge_1200,bench_normal_list_wait_cycles,726
+despina_rge_1200,bench_pressure_ships,8
+despina_rge_1200,bench_timeout_load_indices_per_cycle,1.819
+despina_rge_1200,bench_timeout_load_window_peak,635
+despina_rge_1200,bench_window_end_ns,27525
+despina_rge_1200,bench_window_start_ns,2535
+despina_rge_1200,cell_area_um2,3640.58
 despina_rge_1200,core_area_um2,95124
 despina_rge_1200,die_area_um2,96815.8
 despina_rge_1200,excepted_endpoints,146
 despina_rge_1200,exceptions,13
-despina_rge_1200,hold_slack_ns,0.009444
+despina_rge_1200,hold_slack_ns,0.01107
 despina_rge_1200,max_delays_ns,0.833
 despina_rge_1200,period_ns,0.833
-despina_rge_1200,power_mw,322.902
-despina_rge_1200,setup_slack_ns,0.05623
+despina_rge_1200,power_mw,324.269
+despina_rge_1200,setup_slack_ns,0.009811
 despina_rge_1200,synth_cells,15114
 despina_rge_1200,timed_endpoints,20684
-despina_rge_1200,wire_length_um,640682
+despina_rge_1200,wire_length_um,642935
 despina_rge_eco,bench_cycles,10570
 despina_rge_eco,bench_head_latency_cycles,13.2
 despina_rge_eco,bench_indices_per_cycle,3.6
@@ -79,18 +83,34 @@ despina_rge_eco,setup_slack_ns,0.043788
 despina_rge_eco,synth_cells,15059
 despina_rge_eco,timed_endpoints,20682
 despina_rge_eco,wire_length_um,634135
-despina_rge_rev2,bench_cycles,10610
+despina_rge_rev2,bench_cycles,34594
 despina_rge_rev2,bench_head_latency_cycles,13.2
-despina_rge_rev2,bench_indices_per_cycle,3.6
-despina_rge_rev2,bench_indices_per_cycle_interleave32,3.349
-despina_rge_rev2,bench_indices_per_cycle_interleave4,3.559
+despina_rge_rev2,bench_head_stall_behind_cycles,116
+despina_rge_rev2,bench_head_stall_bound_cycles,833
+despina_rge_rev2,bench_head_stall_cycles,451
+despina_rge_rev2,bench_head_stall_lists_ahead,30
+despina_rge_rev2,bench_indices_per_cycle,3.58
+despina_rge_rev2,bench_indices_per_cycle_accepted,3.58
+despina_rge_rev2,bench_indices_per_cycle_interleave32,3.33
+despina_rge_rev2,bench_indices_per_cycle_interleave32_accepted,3.331
+despina_rge_rev2,bench_indices_per_cycle_interleave32_link_list_flits,24987
+despina_rge_rev2,bench_indices_per_cycle_interleave32_link_list_flits_per_core_cycle,0.833
+despina_rge_rev2,bench_indices_per_cycle_interleave32_responded,3.33
+despina_rge_rev2,bench_indices_per_cycle_interleave4,3.573
+despina_rge_rev2,bench_indices_per_cycle_interleave4_accepted,3.573
+despina_rge_rev2,bench_indices_per_cycle_interleave4_link_list_flits,26798
+despina_rge_rev2,bench_indices_per_cycle_interleave4_link_list_flits_per_core_cycle,0.893
+despina_rge_rev2,bench_indices_per_cycle_interleave4_responded,3.576
+despina_rge_rev2,bench_indices_per_cycle_link_list_flits,26831
+despina_rge_rev2,bench_indices_per_cycle_link_list_flits_per_core_cycle,0.894
+despina_rge_rev2,bench_indices_per_cycle_responded,3.581
 despina_rge_rev2,bench_normal_list_passed_lists,55
 despina_rge_rev2,bench_normal_list_wait_bound_cycles,18911
 despina_rge_rev2,bench_normal_list_wait_cycles,542
-despina_rge_rev2,bench_pressure_ships,12
+despina_rge_rev2,bench_pressure_ships,8
 despina_rge_rev2,bench_timeout_load_indices_per_cycle,1.939
 despina_rge_rev2,bench_timeout_load_window_peak,614
-despina_rge_rev2,bench_window_end_ns,8192
+despina_rge_rev2,bench_window_end_ns,30008
 despina_rge_rev2,bench_window_start_ns,2738
 despina_rge_rev2,cell_area_um2,3567.7
 despina_rge_rev2,core_area_um2,95124
@@ -100,7 +120,7 @@ despina_rge_rev2,exceptions,13
 despina_rge_rev2,hold_slack_ns,0.011497
 despina_rge_rev2,max_delays_ns,0.909
 despina_rge_rev2,period_ns,0.909
-despina_rge_rev2,power_mw,300.504
+despina_rge_rev2,power_mw,304.497
 despina_rge_rev2,setup_slack_ns,0.043784
 despina_rge_rev2,synth_cells,15049
 despina_rge_rev2,timed_endpoints,20684
@@ -125,31 +145,47 @@ rge_partition,setup_slack_ns,0.026959
 rge_partition,synth_cells,24967
 rge_partition,timed_endpoints,35514
 rge_partition,wire_length_um,250177
-rge_partition_1200,bench_cycles,11006
-rge_partition_1200,bench_head_latency_cycles,14.41
-rge_partition_1200,bench_indices_per_cycle,3.31
-rge_partition_1200,bench_indices_per_cycle_interleave32,3.1
-rge_partition_1200,bench_indices_per_cycle_interleave4,3.296
-rge_partition_1200,bench_normal_list_passed_lists,53
+rge_partition_1200,bench_cycles,34814
+rge_partition_1200,bench_head_latency_cycles,16.81
+rge_partition_1200,bench_head_stall_behind_cycles,319
+rge_partition_1200,bench_head_stall_bound_cycles,875
+rge_partition_1200,bench_head_stall_cycles,540
+rge_partition_1200,bench_head_stall_lists_ahead,30
+rge_partition_1200,bench_indices_per_cycle,3.278
+rge_partition_1200,bench_indices_per_cycle_accepted,3.28
+rge_partition_1200,bench_indices_per_cycle_interleave32,3.089
+rge_partition_1200,bench_indices_per_cycle_interleave32_accepted,3.089
+rge_partition_1200,bench_indices_per_cycle_interleave32_link_list_flits,23129
+rge_partition_1200,bench_indices_per_cycle_interleave32_link_list_flits_per_core_cycle,0.771
+rge_partition_1200,bench_indices_per_cycle_interleave32_responded,3.092
+rge_partition_1200,bench_indices_per_cycle_interleave4,3.276
+rge_partition_1200,bench_indices_per_cycle_interleave4_accepted,3.277
+rge_partition_1200,bench_indices_per_cycle_interleave4_link_list_flits,24544
+rge_partition_1200,bench_indices_per_cycle_interleave4_link_list_flits_per_core_cycle,0.818
+rge_partition_1200,bench_indices_per_cycle_interleave4_responded,3.276
+rge_partition_1200,bench_indices_per_cycle_link_list_flits,24563
+rge_partition_1200,bench_indices_per_cycle_link_list_flits_per_core_cycle,0.819
+rge_partition_1200,bench_indices_per_cycle_responded,3.278
+rge_partition_1200,bench_normal_list_passed_lists,63
 rge_partition_1200,bench_normal_list_wait_bound_cycles,20631
-rge_partition_1200,bench_normal_list_wait_cycles,581
-rge_partition_1200,bench_pressure_ships,10
-rge_partition_1200,bench_timeout_load_indices_per_cycle,1.895
-rge_partition_1200,bench_timeout_load_window_peak,609
-rge_partition_1200,bench_window_end_ns,7507.2
-rge_partition_1200,bench_window_start_ns,2509.2
-rge_partition_1200,cell_area_um2,5372.18
+rge_partition_1200,bench_normal_list_wait_cycles,726
+rge_partition_1200,bench_pressure_ships,8
+rge_partition_1200,bench_timeout_load_indices_per_cycle,1.819
+rge_partition_1200,bench_timeout_load_window_peak,635
+rge_partition_1200,bench_window_end_ns,27525
+rge_partition_1200,bench_window_start_ns,2535
+rge_partition_1200,cell_area_um2,5310.55
 rge_partition_1200,core_area_um2,18837.7
 rge_partition_1200,die_area_um2,19416.3
 rge_partition_1200,excepted_endpoints,0
 rge_partition_1200,exceptions,2
-rge_partition_1200,hold_slack_ns,0.010281
+rge_partition_1200,hold_slack_ns,0.00371
 rge_partition_1200,period_ns,0.833
-rge_partition_1200,power_mw,59.8693
-rge_partition_1200,setup_slack_ns,0.020811
+rge_partition_1200,power_mw,60.1747
+rge_partition_1200,setup_slack_ns,0.055363
 rge_partition_1200,synth_cells,25542
 rge_partition_1200,timed_endpoints,35514
-rge_partition_1200,wire_length_um,252753
+rge_partition_1200,wire_length_um,253568
 rge_partition_eco,bench_cycles,10570
 rge_partition_eco,bench_head_latency_cycles,13.2
 rge_partition_eco,bench_indices_per_cycle,3.6
@@ -170,18 +206,34 @@ rge_partition_eco,setup_slack_ns,0.023196
 rge_partition_eco,synth_cells,24967
 rge_partition_eco,timed_endpoints,35514
 rge_partition_eco,wire_length_um,250194
-rge_partition_rev2,bench_cycles,10610
+rge_partition_rev2,bench_cycles,34594
 rge_partition_rev2,bench_head_latency_cycles,13.2
-rge_partition_rev2,bench_indices_per_cycle,3.6
-rge_partition_rev2,bench_indices_per_cycle_interleave32,3.349
-rge_partition_rev2,bench_indices_per_cycle_interleave4,3.559
+rge_partition_rev2,bench_head_stall_behind_cycles,116
+rge_partition_rev2,bench_head_stall_bound_cycles,833
+rge_partition_rev2,bench_head_stall_cycles,451
+rge_partition_rev2,bench_head_stall_lists_ahead,30
+rge_partition_rev2,bench_indices_per_cycle,3.58
+rge_partition_rev2,bench_indices_per_cycle_accepted,3.58
+rge_partition_rev2,bench_indices_per_cycle_interleave32,3.33
+rge_partition_rev2,bench_indices_per_cycle_interleave32_accepted,3.331
+rge_partition_rev2,bench_indices_per_cycle_interleave32_link_list_flits,24987
+rge_partition_rev2,bench_indices_per_cycle_interleave32_link_list_flits_per_core_cycle,0.833
+rge_partition_rev2,bench_indices_per_cycle_interleave32_responded,3.33
+rge_partition_rev2,bench_indices_per_cycle_interleave4,3.573
+rge_partition_rev2,bench_indices_per_cycle_interleave4_accepted,3.573
+rge_partition_rev2,bench_indices_per_cycle_interleave4_link_list_flits,26798
+rge_partition_rev2,bench_indices_per_cycle_interleave4_link_list_flits_per_core_cycle,0.893
+rge_partition_rev2,bench_indices_per_cycle_interleave4_responded,3.576
+rge_partition_rev2,bench_indices_per_cycle_link_list_flits,26831
+rge_partition_rev2,bench_indices_per_cycle_link_list_flits_per_core_cycle,0.894
+rge_partition_rev2,bench_indices_per_cycle_responded,3.581
 rge_partition_rev2,bench_normal_list_passed_lists,55
 rge_partition_rev2,bench_normal_list_wait_bound_cycles,18911
 rge_partition_rev2,bench_normal_list_wait_cycles,542
-rge_partition_rev2,bench_pressure_ships,12
+rge_partition_rev2,bench_pressure_ships,8
 rge_partition_rev2,bench_timeout_load_indices_per_cycle,1.939
 rge_partition_rev2,bench_timeout_load_window_peak,614
-rge_partition_rev2,bench_window_end_ns,8192
+rge_partition_rev2,bench_window_end_ns,30008
 rge_partition_rev2,bench_window_start_ns,2738
 rge_partition_rev2,cell_area_um2,5333.79
 rge_partition_rev2,core_area_um2,18837.7
@@ -190,7 +242,7 @@ rge_partition_rev2,excepted_endpoints,0
 rge_partition_rev2,exceptions,2
 rge_partition_rev2,hold_slack_ns,0.011788
 rge_partition_rev2,period_ns,0.909
-rge_partition_rev2,power_mw,55.7206
+rge_partition_rev2,power_mw,56.3733
 rge_partition_rev2,setup_slack_ns,0.023196
 rge_partition_rev2,synth_cells,24974
 rge_partition_rev2,timed_endpoints,35514
