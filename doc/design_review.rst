@@ -676,11 +676,12 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        ``PRESSURE`` would close partial halves in ordinary traffic and would
        not shorten the stall on a bucket. The specification derives both
        bounds and states the risk (section Window and pressure threshold).
-     - ``timeout_load``, ``urgent_order``, ``head_stall`` (its bound of
-       200 and 290 cycles is to become 833 and 875)
-     - Bench run ``pressure,head_stall`` of both top configurations
-       (``+pressure=192`` at 1.2 GHz): within the bound, with the bench
-       still holding its earlier 200 and 290 cycles. The longest stall is
+     - ``timeout_load``, ``urgent_order``, ``head_stall`` against 833
+       cycles at 1.1 GHz and 875 at 1.2 GHz
+     - r21: ``pressure,head_stall`` passes in the sign-off runs of the
+       revision-2 and 1.2 GHz configurations (``+pressure=192`` at
+       1.2 GHz). The first derivation gave 200 and 290 cycles and covered
+       only the head's own list. The longest stall is
        451 cycles at 1.1 GHz and 540 at 1.2 GHz (margins 382 and 335), each
        on one bucket with 730 and 679 requests in the window. With 30
        timeout lists ahead of the head's, the longest is 116 and 319, also
@@ -688,8 +689,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        each port's burst at its first timeout close and to send its first
        20 indices to bucket 0, the last to ship in that round, stalls for
        up to 769 cycles at 1.1 GHz and 773 at 1.2 GHz, far above what the
-       bench's uniform burst shows. The miss
-       stays pending until the bench takes the new bound.
+       bench's uniform burst shows.
    * - C33
      - Timeout lists ahead of full lists could lower the sustained rate or
        delay the head. At the target rate and ``TIMEOUT`` 2,048 a half's
@@ -803,8 +803,8 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - The bench measures in a window that starts once the window pressure and
        the link are in steady state, and reports the ceiling beside the figure.
      - ``workload`` on both 1.2 GHz configurations
-     - r20: 3.279 at 0.833 ns (accepted 3.279, responded 3.280) against the
-       3.28 ceiling; 3.580 at 0.909 ns; window 30,000 cycles
+     - r21: 3.278 at 0.833 ns (accepted 3.28, responded 3.278) against the
+       3.28 ceiling; 3.58 at 0.909 ns; window 30,000 cycles
    * - C40
      - Network time is in ns, so the round trip grows from 168 to about 210
        core cycles, with the grant wait at 96% occupancy about 40 cycles. The
@@ -813,9 +813,9 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - Software writes ``PRESSURE`` 192 for the grade. ``TIMEOUT`` stays 2,048,
        and the C32 stall on one bucket grows to about 875 cycles.
      - ``pressure``, ``timeout_load`` and ``workload`` with ``PRESSURE`` 192
-     - the revision-2 bench with ``PRESSURE`` 192 (``+pressure=192`` on every
-       1.2 GHz run): pressure, timeout_load and workload pass, 3.278 indices a
-       cycle; the sign-off runs of r20 began before it and wrote 160
+     - r21: the sign-off runs of both 1.2 GHz levels pass ``pressure``,
+       ``timeout_load`` and ``workload`` with ``+pressure=192`` (3.278 indices
+       a cycle), and ``head_stall`` reads 540 cycles against 875
    * - C41
      - At 0.833 ns the top-facing buses keep 0.256 ns inside with 0.55 ns
        outside, below the ``val_valid`` path of r10.
@@ -823,18 +823,23 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - The split is 0.48 ns outside and 0.326 ns inside, with requester ports
        at 0.42 ns outside (0.386 ns inside).
      - ``ports`` and flat timing of both 1.2 GHz levels
-     - r20: partition +20.8 ps at SS, its 50 worst paths all port inputs
-       (49 ``val_data``); flat timing +46.0 ps
+     - r21: partition +55.4 ps at SS; of its 50 worst paths 26 run from the
+       binner's open halves to the shipper's half states, and 9 are ports
+       (``val_valid`` into the entry gates from +60.7 ps); flat timing
+       +22.9 ps
    * - C42
      - The SRAM stages rest on typical-only views derated 10%, which leave
        0.566 ns after a read at 0.833 ns. The SRAM clock advance of 5% against
-       hold buffers was set at 0.909 ns.
+       hold buffers was set at 0.909 ns, and the grade's shallower clock tree
+       aims the SRAM clocks less closely.
      - moderate
      - The figures are marked as estimates, and the hold census is taken again
        on the grade's layouts against the 2,300 and 1,800 goals.
      - setup at SS, ``make hold-census`` on the grade
-     - r20: 1,450 and 982 hold cells; no SRAM path among the partition's
-       50 worst; the clock tree misses 50 ps of skew inside (51.1 ps)
+     - r21: the grade's SRAM clocks stand 3% ahead (5% took the skew inside
+       the partition to 54.1 ps); 1,085 and 1,119 hold buffers; no SRAM path
+       among the partition's 50 worst, one at the top (+71.9 ps); skew inside
+       the partition 38.2 ps at SS
    * - C43
      - The requester ready inputs (``rsp*_ready``) at the top had +43.8 ps at
        0.909 ns against a budget of 0.36 ns that does not scale, so the 76 ps
@@ -843,7 +848,9 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - The paths are restructured at the top or given SLVT cells, within the
        25% cap.
      - setup of the top's ``rsp*_ready`` paths
-     - planned: the grade's release run
+     - r21: +9.8 to +35.4 ps, the top's four worst paths. The hold repair
+       made the port buffer of ``rsp1_ready`` a delay cell (HB4xp67, 90.7 ps)
+       against the partition view's hold requirement; no SLVT was needed
    * - C44
      - SLVT used by slack raises leakage and can pass the 25% cap at either
        level.
@@ -851,7 +858,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - The share is checked at each level, and power at TT is compared with the
        1.1 GHz grade.
      - ``make check-vt-1200``, power at TT
-     - r20: 1.50% and 7.96%; partition leakage 1.067 mW (1.063 at 1.1 GHz)
+     - r21: 1.76% and 4.87%; partition leakage 1.068 mW (1.063 at 1.1 GHz)
    * - C45
      - The grade is a new layout, so the top's outline or a pin can move from
        release 1.3.
@@ -859,7 +866,7 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - The top's configuration holds ports, pins, pin order and outline against
        revision 2's layout, and the partition's its outline.
      - ``frozen`` of both 1.2 GHz levels, ``make check-grade-floorplan``
-     - r20: both pass; the top's pins are copied from revision 2's layout
+     - r21: both pass; the top's pins are copied from revision 2's layout
    * - C46
      - An RTL change made for timing can add a stage to the return path or
        change function.
@@ -867,4 +874,4 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
      - No RTL change is planned. Any change is held to the 8-cycle bound and
        proved equal to revision 2.
      - ``make partition-bench-bound-rev2``, ``equiv``
-     - r20: no RTL change
+     - r21: no RTL change

@@ -531,14 +531,18 @@ item                                  1.1 GHz grade       1.2 GHz grade
 ``PRESSURE`` written by software      160 (reset value)   192
 ``TIMEOUT`` written by software       2,048 (reset)       2,048 (reset)
 cell flavours                         LVT, RVT            LVT, RVT, SLVT
-setup / hold, both levels             r19                 +20.8 / +10.3 ps and
-                                                          +56.2 / +9.4 ps (r20)
-power at TT, bench workload           300.5 mW (r19)      322.9 mW (r20, with
-                                                          ``PRESSURE`` 160)
-static IR drop                        r19                 3.16 / 2.49% by the
-                                                          command, 1.76 / 1.61%
-                                                          whole die (r20)
+setup / hold, partition               +27.0 / +8.1 ps     +55.4 / +3.7 ps
+setup / hold, top                     +48.8 / +8.7 ps     +9.8 / +11.1 ps
+flat timing, func                     +38.4 / +8.7 ps     +22.9 / +12.3 ps
+clock insertion / skew, SS            401.5 / 43.7 ps     396.2 / 57.5 ps
+power at TT, bench workload           299.6 mW            324.3 mW
+static IR drop by the command         2.93 / 2.30%        3.18 / 2.50%
 ====================================  ==================  ==================
+
+The 1.1 GHz column gives the signed-off design (r18, rebuilt unchanged in
+r19 and r21), the 1.2 GHz column release 1.4's build (run r21). Slack is
+setup at SS and hold at FF, and power uses each grade's workload and
+``PRESSURE``.
 
 Software must write ``PRESSURE`` with 192 after every register reset, since
 the register resets to the 1.1 GHz grade's 160. The derivation is given in
@@ -547,10 +551,14 @@ and timing models differ from those of the 1.1 GHz grade, and the IR figures
 use macro powers of 2.73, 1.64 and 1.31 mW for fakeram_256x64,
 fakeram7_256x32 and fakeregfile_64x64.
 
-The 1.2 GHz figures are from the first implementation (run r20), which is
-not a release: its own checks miss the clock tree inside the partitions at
-SS, two requester output loads and one spare reach, and its views were not
-handed off from a clean-clone build.
+The outline, the pin places and order, the layers, the bump plan and the
+power grid plan are the same in both grades, as are the abstract LEFs' pins.
+The 1.2 GHz grade draws about 25 mW more at TT. Its partition's clock
+insertion at sign-off is 272.7 ps against 278.7 ps in revision 2, so the
+top's tree balances to nearly the same latency. Its timing models,
+netlists and SPEF are its own and must not be mixed with the 1.1 GHz grade's.
+Release 1.4 hands off these views from its clean-clone ``make signoff``
+(run r21).
 
 Open items
 ==========
@@ -580,12 +588,13 @@ by the sign-off runs:
 * Mutants 96, 104 and 108 at the top and 6 in the partition survive the
   bench, and ``make mutant-equivalence`` shows that they change nothing at the
   ports in functional mode (design review, rows C6, C10 and C12).
-* Six die windows that hold the partition's revision-2 patch inside the top's
-  instances were checked by no draw of the top (r19).
+* Two die windows that hold the partition's revision-2 patch inside the
+  top's instances (22,10 and 51,10) were checked by none of eleven draws of
+  the top (r21).
 * The flow repairs hold in functional mode alone, and shift-mode hold rests
   on the sign-off command's check of the final layouts.
-* In revision 2 the pressure threshold does not cover a head half queued
-  behind up to 31 timeout halves, which needs a slow requester and then a
-  burst (design review, row C32). No drawn mutant fell on a line that
+* In revision 2 a slow requester followed by a burst can hold ``req_ready``
+  low for up to 833 core cycles at 1.1 GHz and 875 at 1.2 GHz on one bucket
+  (design review, row C32; the bench reads 451 and 540 in r21). No drawn mutant fell on a line that
   revision 2 changed, and the ``timeout_load`` bound of 18,911 cycles is far
   above the 542 cycles measured (r19).

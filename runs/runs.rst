@@ -30,6 +30,8 @@ r19   rge_partition, rev2    sign-off     +23.2      0         +11.8      0     
 r19   despina_rge, rev2      sign-off     +43.8      0         +11.5      0            pass      96,816 die   r19_rev2
 r20   rge_partition, 1.2G    sign-off     +20.8      0         +10.3      0            pass      19,416 die   r20_grade1200
 r20   despina_rge, 1.2G      sign-off     +56.2      0         +9.4       0            pass      96,816 die   r20_grade1200
+r21   rge_partition, 1.2G    sign-off     +55.4      0         +3.7       0            pass      19,416 die   r21_release14
+r21   despina_rge, 1.2G      sign-off     +9.8       0         +11.1      0            pass      96,816 die   r21_release14
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
@@ -69,7 +71,11 @@ release  commit   run  content
                        (hold buffers 3,508 to 1,243 and 3,644 to 852)
 1.3      788cb94  r19  revision 2 as a metal-only patch of the kit-update ECO's
                        layouts (1 and 7 spares used, masks M1 to M4, V1 to V3)
+1.4      7aab921  r21  the 1.2 GHz grade: revision 2 laid out anew on the derived
+                       kit in release 1.3's outline and top pins, SLVT by slack
 =======  =======  ===  ==========================================================
 
-The make signoff of release 1.3 from a clean clone took 10,461 s on 8 threads
-for six configurations, and that of release 1.2 6,301 s for four.
+The make signoff of release 1.4 from a clean clone took 11,265 s for eight
+configurations with ``make -j3`` and four threads a sign-off run (its third
+start, on the layouts of the first two), that of release 1.3 10,461 s on 8
+threads for six, and that of release 1.2 6,301 s for four.
