@@ -292,3 +292,19 @@ The release bars allow no pending row, so each top fails on the two ``ir``
 rows that its sign-off run holds open. The times of the last two are from
 the logs' start and end, since their status lines were lost when their
 batch script was stopped to start the next batch early.
+
+Not run and open
+----------------
+
+* The top's ``ir`` rows stay open in all four designs, with the whole-die
+  analysis standing in.
+* The grade's ``--early`` run of the top and the floorplan comparison are
+  not in CI: the first needs the placed partition's views, the second
+  revision 2's routed layouts. CI places the grade's partition and runs its
+  ``--early`` check (``ci-grade``).
+* Coverage and mutants of the grade were judged only by its sign-off and
+  release runs, at the configurations' bars.
+* The top's thinnest path, ``rsp1_ready`` at +9.8 ps behind a delay cell,
+  was left as routed.
+* The partition's hold at FF in its sign-off run (+3.7 ps) and the flow's
+  reading (+12.3 ps) differ, and the cause was not traced.
