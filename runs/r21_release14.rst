@@ -293,6 +293,10 @@ rows that its sign-off run holds open. The times of the last two are from
 the logs' start and end, since their status lines were lost when their
 batch script was stopped to start the next batch early.
 
+One further DRC draw of each grade configuration ran in the release clone
+(``signoff run signoff/NAME.toml --only drc --seed 30 -j 2``): both pass,
+801 s for ``rge_partition_1200`` and 2,794 s for ``despina_rge_1200``.
+
 Not run and open
 ----------------
 
