@@ -70,6 +70,7 @@ module despina_rge_tb;
   int     buckets;
 
   string  test_name;
+  string  tests [$];
   real    period_ns;
   int     core_high_ps;
   int     core_low_ps;
@@ -82,6 +83,8 @@ module despina_rge_tb;
   real    core_edge_ns;
   int     expected_duplicates [4];
   bit     pressure_exact;
+  int     stall_limit;
+  longint run_limit;
 
   despina_rge dut (
     .clk_core      (clk_core),
@@ -261,6 +264,17 @@ module despina_rge_tb;
       ni_ready_cycles = count;
   end
 
+  function automatic void split_tests(string text, ref string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   function automatic int name_hash(string text);
     int hash;
     hash = 17;
@@ -330,7 +344,7 @@ module despina_rge_tb;
       end else begin
         still += 500;
       end
-      if (still >= STALL_LIMIT) begin
+      if (still >= stall_limit) begin
         for (int p = 0; p < ports; p++)
           note($sformatf("port %0d: %0d responses owed, stimulus %0d, ready %b valid %b", p, outstanding(p),
                          stimulus[p].size(), req_ready[p], rsp_valid[p]));
@@ -338,8 +352,8 @@ module despina_rge_tb;
         fail($sformatf("no progress for %0d core cycles", still));
         finish_run();
       end
-      if (core_cycle > RUN_LIMIT) begin
-        fail($sformatf("run longer than %0d core cycles", RUN_LIMIT));
+      if (core_cycle > run_limit) begin
+        fail($sformatf("run longer than %0d core cycles", run_limit));
         finish_run();
       end
       if (fail_count >= MAX_FAILS)
@@ -1692,6 +1706,8 @@ module despina_rge_tb;
     ni_ready_cycles = 0;
     core_edge_ns    = 0.0;
     pressure_exact = 1'b0;
+    stall_limit    = STALL_LIMIT;
+    run_limit      = RUN_LIMIT;
     for (int p = 0; p < ports; p++)
       expected_duplicates[p] = 0;
     $display("test %s: clk_core %0d ps, clk_ni phase %0d ps, engine %0d, seed %0d",
@@ -1702,20 +1718,23 @@ module despina_rge_tb;
     join_none
     power_up();
 
-    case (test_name)
-      "workload":     run_workload(1, "indices_per_cycle");
-      "interleave4":  run_workload(4, "indices_per_cycle_interleave4");
-      "interleave32": run_workload(32, "indices_per_cycle_interleave32");
-      "ordering":     run_ordering();
-      "timeout":      run_timeout();
-      "pressure":     run_pressure();
-      "latency":      run_latency();
-      "registers":    run_registers();
-      "reset_core":   run_reset_core();
-      "reset_ni":     run_reset_ni();
-      "reset_axi":    run_reset_axi();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a comma-separated list runs its tests one after the other, each from the rest the one before left
+    split_tests(test_name, tests);
+    foreach (tests[i])
+      case (tests[i])
+        "workload":        run_workload(1, "indices_per_cycle");
+        "interleave4":     run_workload(4, "indices_per_cycle_interleave4");
+        "interleave32":    run_workload(32, "indices_per_cycle_interleave32");
+        "ordering":        run_ordering();
+        "timeout":         run_timeout();
+        "pressure":        run_pressure();
+        "latency":         run_latency();
+        "registers":       run_registers();
+        "reset_core":      run_reset_core();
+        "reset_ni":        run_reset_ni();
+        "reset_axi":       run_reset_axi();
+        default:           fail($sformatf("unknown test %s", tests[i]));
+      endcase
     finish_run();
   end
 
