@@ -946,6 +946,163 @@ module despina_rge_tb;
     check_counters("after the timeout run");
   endtask
 
+  // lone indices of the timeout_wrap run in groups of LONE, and the core cycle at which the list of each one left
+  localparam int LONE = 8;
+
+  int          lone_port    [3 * LONE];
+  int          lone_node    [3 * LONE];
+  logic [31:0] lone_offset  [3 * LONE];
+  longint      lone_accept  [3 * LONE];
+  longint      lone_shipped [3 * LONE];
+
+  task automatic place_lone(int i, int port, int node, longint at);
+    lone_port[i]    = port;
+    lone_node[i]    = node;
+    lone_offset[i]  = random_offset();
+    lone_accept[i]  = -1;
+    lone_shipped[i] = -1;
+    send_timed(port, index_addr(node, lone_offset[i]), at);
+  endtask
+
+  // until the group from first has shipped, or the cycle last_cycle
+  task automatic watch_lone(int first, longint last_cycle);
+    int left;
+    do begin
+      left = 0;
+      for (int i = first; i < first + LONE; i++) begin
+        if (lone_accept[i] < 0)
+          lone_accept[i] = accept_cycle_of(lone_port[i], 5'(lone_node[i]), lone_offset[i]);
+        if (lone_shipped[i] < 0 && list_serial_of(lone_port[i], 5'(lone_node[i]), lone_offset[i]) != 0)
+          lone_shipped[i] = core_cycle;
+        if (lone_shipped[i] < 0)
+          left++;
+      end
+      if (left > 0 && core_cycle < last_cycle)
+        @(posedge clk_core);
+    end while (left > 0 && core_cycle < last_cycle);
+  endtask
+
+  // acceptance of the group from first, earliest or latest
+  function automatic longint lone_accepted(int first, bit latest);
+    longint cycle;
+    cycle = lone_accept[first];
+    for (int i = first; i < first + LONE; i++)
+      if (latest ? lone_accept[i] > cycle : lone_accept[i] < cycle)
+        cycle = lone_accept[i];
+    return cycle;
+  endfunction
+
+  // the group from first must ship within TIMEOUT + 40 + 50 cycles of each index, as the network's age check holds it
+  task automatic check_lone_group(int first, int timeout);
+    int missed;
+    core_cycles(int'(lone_accepted(first, 1'b0) + timeout - core_cycle) - 8);
+    watch_lone(first, lone_accepted(first, 1'b1) + timeout + TIMEOUT_SCAN + SHIP_SLACK);
+    missed = 0;
+    for (int i = first; i < first + LONE; i++)
+      if (lone_shipped[i] < 0 || lone_shipped[i] - lone_accept[i] > timeout + TIMEOUT_SCAN + SHIP_SLACK) begin
+        missed++;
+        note($sformatf("TIMEOUT %0d: the list of the lone index of port %0d to node %0d, accepted at cycle %0d, had not left %0d cycles later",
+                       timeout, lone_port[i], lone_node[i], lone_accept[i], timeout + TIMEOUT_SCAN + SHIP_SLACK));
+      end
+    if (missed > 0)
+      fail($sformatf("TIMEOUT %0d: %0d of %0d lone indices not sent within TIMEOUT + %0d + %0d cycles, though a half closes at most %0d cycles after its age reaches TIMEOUT",
+                     timeout, missed, LONE, TIMEOUT_SCAN, SHIP_SLACK, TIMEOUT_SCAN));
+  endtask
+
+  // TIMEOUT 65535 and 65534, and a half older than 65,536 cycles when TIMEOUT 0 becomes 100
+  // Three groups of eight lone indices, two a port at different buckets and arrival phases, so that no outcome rests on
+  // one phase of the scan, share one wait. TIMEOUT stays 0 while they age, and is set to each value in turn before the
+  // group that tests it comes of age and after the group before has shipped. The last group is 65,536 + gap cycles
+  // old when TIMEOUT 100 reaches the core, where a 16-bit age reads only the gap.
+  task automatic run_timeout_wrap();
+    localparam int AGE_WRAP     = 1 << 16;
+    localparam int LATE_TIMEOUT = 100;
+    int     near_top [2];
+    int     gaps [LONE];
+    longint base;
+    longint written;
+    longint write_cycles;
+    longint age;
+    int     missed;
+    string  outcome;
+
+    // the wait is idle by design
+    stall_limit = AGE_WRAP + 2000;
+    if (run_limit < core_cycle + AGE_WRAP + 8000)
+      run_limit = core_cycle + AGE_WRAP + 8000;
+
+    set_timeout(0);
+    write_cycles = core_cycle;
+    reg_write(REG_TIMEOUT, 0);
+    write_cycles = core_cycle - write_cycles;
+    near_top = '{65535, 65534};
+    gaps     = '{2, 6, 11, 16, 21, 26, 31, 35};
+    net_expect_urgent = 0;
+    base = core_cycle + 100;
+    for (int i = 0; i < LONE; i++) begin
+      place_lone(i, i % ports, (11 * i + 3) % buckets, base + 7 * i);
+      place_lone(LONE + i, i % ports, (11 * i + 19) % buckets, base + 250 + 5 * i);
+      place_lone(2 * LONE + i, i % ports, (11 * i + 11) % buckets, base + 538 - gaps[i]);
+    end
+    while (stimulus[0].size() + stimulus[1].size() + stimulus[2].size() + stimulus[3].size() > 0)
+      @(posedge clk_core);
+    core_cycles(4);
+    for (int group = 0; group < 3; group++)
+      watch_lone(LONE * group, core_cycle);
+
+    // lone indices at TIMEOUT 65535, then at 65534
+    for (int group = 0; group < 2; group++) begin
+      core_cycles(int'(lone_accepted(LONE * group, 1'b0) + near_top[group] - 300 - core_cycle));
+      set_timeout(near_top[group]);
+      net_timeout_max = near_top[group] + TIMEOUT_SCAN + SHIP_SLACK;
+      if (core_cycle + 4 > lone_accepted(LONE * group, 1'b0) + near_top[group])
+        fail($sformatf("TIMEOUT %0d written at cycle %0d, after the first index of its group came of age at %0d",
+                       near_top[group], core_cycle, lone_accepted(LONE * group, 1'b0) + near_top[group]));
+      check_lone_group(LONE * group, near_top[group]);
+    end
+
+    // TIMEOUT 0 while the last group passes 65,535 cycles, then 100
+    set_timeout(0);
+    if (core_cycle + 4 > lone_accepted(2 * LONE, 1'b0) + near_top[1])
+      fail($sformatf("TIMEOUT 0 written at cycle %0d, after the last group reached %0d cycles at %0d", core_cycle, near_top[1],
+                     lone_accepted(2 * LONE, 1'b0) + near_top[1]));
+    core_cycles(int'(base + 538 + AGE_WRAP - write_cycles - core_cycle));
+    watch_lone(2 * LONE, core_cycle);
+    reg_write(REG_TIMEOUT, LATE_TIMEOUT);
+    written = core_cycle;
+    net_timeout_min = LATE_TIMEOUT;
+    net_timeout_max = 0;
+    for (int i = 2 * LONE; i < 3 * LONE; i++) begin
+      age = written - lone_accept[i];
+      if (lone_shipped[i] >= 0)
+        fail($sformatf("the half of port %0d node %0d shipped %0d cycles after its index, before TIMEOUT %0d was written",
+                       lone_port[i], lone_node[i], lone_shipped[i] - lone_accept[i], LATE_TIMEOUT));
+      else if (age < AGE_WRAP || age >= AGE_WRAP + TIMEOUT_SCAN)
+        fail($sformatf("lone index of port %0d is %0d cycles old at the write of TIMEOUT %0d, outside %0d to %0d",
+                       lone_port[i], age, LATE_TIMEOUT, AGE_WRAP, AGE_WRAP + TIMEOUT_SCAN - 1));
+    end
+    watch_lone(2 * LONE, written + TIMEOUT_SCAN + SHIP_SLACK + 8 + LATE_TIMEOUT);
+    missed = 0;
+    for (int i = 2 * LONE; i < 3 * LONE; i++) begin
+      age = written - lone_accept[i];
+      if (lone_shipped[i] < 0 || lone_shipped[i] - written > TIMEOUT_SCAN + SHIP_SLACK + 8)
+        missed++;
+      outcome = lone_shipped[i] < 0 ? "did not ship" : $sformatf("shipped %0d cycles after it", lone_shipped[i] - written);
+      note($sformatf("TIMEOUT 0 to %0d: the half of port %0d node %0d, %0d + %0d cycles old at the write, %s",
+                     LATE_TIMEOUT, lone_port[i], lone_node[i], AGE_WRAP, age - AGE_WRAP, outcome));
+    end
+    if (missed > 0)
+      fail($sformatf("TIMEOUT 0 to %0d: %0d of %0d halves older than 65,536 cycles not sent within %0d cycles of the write, though a half already older than the new value closes within %0d cycles",
+                     LATE_TIMEOUT, missed, LONE, TIMEOUT_SCAN + SHIP_SLACK + 8, TIMEOUT_SCAN));
+
+    // halves left open by a missed close
+    net_expect_urgent = -1;
+    flush_and_drain("lone indices near the top of TIMEOUT");
+    check_counters("after the timeout wrap run");
+    set_timeout(TIMEOUT_RESET);
+    stall_limit = STALL_LIMIT;
+  endtask
+
   task automatic run_pressure();
     int          total;
     logic [31:0] data;
@@ -1727,6 +1884,7 @@ module despina_rge_tb;
         "interleave32":    run_workload(32, "indices_per_cycle_interleave32");
         "ordering":        run_ordering();
         "timeout":         run_timeout();
+        "timeout_wrap":    run_timeout_wrap();
         "pressure":        run_pressure();
         "latency":         run_latency();
         "registers":       run_registers();
