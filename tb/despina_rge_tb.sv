@@ -1403,6 +1403,54 @@ module despina_rge_tb;
     wait_drained("EVENT_CLEAR in a stream of indices");
   endtask
 
+  // address errors fill the special-slot queue behind an index whose half is still open
+  // With TIMEOUT 0 only a barrier can close that half. Each port sends an index, 6 to 10 address errors and in
+  // some rounds a barrier, one request a cycle, with rsp_ready high.
+  task automatic run_error_head();
+    localparam int ROUNDS       = 4;
+    localparam int ANSWER_LIMIT = 1000;
+    int     errors [NUM_PORTS];
+    bit     barrier [NUM_PORTS];
+    int     owed [NUM_PORTS];
+    longint started;
+    bit     stuck;
+    string  last;
+
+    set_timeout(0);
+    net_expect_urgent = -1;
+    for (int round = 0; round < ROUNDS; round++) begin
+      started = core_cycle + 4;
+      for (int p = 0; p < ports; p++) begin
+        errors[p]  = 6 + (3 * round + 2 * p + 2) % 5;
+        barrier[p] = (round + p) % 2 == 0;
+        send(p, 1'b0, index_addr($urandom_range(NUM_BUCKETS - 1, 0), random_offset()), started + 3 * p);
+        repeat (errors[p])
+          send_error(p);
+        if (barrier[p])
+          send_barrier(p);
+      end
+
+      while (!traffic_idle() && core_cycle - started < ANSWER_LIMIT)
+        @(posedge clk_core);
+      stuck = 1'b0;
+      for (int p = 0; p < ports; p++) begin
+        owed[p] = outstanding(p) + stimulus[p].size() + int'(req_valid[p]);
+        if (owed[p] > 0) begin
+          stuck = 1'b1;
+          last  = barrier[p] ? " and a barrier" : "";
+          fail($sformatf("port %0d, TIMEOUT 0: %0d of the %0d responses to an index, %0d address errors%s missing %0d cycles after the index, req_ready %b; a barrier closes every non-empty open half and an address error completes with rsp_error",
+                         p, owed[p], 1 + errors[p] + int'(barrier[p]), errors[p], last, ANSWER_LIMIT, req_ready[p]));
+        end
+      end
+      // a port that keeps req_ready low takes no barrier, so nothing can drain it
+      if (stuck)
+        return;
+      wait_drained($sformatf("address errors behind an open head, round %0d", round));
+    end
+    check_counters("after address errors behind an open head");
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] status;
     logic [31:0] data;
@@ -1888,6 +1936,7 @@ module despina_rge_tb;
         "pressure":        run_pressure();
         "latency":         run_latency();
         "registers":       run_registers();
+        "error_head":      run_error_head();
         "reset_core":      run_reset_core();
         "reset_ni":        run_reset_ni();
         "reset_axi":       run_reset_axi();
