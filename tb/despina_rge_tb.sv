@@ -555,9 +555,11 @@ module despina_rge_tb;
 
   // resets, asserted and released between clock edges
 
-  task automatic core_reset_pulse(int cycles);
-    @(posedge clk_core);
-    #(period_ns * (0.2 + 0.6 * $urandom_range(100, 0) / 100.0));
+  task automatic core_reset_pulse(int cycles, bit at_once = 1'b0);
+    if (!at_once) begin
+      @(posedge clk_core);
+      #(period_ns * (0.2 + 0.6 * $urandom_range(100, 0) / 100.0));
+    end
     rst_core_n = 1'b0;
     model_core_reset();
     counters_exact = 1'b0;
@@ -1527,6 +1529,41 @@ module despina_rge_tb;
     check_counters("after the core resets");
   endtask
 
+  // a core reset 0 to 15 cycles after the value flit of the head is taken, held 2 to 12 cycles
+  // The network returns value flit 0 of a list of four flits in the network cycle after it takes list flit 0, so the
+  // value reaches the partition while the list is still being sent.
+  task automatic run_reset_head_flit();
+    int          port;
+    int          node;
+    int unsigned echoes;
+
+    net_delay = 16;
+    for (int delay = 0; delay < 16; delay++) begin
+      note($sformatf("core resets %0d cycles after the head's value flit", delay));
+      for (int length = 2; length <= 12; length++) begin
+        port   = (delay + length) % ports;
+        node   = (5 * delay + length) % buckets;
+        echoes = u_network.echo_flits;
+        u_network.head_echo = 1'b1;
+        repeat (HALF_SIZE)
+          send_index(port, node);
+        wait (u_network.echo_flits != echoes);
+        u_network.head_echo = 1'b0;
+        repeat (delay)
+          @(posedge clk_core);
+        #(period_ns * 0.3);
+        core_reset_pulse(length, 1'b1);
+
+        // the first requests after the release
+        send_index(port, node);
+        send_index(port, (node + 7) % buckets);
+        send_barrier(port);
+        wait_drained($sformatf("core reset %0d cycles after the head's value flit, held %0d cycles", delay, length));
+      end
+    end
+    net_delay = 100;
+  endtask
+
   task automatic run_reset_ni();
     logic [31:0] status;
     logic [31:0] resets_before;
@@ -1938,6 +1975,7 @@ module despina_rge_tb;
         "registers":       run_registers();
         "error_head":      run_error_head();
         "reset_core":      run_reset_core();
+        "reset_head_flit": run_reset_head_flit();
         "reset_ni":        run_reset_ni();
         "reset_axi":       run_reset_axi();
         default:           fail($sformatf("unknown test %s", tests[i]));

@@ -54,6 +54,12 @@ module rge_network (
   int           owed_by_id [256];
   int           count_by_id [256];
 
+  // while set, value flit 0 of a list is offered in the network cycle after list flit 0 is taken
+  bit           head_echo;
+  bit           echo_due;
+  bit           offer_echo;
+  int unsigned  echo_flits;
+
   bit           lst_waiting;
   logic [127:0] held_data;
   logic [23:0]  held_hdr;
@@ -89,6 +95,10 @@ module rge_network (
     stall_left       = 0;
     reset_edges      = 0;
     powered          = 1'b0;
+    head_echo        = 1'b0;
+    echo_due         = 1'b0;
+    offer_echo       = 1'b0;
+    echo_flits       = 0;
     for (int i = 0; i < 256; i++) begin
       owed_by_id[i]  = 0;
       count_by_id[i] = 0;
@@ -128,6 +138,7 @@ module rge_network (
     in_list    = 1'b0;
     offering   = 1'b0;
     stale_rule = 1'b0;
+    echo_due   = 1'b0;
     net_owed   = 0;
     for (int i = 0; i < 256; i++)
       owed_by_id[i] = 0;
@@ -136,6 +147,7 @@ module rge_network (
   function automatic void schedule(return_list_t entry);
     int flits;
     flits = flits_of(entry.count);
+    // a flit already returned by head_echo stays offered
     for (int f = 0; f < 4; f++) begin
       entry.due[f] = ni_cycle + net_delay;
       if (net_out_of_order) begin
@@ -144,9 +156,10 @@ module rge_network (
         else
           entry.due[f] = f == 0 ? ni_cycle + 20 + $urandom_range(10, 0) : ni_cycle + net_delay + net_slow_delay + $urandom_range(30, 0);
       end
-      entry.offered[f] = f >= flits;
+      entry.offered[f] = entry.offered[f] || f >= flits;
     end
-    waiting.push_back(entry);
+    if (!(&entry.offered))
+      waiting.push_back(entry);
   endfunction
 
   function automatic void finish_list();
@@ -264,6 +277,10 @@ module rge_network (
 
     building.offsets[header.flit] = data;
     list_offsets[header.list_id][header.flit] = data;
+    if (head_echo && header.flit == 0) begin
+      building.offered[0] = 1'b1;
+      echo_due            = 1'b1;
+    end
     net_owed++;
     owed_by_id[header.list_id]++;
     progress++;
@@ -277,6 +294,9 @@ module rge_network (
     logic [31:0] offset;
     offering = 1'b0;
     progress++;
+    if (offer_echo)
+      echo_flits++;
+    offer_echo = 1'b0;
     if (offer_stale) begin
       net_stale_flits++;
       return;
@@ -442,7 +462,15 @@ module rge_network (
       end
       if (!offering) begin
         offer_stale = 1'b0;
-        chosen = net_out_of_order ? choose_out_of_order() : choose_in_batch();
+        if (echo_due) begin
+          echo_due   = 1'b0;
+          offer_echo = 1'b1;
+          offer_list = building;
+          offer_flit = 0;
+          chosen     = 1'b1;
+        end else begin
+          chosen = net_out_of_order ? choose_out_of_order() : choose_in_batch();
+        end
         if (chosen) begin
           offering = 1'b1;
           count    = int'(offer_list.count);
