@@ -24,6 +24,7 @@ module rge_binner #(
   output logic                           scan_half,
   output logic                           scan_nonempty,
   output logic [15:0]                    scan_stamp,
+  output logic [NUM_BUCKETS-1:0]         stamp_load,
   output logic [9:0]                     scan_first_seq,
   input  logic [$clog2(NUM_BUCKETS)-1:0] count_bucket,
   input  logic                           count_half,
@@ -286,6 +287,7 @@ module rge_binner #(
   assign scan_half = open_half[scan_bucket];
   assign scan_nonempty = nonempty[scan_bucket];
   assign scan_stamp = stamp[scan_bucket];
+  assign stamp_load = first_load;
   assign scan_first_seq = first_seq[scan_bucket];
   assign count_value = count[count_bucket][count_half];
   assign half_busy = busy;

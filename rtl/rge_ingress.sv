@@ -180,9 +180,14 @@ module rge_ingress #(
   logic [10:0] outstanding;
   logic [10:0] outstanding_q;
   logic [11:0] pressure_sum;
+  logic        special_wait;
 
   assign outstanding = alloc_count - head_count;
   assign pressure_sum = {1'b0, outstanding_q} + {2'b00, cfg_pressure};
+
+  // an error or barrier held by a full special-slot queue raises pressure as well, because with timeouts off
+  // nothing else may close the half of the head that those slots wait for
+  assign special_wait = head_valid & (head_kind != KIND_INDEX) & special_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,7 +205,7 @@ module rge_ingress #(
         room <= outstanding < 11'd1024;
       end
       outstanding_q <= outstanding;
-      pressure <= pressure_sum > 12'd1024;
+      pressure <= (pressure_sum > 12'd1024) | special_wait;
     end
   end
 

@@ -122,6 +122,7 @@ module rge_partition #(
   logic                           scan_half;
   logic                           scan_nonempty;
   logic [15:0]                    scan_stamp;
+  logic [NUM_BUCKETS-1:0]         stamp_load;
   logic [9:0]                     scan_first_seq;
   logic                           close_valid;
   logic [BW-1:0]                  close_bucket;
@@ -228,6 +229,7 @@ module rge_partition #(
     .scan_half     (scan_half),
     .scan_nonempty (scan_nonempty),
     .scan_stamp    (scan_stamp),
+    .stamp_load    (stamp_load),
     .scan_first_seq(scan_first_seq),
     .count_bucket  (count_bucket),
     .count_half    (count_half),
@@ -284,6 +286,7 @@ module rge_partition #(
     .scan_half     (scan_half),
     .scan_nonempty (scan_nonempty),
     .scan_stamp    (scan_stamp),
+    .stamp_load    (stamp_load),
     .scan_first_seq(scan_first_seq),
     .close_valid   (close_valid),
     .close_bucket  (close_bucket),

@@ -440,18 +440,32 @@ module rge_return #(
   a_release_mask_full: assert property (@(posedge clk) disable iff (!rst_n)
     !release_now || ((arrived_new & needed) == needed && ((received_old | flit_bit) & needed) == needed));
 
+`ifndef SYNTHESIS
+  // cycles since reset, for the checks below
+  // $past reaches back into the cycles before a reset, which disable iff does not mask
+  logic [3:0] reset_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'd15) begin
+      reset_age <= reset_age + 4'd1;
+    end
+  end
+
   // with no full tag write buffer, a flit that meets an idle return path is in the scatter stage three cycles later
   a_tag_read_on_time: assert property (@(posedge clk) disable iff (!rst_n)
-    !($past(arrive_idle, 3) === 1'b1 && $past(buffer_full, 2) == 2'b00 && !scatter_valid));
+    !(reset_age >= 4'd3 && $past(arrive_idle, 3) === 1'b1 && $past(buffer_full, 2) == 2'b00 && !scatter_valid));
 
   // a head-of-order value that meets an idle return path, an empty bank queue and an idle response
   // register must be on rsp_data by the eighth cycle after the pins
   a_head_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    !($past(arrive_idle, 8) === 1'b1 && $past(head_offer, 5) && $past(head_count, 5) == $past(head_count, 6)
+    !(reset_age >= 4'd8 && $past(arrive_idle, 8) === 1'b1 && $past(head_offer, 5) && $past(head_count, 5) == $past(head_count, 6)
       && !(rsp_valid || $past(rsp_valid, 1) || $past(rsp_valid, 2) || $past(rsp_valid, 3) || $past(rsp_valid, 4))));
 
   a_head_latency_stalled: assert property (@(posedge clk) disable iff (!rst_n)
-    !($past(arrive_idle, 8) === 1'b1 && $past(head_offer, 4) && $past(head_count, 4) == $past(head_count, 5)
+    !(reset_age >= 4'd8 && $past(arrive_idle, 8) === 1'b1 && $past(head_offer, 4) && $past(head_count, 4) == $past(head_count, 5)
       && !(rsp_valid || $past(rsp_valid, 1) || $past(rsp_valid, 2) || $past(rsp_valid, 3))));
+`endif
 
 endmodule

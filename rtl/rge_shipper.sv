@@ -35,6 +35,7 @@ module rge_shipper #(
   input  logic                           scan_half,
   input  logic                           scan_nonempty,
   input  logic [15:0]                    scan_stamp,
+  input  logic [NUM_BUCKETS-1:0]         stamp_load,
   input  logic [9:0]                     scan_first_seq,
   output logic                           close_valid,
   output logic [$clog2(NUM_BUCKETS)-1:0] close_bucket,
@@ -106,6 +107,7 @@ module rge_shipper #(
   logic          s1_half;
   logic [BW-1:0] s1_bucket;
   logic [15:0]   s1_stamp;
+  logic          s1_stale;
   logic [9:0]    s1_first_seq;
   logic          s2_sweep;
   logic          s2_open;
@@ -114,6 +116,7 @@ module rge_shipper #(
   logic          s2_head;
   logic [BW-1:0] s2_bucket;
   logic [15:0]   s2_age;
+  logic          s2_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,6 +157,52 @@ module rge_shipper #(
     s2_head <= s1_first_seq == head_seq;
   end
 
+  // stamp written again while its visit is in the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_stale <= 1'b0;
+      s2_stale <= 1'b0;
+    end else begin
+      s1_stale <= stamp_load[scan_bucket];
+      s2_stale <= s1_stale | stamp_load[s1_bucket];
+    end
+  end
+
+  // ages past the counter's range
+  // the scan visits a bucket every NUM_BUCKETS cycles, which divides 65536, so a 16-bit age would wrap at the
+  // same visit phase each time. A visit that sees bit 15 marks the half, and the first visit after that which
+  // sees it clear marks the half as older than 65535 cycles, until the binner stamps a new first entry.
+  logic [NUM_BUCKETS-1:0] age_half_way;
+  logic [NUM_BUCKETS-1:0] age_wrapped;
+  logic                   s2_tracked;
+  logic                   s2_wrap_seen;
+  logic                   s2_expired;
+
+  assign s2_tracked = s2_open & s2_nonempty & !s2_stale & !stamp_load[s2_bucket];
+  assign s2_wrap_seen = age_half_way[s2_bucket] & !s2_age[15];
+  assign s2_expired = s2_tracked & (age_wrapped[s2_bucket] | s2_wrap_seen);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_half_way <= '0;
+      age_wrapped <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        if (stamp_load[b]) begin
+          age_half_way[b] <= 1'b0;
+          age_wrapped[b] <= 1'b0;
+        end else if (s2_tracked & (s2_bucket == BW'(b))) begin
+          if (s2_age[15]) begin
+            age_half_way[b] <= 1'b1;
+          end
+          if (s2_wrap_seen) begin
+            age_wrapped[b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // close decision
   logic          pressure_busy;
   logic [HW-1:0] pressure_target;
@@ -162,7 +211,7 @@ module rge_shipper #(
   logic          decide;
   logic [1:0]    decide_reason;
 
-  assign timeout_hit = (cfg_timeout != 16'd0) & (s2_age >= cfg_timeout);
+  assign timeout_hit = (cfg_timeout != 16'd0) & (s2_expired | (s2_age >= cfg_timeout));
   assign pressure_hit = pressure & s2_head & !pressure_busy & !(close_valid & (close_reason == REASON_PRESSURE));
   assign decide = s2_open & s2_nonempty & (s2_sweep | timeout_hit | pressure_hit);
 
