@@ -254,6 +254,12 @@ $(REV2_SOURCE)/patches.txt: $(REV2_PATCHES) $(REV2_INPUTS)
 .PHONY: rev2-source rev2-bench rev2-lint
 rev2-source: $(REV2_SOURCE)/patches.txt
 
+# checksums of revision 2's RTL, rewritten only when its content changes, so that synthesis and the layouts of
+# revision 2 and the grade do not run again for a change of the benches
+$(REV2_SOURCE)/rtl.txt: $(REV2_SOURCE)/patches.txt
+	(cd $(REV2_SOURCE) && sha256sum $(RTL) $(MACRO_MODELS)) > $@.partial
+	if cmp -s $@.partial $@; then rm $@.partial; else mv $@.partial $@; fi
+
 rev2-lint: rev2-source
 	verilator --lint-only -Wall --top-module despina_rge $(addprefix $(REV2_SOURCE)/,$(RTL)) $(MACRO_MODELS) \
 	  $(sort $(wildcard tb/cells/*.sv))
