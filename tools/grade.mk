@@ -9,7 +9,7 @@ GRADE_PIN_DEF ?= $(abspath $(REV2_TOP_BUILD)/final/despina_rge.def)
 
 # $(call grade_synth_rule,LEVEL,BUILD,HARDENED BLOCKS)
 define grade_synth_rule
-$(2)/synth/$(1).v: build/rev2/src/patches.txt constraints/$(1)_1200.func.sdc tools/synth.tcl tools/grade.mk $(KIT_ECO)/derive.log
+$(2)/synth/$(1).v: build/rev2/src/rtl.txt constraints/$(1)_1200.func.sdc tools/synth.tcl tools/grade.mk $(KIT_ECO)/derive.log
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	printf '%s\n' $$(REV2_RTL_SOURCES) > $$(@D)/sources.f

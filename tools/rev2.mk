@@ -4,7 +4,7 @@ REV2_RTL_SOURCES = $(addprefix build/rev2/src/,$(RTL_SOURCES))
 
 # $(call rev2_synth_rule,LEVEL,HARDENED BLOCKS)
 define rev2_synth_rule
-$(REV2_SYNTH)/$(1)/$(1).v: build/rev2/src/patches.txt constraints/$(1).func.sdc tools/synth.tcl tools/rev2.mk
+$(REV2_SYNTH)/$(1)/$(1).v: build/rev2/src/rtl.txt constraints/$(1).func.sdc tools/synth.tcl tools/rev2.mk
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	printf '%s\n' $$(REV2_RTL_SOURCES) > $$(@D)/sources.f
