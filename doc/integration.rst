@@ -89,7 +89,10 @@ clock         frequency  period (ns)   uncertainty,    definition at the block's
 ``clk_axi`` is divided from ``clk_core`` outside the block, and the block times
 every path between the two as synchronous. The divider and the two clock
 routes to the block must therefore be balanced as for one clock, with the
-rising edges of both clocks aligned at the pins. Inside the block the tree of
+rising edges of both clocks aligned at the pins. The rising edges of
+``clk_axi`` and ``clk_core`` must meet at the block's pins within 8 ps at every
+corner, the hold uncertainty that the block's constraints apply between them.
+Inside the block the tree of
 ``clk_axi`` is delayed at its root so that its registers meet the partitions'
 registers.
 

@@ -230,7 +230,8 @@ one cycle from the edge after ``axi_arvalid`` is seen, and ``axi_rvalid`` and
 accepted only after the response of the previous one has been taken.
 ``axi_wstrb`` selects the bytes written.
 
-A read of an address that is not in the register table returns 0 with SLVERR.
+Only word-aligned addresses are in the table. A read of an address that is not
+in the register table returns 0 with SLVERR.
 A write to such an address changes nothing and is answered with SLVERR. A write
 to a read-only register changes nothing and is answered with OKAY.
 
@@ -246,8 +247,9 @@ offset                name              access    reset         function
                                                                 revision 1 and 0x5247_0002 in
                                                                 revision 2
 0x004                 TIMEOUT           RW 15:0   2,048         age in core cycles at which an open
-                                                                non-empty half closes, 0 disables
-                                                                timeouts
+                                                                non-empty half closes. 0 disables
+                                                                timeouts, and then ``PRESSURE``
+                                                                must not be 0
 0x008                 PRESSURE          RW 9:0    160           window-pressure threshold in free
                                                                 sequence slots
 0x00C                 STATUS            RO                      state of the engine, see below
@@ -260,7 +262,9 @@ offset                name              access    reset         function
 0x10C + 0x20k         Pk_BARRIERS       RO        0             barriers accepted
 0x110 + 0x20k         Pk_ERRORS         RO        0             address errors accepted
 0x114 + 0x20k         Pk_TIMEOUTS       RO        0             halves closed by timeout
-0x118 + 0x20k         Pk_PRESSURE       RO        0             halves closed by window pressure
+0x118 + 0x20k         Pk_PRESSURE       RO        0             halves closed by window pressure,
+                                                                including those closed for a full
+                                                                special-slot queue
 0x11C + 0x20k         Pk_DUPLICATES     RO        0             value flits dropped as duplicates
 0x180                 LISTS_SENT        RO        0             lists written to the outbound FIFO
 0x184                 VALUES_STEERED    RO        0             value flits steered to a partition
@@ -279,7 +283,8 @@ STATUS      meaning
             out of reset and both FIFOs flushed
 1           replay in progress, from the network reset until the replay
             pulse
-2           value flits still owed by the network after a core reset
+2           set after a core reset until the network port has finished
+            a cut list and the flush handshake and no value flit is owed
 3           revision 1: reads 0. Revision 2: error summary, set when
             ``Pk_ERRORS`` of any partition or ``STALE_DROPS`` counts, and
             cleared with them

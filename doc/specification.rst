@@ -110,8 +110,9 @@ timeout            the first entry of a non-empty open half is ``TIMEOUT``
 barrier            a barrier closes all non-empty open halves of the
                    partition
 window pressure    the free slots of the window are fewer than ``PRESSURE``,
-                   and the open half whose first entry is the head of the
-                   order is closed
+                   or an address error or barrier at the head of the port
+                   waits on a full special-slot queue, and the open half
+                   whose first entry is the head of the order is closed
 replay             after a network reset, the outstanding halves that had
                    been sent are queued again
 =================  ==========================================================
@@ -204,7 +205,10 @@ set, when its value is at the front of its bank's write queue, or when it is
 the next entry of the special-slot queue. That queue records address errors
 and barriers at acceptance, as (sequence, kind) in order, in eight entries.
 Because its full signal reaches ingress a cycle late, ingress stops taking
-errors and barriers once six entries are in use.
+errors and barriers once six entries are in use. The entries complete in
+sequence order, so they can all wait for the head's value. An error or barrier
+held at the port by a full queue therefore raises window pressure, which
+closes the head's half when nothing else would, for instance with timeouts off.
 
 For a value slot the drain reads the head's bank, presents the value on the
 response port and clears the bit. The drain has priority over writes at the
@@ -355,8 +359,11 @@ Timeouts
 
 ``TIMEOUT`` (reset value 2,048 core cycles) bounds the time an index waits in
 an open half on light traffic. The age of a half is measured from its first
-entry with a 16-bit cycle counter. A half closes at most 40 cycles after its
-age reaches ``TIMEOUT``. The scan visits each bucket once in 32 cycles and the
+entry with a 16-bit cycle counter. Two bits per bucket keep the age from
+wrapping. The scan sets the first when it sees bit 15 of the age and the second
+at its next visit with bit 15 clear, and from then on the half counts as older
+than any ``TIMEOUT``. A new first entry clears both. A half closes at most 40
+cycles after its age reaches ``TIMEOUT``. The scan visits each bucket once in 32 cycles and the
 close takes three more, so the design needs at most 35. A value of 0 disables
 timeouts. Under uniform traffic at the target rate a half fills in 640 cycles
 (standard deviation about 160), so halves fill long before 2,048 cycles and
@@ -609,15 +616,16 @@ port                      during the core reset and after it
                           then low until the owed count is zero
 ``ni_val_ready``          high, so that value flits still owed are taken and
                           dropped
-AXI4-Lite                 transfers continue, and the counters read 0, as
-                          does STATUS bit 3 in revision 2
+AXI4-Lite                 transfers continue, and the counters and STATUS
+                          read 0
 ========================  ====================================================
 
 On the flush request the network port first completes a list it has started
 on ``ni_lst_*`` with padding flits, and then takes part in the handshake. It
 keeps an owed count (list flits sent minus value flits taken), drops all
 value flits while the count is non-zero, and sends no new list before the count
-is zero. STATUS bit 2 is set during this time.
+is zero. STATUS bit 2 shows this state (*Despina-RGE Interface*, section
+Registers).
 
 Requests in flight are lost. All accepted requests without a response are
 discarded, and the requester must treat the reset as the end of its traffic.
