@@ -1406,42 +1406,53 @@ module despina_rge_tb;
   endtask
 
   // address errors fill the special-slot queue behind an index whose half is still open
-  // With TIMEOUT 0 only a barrier can close that half. Each port sends an index, 6 to 10 address errors and in
-  // some rounds a barrier, one request a cycle, with rsp_ready high.
+  // With TIMEOUT 0 only a barrier or window pressure can close that half. Each port sends an index and 6 to 10 address
+  // errors, one request a cycle with rsp_ready high, then a barrier at once, a barrier 100 cycles later, or after 8 or
+  // more errors nothing, so that either a barrier is taken or an error or barrier is held at the port by the full queue.
   task automatic run_error_head();
     localparam int ROUNDS       = 4;
+    localparam int LATE_BARRIER = 100;
     localparam int ANSWER_LIMIT = 1000;
+    int     error_counts [ROUNDS * NUM_PORTS];
+    int     barrier_modes [ROUNDS * NUM_PORTS];
+    string  mode_names [3];
     int     errors [NUM_PORTS];
-    bit     barrier [NUM_PORTS];
+    int     mode [NUM_PORTS];
     int     owed [NUM_PORTS];
     longint started;
+    longint slowest;
     bit     stuck;
-    string  last;
 
+    error_counts  = '{8, 9, 6, 10, 6, 7, 10, 7, 9, 8, 6, 10, 7, 10, 9, 8};
+    barrier_modes = '{1, 0, 2, 1, 1, 2, 0, 1, 1, 0, 2, 0, 2, 1, 0, 1};
+    mode_names    = '{"", " and a barrier", " and a later barrier"};
     set_timeout(0);
     net_expect_urgent = -1;
+    slowest = 0;
     for (int round = 0; round < ROUNDS; round++) begin
       started = core_cycle + 4;
       for (int p = 0; p < ports; p++) begin
-        errors[p]  = 6 + (3 * round + 2 * p + 2) % 5;
-        barrier[p] = (round + p) % 2 == 0;
+        errors[p] = error_counts[NUM_PORTS * round + p];
+        mode[p]   = barrier_modes[NUM_PORTS * round + p];
         send(p, 1'b0, index_addr($urandom_range(NUM_BUCKETS - 1, 0), random_offset()), started + 3 * p);
         repeat (errors[p])
           send_error(p);
-        if (barrier[p])
-          send_barrier(p);
+        if (mode[p] != 0)
+          send(p, 1'b1, {$urandom(), $urandom()}, mode[p] == 2 ? started + 3 * p + errors[p] + LATE_BARRIER : 0);
       end
 
       while (!traffic_idle() && core_cycle - started < ANSWER_LIMIT)
         @(posedge clk_core);
+      if (core_cycle - started > slowest)
+        slowest = core_cycle - started;
       stuck = 1'b0;
       for (int p = 0; p < ports; p++) begin
         owed[p] = outstanding(p) + stimulus[p].size() + int'(req_valid[p]);
         if (owed[p] > 0) begin
           stuck = 1'b1;
-          last  = barrier[p] ? " and a barrier" : "";
-          fail($sformatf("port %0d, TIMEOUT 0: %0d of the %0d responses to an index, %0d address errors%s missing %0d cycles after the index, req_ready %b; a barrier closes every non-empty open half and an address error completes with rsp_error",
-                         p, owed[p], 1 + errors[p] + int'(barrier[p]), errors[p], last, ANSWER_LIMIT, req_ready[p]));
+          fail($sformatf("port %0d, TIMEOUT 0: %0d of the %0d responses to an index, %0d address errors%s missing %0d cycles after the index, req_ready %b; a barrier closes every non-empty open half, an error or barrier held by a full special-slot queue raises window pressure, and an address error completes with rsp_error",
+                         p, owed[p], 1 + errors[p] + int'(mode[p] != 0), errors[p], mode_names[mode[p]], ANSWER_LIMIT,
+                         req_ready[p]));
         end
       end
       // a port that keeps req_ready low takes no barrier, so nothing can drain it
@@ -1449,6 +1460,8 @@ module despina_rge_tb;
         return;
       wait_drained($sformatf("address errors behind an open head, round %0d", round));
     end
+    note($sformatf("the last response of a round came at most %0d cycles after its first index, limit %0d", slowest,
+                   ANSWER_LIMIT));
     check_counters("after address errors behind an open head");
     set_timeout(TIMEOUT_RESET);
   endtask
