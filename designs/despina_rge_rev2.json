@@ -75,11 +75,11 @@
    "+test=interleave4",
    "+test=interleave32",
    "+test=ordering",
-   "+test=timeout",
+   "+test=timeout,timeout_wrap",
    "+test=pressure,head_stall",
    "+test=latency",
-   "+test=registers,stale_clear",
-   "+test=reset_core,reset_error",
+   "+test=registers,stale_clear,error_head",
+   "+test=reset_core,reset_error,reset_head_flit",
    "+test=reset_ni",
    "+test=reset_axi",
    "+test=error_summary,urgent_order,timeout_load"

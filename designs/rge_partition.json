@@ -53,11 +53,11 @@
    "+test=interleave4",
    "+test=interleave32",
    "+test=ordering",
-   "+test=timeout",
+   "+test=timeout,timeout_wrap",
    "+test=pressure",
    "+test=latency",
-   "+test=registers",
-   "+test=reset_core",
+   "+test=registers,error_head",
+   "+test=reset_core,reset_head_flit",
    "+test=reset_ni",
    "+test=reset_axi"
   ],

@@ -53,11 +53,11 @@
    "+test=interleave4 +pressure=192",
    "+test=interleave32 +pressure=192",
    "+test=ordering +pressure=192",
-   "+test=timeout +pressure=192",
+   "+test=timeout,timeout_wrap +pressure=192",
    "+test=pressure,head_stall +pressure=192",
    "+test=latency +pressure=192",
-   "+test=registers,stale_clear +pressure=192",
-   "+test=reset_core,reset_error +pressure=192",
+   "+test=registers,stale_clear,error_head +pressure=192",
+   "+test=reset_core,reset_error,reset_head_flit +pressure=192",
    "+test=reset_ni +pressure=192",
    "+test=reset_axi +pressure=192",
    "+test=error_summary,urgent_order,timeout_load +pressure=192"
