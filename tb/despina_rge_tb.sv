@@ -1550,7 +1550,8 @@ module despina_rge_tb;
     int          node;
     int unsigned echoes;
 
-    net_delay = 16;
+    net_delay         = 16;
+    net_expect_urgent = 1;
     for (int delay = 0; delay < 16; delay++) begin
       note($sformatf("core resets %0d cycles after the head's value flit", delay));
       for (int length = 2; length <= 12; length++) begin
