@@ -948,30 +948,32 @@ module despina_rge_tb;
     check_counters("after the timeout run");
   endtask
 
-  // lone indices of the timeout_wrap run in groups of LONE, and the core cycle at which the list of each one left
-  localparam int LONE = 8;
+  // lone indices of the timeout_wrap run, and the core cycle at which the list of each one left
+  localparam int LONE_MOST = 128;
 
-  int          lone_port    [3 * LONE];
-  int          lone_node    [3 * LONE];
-  logic [31:0] lone_offset  [3 * LONE];
-  longint      lone_accept  [3 * LONE];
-  longint      lone_shipped [3 * LONE];
+  int          lone_port    [LONE_MOST];
+  int          lone_node    [LONE_MOST];
+  logic [31:0] lone_offset  [LONE_MOST];
+  longint      lone_accept  [LONE_MOST];
+  longint      lone_shipped [LONE_MOST];
+  int          lone_count;
 
-  task automatic place_lone(int i, int port, int node, longint at);
-    lone_port[i]    = port;
-    lone_node[i]    = node;
-    lone_offset[i]  = random_offset();
-    lone_accept[i]  = -1;
-    lone_shipped[i] = -1;
-    send_timed(port, index_addr(node, lone_offset[i]), at);
+  task automatic place_lone(int port, int node, longint at);
+    lone_port[lone_count]    = port;
+    lone_node[lone_count]    = node;
+    lone_offset[lone_count]  = random_offset();
+    lone_accept[lone_count]  = -1;
+    lone_shipped[lone_count] = -1;
+    send_timed(port, index_addr(node, lone_offset[lone_count]), at);
+    lone_count++;
   endtask
 
-  // until the group from first has shipped, or the cycle last_cycle
-  task automatic watch_lone(int first, longint last_cycle);
+  // until the group of count indices from first has shipped, or the cycle last_cycle
+  task automatic watch_lone(int first, int count, longint last_cycle);
     int left;
     do begin
       left = 0;
-      for (int i = first; i < first + LONE; i++) begin
+      for (int i = first; i < first + count; i++) begin
         if (lone_accept[i] < 0)
           lone_accept[i] = accept_cycle_of(lone_port[i], 5'(lone_node[i]), lone_offset[i]);
         if (lone_shipped[i] < 0 && list_serial_of(lone_port[i], 5'(lone_node[i]), lone_offset[i]) != 0)
@@ -984,23 +986,23 @@ module despina_rge_tb;
     end while (left > 0 && core_cycle < last_cycle);
   endtask
 
-  // acceptance of the group from first, earliest or latest
-  function automatic longint lone_accepted(int first, bit latest);
+  // acceptance of a group, earliest or latest
+  function automatic longint lone_accepted(int first, int count, bit latest);
     longint cycle;
     cycle = lone_accept[first];
-    for (int i = first; i < first + LONE; i++)
+    for (int i = first; i < first + count; i++)
       if (latest ? lone_accept[i] > cycle : lone_accept[i] < cycle)
         cycle = lone_accept[i];
     return cycle;
   endfunction
 
-  // the group from first must ship within TIMEOUT + 40 + 50 cycles of each index, as the network's age check holds it
-  task automatic check_lone_group(int first, int timeout);
+  // a group must ship within TIMEOUT + 40 + 50 cycles of each index, as the network's age check holds it
+  task automatic check_lone_group(int first, int count, int timeout);
     int missed;
-    core_cycles(int'(lone_accepted(first, 1'b0) + timeout - core_cycle) - 8);
-    watch_lone(first, lone_accepted(first, 1'b1) + timeout + TIMEOUT_SCAN + SHIP_SLACK);
+    core_cycles(int'(lone_accepted(first, count, 1'b0) + timeout - core_cycle) - 8);
+    watch_lone(first, count, lone_accepted(first, count, 1'b1) + timeout + TIMEOUT_SCAN + SHIP_SLACK);
     missed = 0;
-    for (int i = first; i < first + LONE; i++)
+    for (int i = first; i < first + count; i++)
       if (lone_shipped[i] < 0 || lone_shipped[i] - lone_accept[i] > timeout + TIMEOUT_SCAN + SHIP_SLACK) begin
         missed++;
         note($sformatf("TIMEOUT %0d: the list of the lone index of port %0d to node %0d, accepted at cycle %0d, had not left %0d cycles later",
@@ -1008,30 +1010,91 @@ module despina_rge_tb;
       end
     if (missed > 0)
       fail($sformatf("TIMEOUT %0d: %0d of %0d lone indices not sent within TIMEOUT + %0d + %0d cycles, though a half closes at most %0d cycles after its age reaches TIMEOUT",
-                     timeout, missed, LONE, TIMEOUT_SCAN, SHIP_SLACK, TIMEOUT_SCAN));
+                     timeout, missed, count, TIMEOUT_SCAN, SHIP_SLACK, TIMEOUT_SCAN));
   endtask
 
-  // TIMEOUT 65535 and 65534, and a half older than 65,536 cycles when TIMEOUT 0 becomes 100
-  // Three groups of eight lone indices, two a port at different buckets and arrival phases, so that no outcome rests on
-  // one phase of the scan, share one wait. TIMEOUT stays 0 while they age, and is set to each value in turn before the
-  // group that tests it comes of age and after the group before has shipped. The last group is 65,536 + gap cycles
-  // old when TIMEOUT 100 reaches the core, where a 16-bit age reads only the gap.
-  task automatic run_timeout_wrap();
-    localparam int AGE_WRAP     = 1 << 16;
-    localparam int LATE_TIMEOUT = 100;
-    int     near_top [2];
-    int     gaps [LONE];
-    longint base;
+  // a group is oldest + gap cycles old when TIMEOUT 0 becomes timeout at the cycle write_at, and must ship within
+  // 40 + 50 + 8 cycles of the write, as in the timeout run, and before last_cycle
+  // Where several halves of one partition close at once, each list of the partition that leaves before one adds
+  // LIST_CYCLES: the top grants a partition again no sooner than three cycles after the last flit of its list, and the
+  // link takes one flit a network cycle for all four partitions.
+  localparam int LIST_CYCLES = 5;
+
+  task automatic check_old_group(int first, int count, int timeout, longint oldest, longint write_at, longint last_cycle);
     longint written;
-    longint write_cycles;
     longint age;
     int     missed;
+    int     ahead;
+    int     late_most;
     string  outcome;
+    core_cycles(int'(write_at - core_cycle));
+    watch_lone(first, count, core_cycle);
+    reg_write(REG_TIMEOUT, timeout);
+    written = core_cycle;
+    net_timeout_min = timeout;
+    net_timeout_max = 0;
+    for (int i = first; i < first + count; i++) begin
+      age = written - lone_accept[i];
+      if (lone_shipped[i] >= 0)
+        fail($sformatf("the half of port %0d node %0d shipped %0d cycles after its index, before TIMEOUT %0d was written",
+                       lone_port[i], lone_node[i], lone_shipped[i] - lone_accept[i], timeout));
+      else if (age < oldest || age >= oldest + TIMEOUT_SCAN)
+        fail($sformatf("lone index of port %0d is %0d cycles old at the write of TIMEOUT %0d, outside %0d to %0d",
+                       lone_port[i], age, timeout, oldest, oldest + TIMEOUT_SCAN - 1));
+    end
+    watch_lone(first, count, last_cycle);
+    missed    = 0;
+    late_most = -1000;
+    for (int i = first; i < first + count; i++) begin
+      age   = written - lone_accept[i];
+      ahead = 0;
+      for (int j = first; j < first + count; j++)
+        if (lone_port[j] == lone_port[i] && lone_shipped[j] >= 0 && lone_shipped[j] < lone_shipped[i])
+          ahead++;
+      if (lone_shipped[i] < 0 || lone_shipped[i] - written > TIMEOUT_SCAN + SHIP_SLACK + 8 + LIST_CYCLES * ahead)
+        missed++;
+      if (lone_shipped[i] >= 0 && lone_shipped[i] - written - LIST_CYCLES * ahead > late_most)
+        late_most = int'(lone_shipped[i] - written) - LIST_CYCLES * ahead;
+      if (count <= ports * 2 || lone_shipped[i] < 0) begin
+        outcome = lone_shipped[i] < 0 ? "did not ship" : $sformatf("shipped %0d cycles after it", lone_shipped[i] - written);
+        note($sformatf("TIMEOUT 0 to %0d: the half of port %0d node %0d, %0d + %0d cycles old at the write, %s",
+                       timeout, lone_port[i], lone_node[i], oldest, age - oldest, outcome));
+      end
+    end
+    note($sformatf("TIMEOUT 0 to %0d: %0d halves older than %0d cycles, the latest, less %0d cycles for each list of its partition ahead of it, shipped %0d cycles after the write",
+                   timeout, count, oldest, LIST_CYCLES, late_most));
+    if (missed > 0)
+      fail($sformatf("TIMEOUT 0 to %0d: %0d of %0d halves older than %0d cycles not sent within %0d cycles of the write and %0d for each list of the partition ahead, though a half already older than the new value closes within %0d cycles",
+                     timeout, missed, count, oldest, TIMEOUT_SCAN + SHIP_SLACK + 8, LIST_CYCLES, TIMEOUT_SCAN));
+  endtask
+
+  // TIMEOUT 65535 and 65534, and halves older than 98,304 and 65,536 cycles when TIMEOUT 0 becomes 65535 and 100
+  // Four groups of lone indices share one wait. The first two and the last hold two a port at different buckets and
+  // arrival phases, so that no outcome rests on one phase of the scan, and the third every other bucket of each port.
+  // TIMEOUT stays 0 while they age, and is set to each value in turn before the group that tests it comes of age and
+  // after the group before has shipped. Where a 16-bit age reads only the gap, the third group is 98,304 + gap cycles
+  // old when TIMEOUT 65535 reaches the core, the fourth 65,536 + gap when TIMEOUT 100 does.
+  task automatic run_timeout_wrap();
+    localparam int LONE          = 8;
+    localparam int AGE_WRAP      = 1 << 16;
+    localparam int AGE_WRAP_HALF = 3 << 15;
+    localparam int LATE_TIMEOUT  = 100;
+    localparam int FOURTH_DELAY  = 33300;
+    int     near_top [2];
+    int     gaps [LONE];
+    int     first [5];
+    bit     taken [NUM_PORTS][NUM_BUCKETS];
+    int     slot;
+    int     node;
+    longint base;
+    longint third;
+    longint fourth;
+    longint write_cycles;
 
     // the wait is idle by design
     stall_limit = AGE_WRAP + 2000;
-    if (run_limit < core_cycle + AGE_WRAP + 8000)
-      run_limit = core_cycle + AGE_WRAP + 8000;
+    if (run_limit < core_cycle + AGE_WRAP_HALF + 8000)
+      run_limit = core_cycle + AGE_WRAP_HALF + 8000;
 
     set_timeout(0);
     write_cycles = core_cycle;
@@ -1040,62 +1103,70 @@ module despina_rge_tb;
     near_top = '{65535, 65534};
     gaps     = '{2, 6, 11, 16, 21, 26, 31, 35};
     net_expect_urgent = 0;
-    base = core_cycle + 100;
-    for (int i = 0; i < LONE; i++) begin
-      place_lone(i, i % ports, (11 * i + 3) % buckets, base + 7 * i);
-      place_lone(LONE + i, i % ports, (11 * i + 19) % buckets, base + 250 + 5 * i);
-      place_lone(2 * LONE + i, i % ports, (11 * i + 11) % buckets, base + 538 - gaps[i]);
+    base   = core_cycle + 100;
+    third  = base + 538;
+    fourth = third + FOURTH_DELAY;
+    for (int p = 0; p < ports; p++)
+      for (int b = 0; b < buckets; b++)
+        taken[p][b] = 1'b0;
+    lone_count = 0;
+    first[0] = lone_count;
+    for (int i = 0; i < LONE; i++)
+      place_lone(i % ports, (11 * i + 3) % buckets, base + 7 * i);
+    first[1] = lone_count;
+    for (int i = 0; i < LONE; i++)
+      place_lone(i % ports, (11 * i + 19) % buckets, base + 250 + 5 * i);
+    for (int i = 0; i < LONE; i++)
+      taken[i % ports][(11 * i + 27) % buckets] = 1'b1;
+    for (int i = first[0]; i < lone_count; i++)
+      taken[lone_port[i]][lone_node[i]] = 1'b1;
+    first[2] = lone_count;
+    for (int p = 0; p < ports; p++) begin
+      slot = 0;
+      for (int k = 0; k < buckets; k++) begin
+        node = (7 * k + 5 * p) % buckets;
+        if (!taken[p][node]) begin
+          place_lone(p, node, third - 30 + slot);
+          slot++;
+        end
+      end
     end
-    while (stimulus[0].size() + stimulus[1].size() + stimulus[2].size() + stimulus[3].size() > 0)
-      @(posedge clk_core);
-    core_cycles(4);
+    first[3] = lone_count;
+    for (int i = 0; i < LONE; i++)
+      place_lone(i % ports, (11 * i + 27) % buckets, fourth - gaps[LONE - 1 - i]);
+    first[4] = lone_count;
+    core_cycles(int'(third - core_cycle) + 8);
     for (int group = 0; group < 3; group++)
-      watch_lone(LONE * group, core_cycle);
+      watch_lone(first[group], first[group + 1] - first[group], core_cycle);
 
     // lone indices at TIMEOUT 65535, then at 65534
     for (int group = 0; group < 2; group++) begin
-      core_cycles(int'(lone_accepted(LONE * group, 1'b0) + near_top[group] - 300 - core_cycle));
+      core_cycles(int'(lone_accepted(first[group], LONE, 1'b0) + near_top[group] - 300 - core_cycle));
       set_timeout(near_top[group]);
       net_timeout_max = near_top[group] + TIMEOUT_SCAN + SHIP_SLACK;
-      if (core_cycle + 4 > lone_accepted(LONE * group, 1'b0) + near_top[group])
+      if (core_cycle + 4 > lone_accepted(first[group], LONE, 1'b0) + near_top[group])
         fail($sformatf("TIMEOUT %0d written at cycle %0d, after the first index of its group came of age at %0d",
-                       near_top[group], core_cycle, lone_accepted(LONE * group, 1'b0) + near_top[group]));
-      check_lone_group(LONE * group, near_top[group]);
+                       near_top[group], core_cycle, lone_accepted(first[group], LONE, 1'b0) + near_top[group]));
+      check_lone_group(first[group], LONE, near_top[group]);
     end
 
-    // TIMEOUT 0 while the last group passes 65,535 cycles, then 100
-    set_timeout(0);
-    if (core_cycle + 4 > lone_accepted(2 * LONE, 1'b0) + near_top[1])
-      fail($sformatf("TIMEOUT 0 written at cycle %0d, after the last group reached %0d cycles at %0d", core_cycle, near_top[1],
-                     lone_accepted(2 * LONE, 1'b0) + near_top[1]));
-    core_cycles(int'(base + 538 + AGE_WRAP - write_cycles - core_cycle));
-    watch_lone(2 * LONE, core_cycle);
-    reg_write(REG_TIMEOUT, LATE_TIMEOUT);
-    written = core_cycle;
-    net_timeout_min = LATE_TIMEOUT;
-    net_timeout_max = 0;
-    for (int i = 2 * LONE; i < 3 * LONE; i++) begin
-      age = written - lone_accept[i];
-      if (lone_shipped[i] >= 0)
-        fail($sformatf("the half of port %0d node %0d shipped %0d cycles after its index, before TIMEOUT %0d was written",
-                       lone_port[i], lone_node[i], lone_shipped[i] - lone_accept[i], LATE_TIMEOUT));
-      else if (age < AGE_WRAP || age >= AGE_WRAP + TIMEOUT_SCAN)
-        fail($sformatf("lone index of port %0d is %0d cycles old at the write of TIMEOUT %0d, outside %0d to %0d",
-                       lone_port[i], age, LATE_TIMEOUT, AGE_WRAP, AGE_WRAP + TIMEOUT_SCAN - 1));
+    // halves older than the age count, with TIMEOUT 0 while they pass 65,535 cycles
+    watch_lone(first[3], LONE, core_cycle);
+    for (int group = 2; group < 4; group++) begin
+      set_timeout(0);
+      watch_lone(first[group], first[group + 1] - first[group], core_cycle);
+      if (core_cycle + 4 > lone_accepted(first[group], first[group + 1] - first[group], 1'b0) + near_top[3 - group])
+        fail($sformatf("TIMEOUT 0 written at cycle %0d, after the first index of the next group reached %0d cycles at %0d",
+                       core_cycle, near_top[3 - group],
+                       lone_accepted(first[group], first[group + 1] - first[group], 1'b0) + near_top[3 - group]));
+      // the third group is watched until TIMEOUT 0 must be written again, before the fourth reaches 65535 cycles
+      if (group == 2)
+        check_old_group(first[2], first[3] - first[2], near_top[0], AGE_WRAP_HALF, third + AGE_WRAP_HALF - write_cycles,
+                        lone_accepted(first[3], LONE, 1'b0) + near_top[0] - 60);
+      else
+        check_old_group(first[3], LONE, LATE_TIMEOUT, AGE_WRAP, fourth + AGE_WRAP - write_cycles,
+                        fourth + AGE_WRAP + TIMEOUT_SCAN + SHIP_SLACK + 8 + LIST_CYCLES * LONE + 100);
     end
-    watch_lone(2 * LONE, written + TIMEOUT_SCAN + SHIP_SLACK + 8 + LATE_TIMEOUT);
-    missed = 0;
-    for (int i = 2 * LONE; i < 3 * LONE; i++) begin
-      age = written - lone_accept[i];
-      if (lone_shipped[i] < 0 || lone_shipped[i] - written > TIMEOUT_SCAN + SHIP_SLACK + 8)
-        missed++;
-      outcome = lone_shipped[i] < 0 ? "did not ship" : $sformatf("shipped %0d cycles after it", lone_shipped[i] - written);
-      note($sformatf("TIMEOUT 0 to %0d: the half of port %0d node %0d, %0d + %0d cycles old at the write, %s",
-                     LATE_TIMEOUT, lone_port[i], lone_node[i], AGE_WRAP, age - AGE_WRAP, outcome));
-    end
-    if (missed > 0)
-      fail($sformatf("TIMEOUT 0 to %0d: %0d of %0d halves older than 65,536 cycles not sent within %0d cycles of the write, though a half already older than the new value closes within %0d cycles",
-                     LATE_TIMEOUT, missed, LONE, TIMEOUT_SCAN + SHIP_SLACK + 8, TIMEOUT_SCAN));
 
     // halves left open by a missed close
     net_expect_urgent = -1;
@@ -1412,6 +1483,7 @@ module despina_rge_tb;
   task automatic run_error_head();
     localparam int ROUNDS       = 4;
     localparam int LATE_BARRIER = 100;
+    // a close within one scan or sweep, a round trip of about 170 cycles and a later barrier, with room to spare
     localparam int ANSWER_LIMIT = 1000;
     int     error_counts [ROUNDS * NUM_PORTS];
     int     barrier_modes [ROUNDS * NUM_PORTS];
