@@ -1080,10 +1080,12 @@ module despina_rge_tb;
     localparam int AGE_WRAP_HALF = 3 << 15;
     localparam int LATE_TIMEOUT  = 100;
     localparam int FOURTH_DELAY  = 33300;
+    localparam int SWEEP_TIMEOUT = 200;
     int     near_top [2];
     int     gaps [LONE];
     int     first [5];
     bit     taken [NUM_PORTS][NUM_BUCKETS];
+    bit     recent [NUM_PORTS][NUM_BUCKETS];
     int     slot;
     int     node;
     longint base;
@@ -1107,8 +1109,10 @@ module despina_rge_tb;
     third  = base + 538;
     fourth = third + FOURTH_DELAY;
     for (int p = 0; p < ports; p++)
-      for (int b = 0; b < buckets; b++)
-        taken[p][b] = 1'b0;
+      for (int b = 0; b < buckets; b++) begin
+        taken[p][b]  = 1'b0;
+        recent[p][b] = 1'b0;
+      end
     lone_count = 0;
     first[0] = lone_count;
     for (int i = 0; i < LONE; i++)
@@ -1116,8 +1120,10 @@ module despina_rge_tb;
     first[1] = lone_count;
     for (int i = 0; i < LONE; i++)
       place_lone(i % ports, (11 * i + 19) % buckets, base + 250 + 5 * i);
-    for (int i = 0; i < LONE; i++)
-      taken[i % ports][(11 * i + 27) % buckets] = 1'b1;
+    for (int i = 0; i < LONE; i++) begin
+      taken[i % ports][(11 * i + 27) % buckets]  = 1'b1;
+      recent[i % ports][(11 * i + 27) % buckets] = 1'b1;
+    end
     for (int i = first[0]; i < lone_count; i++)
       taken[lone_port[i]][lone_node[i]] = 1'b1;
     first[2] = lone_count;
@@ -1171,6 +1177,19 @@ module despina_rge_tb;
     // halves left open by a missed close
     net_expect_urgent = -1;
     flush_and_drain("lone indices near the top of TIMEOUT");
+
+    // new first entries in buckets last stamped 32,768 to 65,535 cycles before, one at each phase of the scan
+    // A new first entry clears both age bits, so each half closes by timeout no sooner than TIMEOUT, whatever the scan
+    // was reading when its stamp was written. The fourth group's buckets were stamped too late to take part.
+    set_timeout(SWEEP_TIMEOUT);
+    net_expect_urgent = 0;
+    base = core_cycle + 20;
+    for (int p = 0; p < ports; p++)
+      for (int b = 0; b < buckets; b++)
+        if (!recent[p][b])
+          send_timed(p, index_addr(b, random_offset()), base + 2 * b);
+    core_cycles(2 * buckets + SWEEP_TIMEOUT + TIMEOUT_SCAN + 40);
+    wait_drained("new first entries in buckets with old stamps");
     check_counters("after the timeout wrap run");
     set_timeout(TIMEOUT_RESET);
     stall_limit = STALL_LIMIT;
