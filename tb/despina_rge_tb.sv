@@ -1504,12 +1504,14 @@ module despina_rge_tb;
     localparam int LATE_BARRIER = 100;
     // a close within one scan or sweep, a round trip of about 170 cycles and a later barrier, with room to spare
     localparam int ANSWER_LIMIT = 1000;
+    localparam int QUIET_CYCLES = 400;
     int     error_counts [ROUNDS * NUM_PORTS];
     int     barrier_modes [ROUNDS * NUM_PORTS];
     string  mode_names [3];
     int     errors [NUM_PORTS];
     int     mode [NUM_PORTS];
     int     owed [NUM_PORTS];
+    int     lists_before [NUM_PORTS];
     longint started;
     longint slowest;
     bit     stuck;
@@ -1553,6 +1555,27 @@ module despina_rge_tb;
     end
     note($sformatf("the last response of a round came at most %0d cycles after its first index, limit %0d", slowest,
                    ANSWER_LIMIT));
+
+    // six errors fill the queue behind the head, and only indices follow
+    // No error or barrier is held at the port and the free slots stay far above PRESSURE, so no half may close
+    // until the barriers that end the round.
+    started = core_cycle + 4;
+    for (int p = 0; p < ports; p++) begin
+      lists_before[p] = net_lists[p];
+      send(p, 1'b0, index_addr(p, random_offset()), started + 3 * p);
+      repeat (6)
+        send_error(p);
+      for (int i = 0; i < 40; i++)
+        send_index(p, (p + 1 + i) % NUM_BUCKETS);
+    end
+    core_cycles(QUIET_CYCLES);
+    for (int p = 0; p < ports; p++)
+      if (net_lists[p] != lists_before[p])
+        fail($sformatf("port %0d, TIMEOUT 0: halves closed and left as %0d lists with six address errors waiting behind the head and none held at the port, though only a barrier, window pressure or a full half closes a half",
+                       p, net_lists[p] - lists_before[p]));
+    for (int p = 0; p < ports; p++)
+      send_barrier(p);
+    wait_drained("six address errors and indices behind an open head");
     check_counters("after address errors behind an open head");
     set_timeout(TIMEOUT_RESET);
   endtask
