@@ -210,6 +210,21 @@ proc driver_of {net_name} {
   error "net $net_name has no driving instance"
 }
 
+# the net ahead of a chain of buffers and inverters that drives a net, and the number of inverters in it
+proc through_buffers {net_name} {
+  set inversions 0
+  while 1 {
+    set stage [driver_of $net_name]
+    set master [[[[ord::get_db_block] findInst $stage] getMaster] getName]
+    if {[regexp {^(CK)?INV} $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return [list $net_name $inversions]
+    }
+    set net_name [net_of $stage A]
+  }
+}
+
 # the output of an inverter that a net feeds
 proc inverted {net_name} {
   foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {

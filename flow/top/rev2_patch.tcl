@@ -9,16 +9,13 @@ expect_cell [driver_of [net_of $status_bit D]] TIELO*
 set counter_enable [driver_of [net_of {u_axil_regs.g_counter[4].u_gate.u_icg} ENA]]
 expect_cell $counter_enable NAND2*
 expect_net $counter_enable A [net_of {u_axil_regs.event_q[4]$_SDFF_PP0_} QN]
-# the enable's !clear is a buffered copy of the clear's inverse; the patch takes !clear at its source, the
-# AND2 ahead of the clear's inverters, whose wires stay on the lower layers
-set enable_copy [net_of $counter_enable B]
-expect_cell [driver_of $enable_copy] BUF*
-set enable_inverse [net_of [driver_of $enable_copy] A]
-expect_cell [driver_of $enable_inverse] INV*
-set clear [net_of [driver_of $enable_inverse] A]
-expect_cell [driver_of $clear] INV*
-set not_clear [net_of [driver_of $clear] A]
+# the enable's !clear is a copy of the clear's inverse behind buffers and inverters; the patch takes !clear at
+# its source, the AND2 ahead of them, whose wires stay on the lower layers
+lassign [through_buffers [net_of $counter_enable B]] not_clear inversions
 expect_cell [driver_of $not_clear] AND2*
+if {$inversions % 2 != 0} {
+  error "the patch expects an even number of inverters between $not_clear and $counter_enable/B, found $inversions"
+}
 
 set errors_low [spare spare_g03_nand2_0]
 join_pin $errors_low A [net_of {u_axil_regs.event_q[4]$_SDFF_PP0_} QN]
@@ -77,21 +74,15 @@ foreach iterm [[[ord::get_db_block] findNet $low_words] getITerms] {
 if {$word_zero eq ""} {
   error "the patch expects an AND3 of $low_words, $address2_low and $address3_low"
 }
-# read_pending is taken from the buffered copy beside the bit 1 register, whose wires stay on the lower layers
-set read_pending_buffer [driver_of [net_of $rdata0_gate A3]]
-expect_cell $read_pending_buffer BUF*
-expect_net [driver_of [net_of $rdata0_gate B2]] A [net_of {u_axil_regs.read_pending$_DFF_P_} QN]
-set read_pending_true [net_of $read_pending_buffer A]
-expect_cell [driver_of $read_pending_true] INV*
-set read_pending ""
-foreach iterm [[[ord::get_db_block] findNet $read_pending_true] getITerms] {
-  set inst [$iterm getInst]
-  if {[string match BUF* [[$inst getMaster] getName]] && [net_of [$inst getName] Y] ne [net_of $rdata0_gate A3]} {
-    set read_pending [net_of [$inst getName] Y]
+# read_pending in its true sense is the gate's A3, behind an odd number of inverters from the register's QN;
+# B2 takes the register's QN behind an even number
+set read_pending_q [net_of {u_axil_regs.read_pending$_DFF_P_} QN]
+set read_pending [net_of $rdata0_gate A3]
+foreach {pin parity} {A3 1 B2 0} {
+  lassign [through_buffers [net_of $rdata0_gate $pin]] source inversions
+  if {$source ne $read_pending_q || $inversions % 2 != $parity} {
+    error "the patch expects $rdata0_gate/$pin to come from $read_pending_q through [expr {$parity ? "an odd" : "an even"}] number of inverters, found $source through $inversions"
   }
-}
-if {$read_pending eq ""} {
-  error "the patch expects a second buffered copy of read_pending"
 }
 
 set word_data [spare spare_g07_nor2_0]
