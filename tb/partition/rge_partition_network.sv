@@ -37,12 +37,21 @@ module rge_partition_network #(
     longint      order;
   } value_flit_t;
 
+  typedef struct {
+    int bucket;
+    int flit;
+  } return_slot_t;
+
   // settings, written by the testbench
   int return_delay;
   int return_spread;
   int list_gap;
   int grant_hold_rate;
   int send_idle_rate;
+  bit hold_values;
+
+  // value flits to send first, in this order, by bucket and flit number
+  return_slot_t return_order [$];
 
   // counts
   int unsigned lists;
@@ -87,6 +96,7 @@ module rge_partition_network #(
     list_gap        = 0;
     grant_hold_rate = 0;
     send_idle_rate  = 0;
+    hold_values     = 1'b0;
     cycle           = 0;
     serial          = 0;
     clear();
@@ -101,6 +111,7 @@ module rge_partition_network #(
     grant_edge = 1'b0;
     next_flit  = 0;
     owed       = 0;
+    return_order.delete();
     for (int i = 0; i < 256; i++) begin
       outstanding[i] = 1'b0;
       owed_by_id[i]  = 0;
@@ -194,6 +205,16 @@ module rge_partition_network #(
   function automatic int pick();
     int best;
     best = -1;
+    if (return_order.size() > 0) begin
+      foreach (waiting[i])
+        if (id_bucket(waiting[i].list_id) == return_order[0].bucket && waiting[i].flit == return_order[0].flit)
+          best = i;
+      if (best >= 0)
+        void'(return_order.pop_front());
+      return best;
+    end
+    if (hold_values)
+      return -1;
     foreach (waiting[i])
       if ((list_gap > 0 || waiting[i].due <= cycle)
           && (best < 0 || waiting[i].due < waiting[best].due

@@ -9,6 +9,10 @@ module rge_partition_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int RUN_LIMIT   = 60000;
 
+  // longest head-of-order latency of the directed head cases, in core cycles
+  localparam int QUEUED_HEAD_BOUND = 34;
+  localparam int IDLE_RUN_BOUND    = 28;
+
   logic          clk;
   logic          rst_core_n;
   logic          rst_n;
@@ -200,6 +204,31 @@ module rge_partition_tb;
       evt_counts[PART_TIMEOUTS]   += 32'(evt_timeout === 1'b1);
       evt_counts[PART_PRESSURE]   += 32'(evt_pressure === 1'b1);
       evt_counts[PART_DUPLICATES] += 32'(evt_duplicate === 1'b1);
+    end
+  end
+
+  // head value of a directed case, from its flit at the val pins to its value on rsp_data
+  bit          head_armed;
+  logic [4:0]  head_bucket;
+  logic [63:0] head_value;
+  logic [31:0] head_offset;
+  longint      head_flit_cycle;
+  int          head_latency;
+  int          head_flits_ahead;
+
+  always @(posedge clk) begin
+    if (head_armed && rst_n === 1'b1) begin
+      if (head_flit_cycle < 0 && val_valid === 1'b1 && val_bucket == head_bucket && val_flit == 2'd0) begin
+        head_flit_cycle  = core_cycle;
+        head_flits_ahead = u_network.CREDITS - 1 - u_network.credits;
+        if (expected[PORT].size() == 0 || expected[PORT][0].node != head_bucket
+            || expected[PORT][0].offset != head_offset)
+          fail("directed head: the head index is not the oldest request when its flit arrives");
+      end
+      if (head_flit_cycle >= 0 && rsp_valid === 1'b1 && rsp_data === head_value) begin
+        head_latency = int'(core_cycle - head_flit_cycle);
+        head_armed   = 1'b0;
+      end
     end
   end
 
@@ -407,6 +436,175 @@ module rge_partition_tb;
     report_latency();
   endtask
 
+  // directed head cases
+
+  typedef enum int {
+    QUEUED_SPREAD,
+    QUEUED_ONE_BANK,
+    QUEUED_HEAD_BANK
+  } queued_banks_t;
+
+  localparam int HEAD_NODE    = 1;
+  localparam int QUEUED_NODE  = 2;
+  localparam int HEAD_TIMEOUT = 200;
+
+  function automatic logic [31:0] send_index_at(int node, longint not_before);
+    stimulus_t   item;
+    logic [31:0] offset;
+    offset          = random_offset();
+    item.barrier    = 1'b0;
+    item.addr       = index_addr(node, offset);
+    item.not_before = not_before;
+    stimulus[PORT].push_back(item);
+    return offset;
+  endfunction
+
+  task automatic wait_lists(int unsigned count, string what);
+    longint start;
+    start = core_cycle;
+    while (u_network.lists < count || u_network.granted) begin
+      @(posedge clk);
+      if (core_cycle - start > 2000) begin
+        fail($sformatf("%s: lists not shipped", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Head index H on node 1, then 16 indices to each of nodes 2 to 5, either node by node (spread banks) or in turn,
+  // so that node 2's entries are four sequence numbers apart and the lanes of each of its flits share one bank, a bank
+  // other than H's or H's own. The network holds every value flit until the five lists have left, then sends the
+  // first flits of node 2's list and H's flit on consecutive cycles. A tag run sends a second index to every node on
+  // consecutive cycles, each of which completes pair 0 of its half, so tag macro 0 takes 32 writes in a row.
+  task automatic queued_head(queued_banks_t banks, int ahead, bit fill_first, bit tag_run, int run_phase,
+                             output int latency);
+    int          order [4];
+    int unsigned lists_before;
+    longint      release_cycle;
+
+    wait_drained("before a directed head");
+    cfg_timeout             = 16'(HEAD_TIMEOUT);
+    net_timeout_min         = HEAD_TIMEOUT;
+    u_network.hold_values   = 1'b1;
+    u_network.return_delay  = 1;
+    u_network.return_spread = 0;
+    u_network.list_gap      = 0;
+    lists_before            = u_network.lists;
+
+    head_offset = send_index_at(HEAD_NODE, 0);
+    order = banks == QUEUED_HEAD_BANK ? '{3, 4, 5, QUEUED_NODE} : '{QUEUED_NODE, 3, 4, 5};
+    if (banks == QUEUED_SPREAD) begin
+      foreach (order[k])
+        repeat (HALF_SIZE)
+          void'(send_index_at(order[k], 0));
+    end else begin
+      repeat (HALF_SIZE)
+        foreach (order[k])
+          void'(send_index_at(order[k], 0));
+    end
+    wait_lists(lists_before + 5, "directed head");
+
+    release_cycle = core_cycle + 2 * NUM_BUCKETS + 8;
+    if (tag_run) begin
+      for (int node = 0; node < NUM_BUCKETS; node++)
+        void'(send_index_at(node, 0));
+      for (int node = 0; node < NUM_BUCKETS; node++)
+        void'(send_index_at(node, release_cycle + run_phase));
+      accept_log[PORT].delete();
+      log_accepts[PORT] = 1'b1;
+    end
+    while (core_cycle < release_cycle)
+      @(posedge clk);
+
+    head_bucket      = 5'(HEAD_NODE);
+    head_value       = remote_value(5'(HEAD_NODE), head_offset, engine_id);
+    head_flit_cycle  = -1;
+    head_latency     = -1;
+    head_flits_ahead = -1;
+    head_armed       = 1'b1;
+
+    // three flits whose tag reads fill the buffer, back before H's flit leaves, so that H meets an idle return path
+    if (fill_first) begin
+      for (int flit = 0; flit < 3; flit++)
+        u_network.return_order.push_back('{bucket: QUEUED_NODE + 1, flit: flit});
+      while (u_network.return_order.size() > 0 || u_network.credits < u_network.CREDITS)
+        @(posedge clk);
+    end
+    for (int flit = 0; flit < ahead; flit++)
+      u_network.return_order.push_back('{bucket: QUEUED_NODE, flit: flit});
+    u_network.return_order.push_back('{bucket: HEAD_NODE, flit: 0});
+    u_network.hold_values = 1'b0;
+    while (head_armed && core_cycle < release_cycle + 400)
+      @(posedge clk);
+    latency = head_latency;
+    if (head_armed) begin
+      head_armed = 1'b0;
+      fail("directed head: the head value did not reach rsp_data");
+    end else if (head_flits_ahead != ahead) begin
+      fail($sformatf("directed head: %0d flits ahead of the head, expected %0d", head_flits_ahead, ahead));
+    end
+    flush_and_drain("directed head");
+
+    if (tag_run) begin
+      log_accepts[PORT] = 1'b0;
+      if (accept_log[PORT].size() < 2 * NUM_BUCKETS + 1)
+        fail($sformatf("directed head: %0d requests accepted around the run", accept_log[PORT].size()));
+      else
+        for (int i = NUM_BUCKETS + 1; i < 2 * NUM_BUCKETS; i++)
+          if (accept_log[PORT][i] != accept_log[PORT][NUM_BUCKETS] + i - NUM_BUCKETS)
+            fail($sformatf("directed head: index %0d of the run accepted %0d cycles after the first", i - NUM_BUCKETS,
+                           accept_log[PORT][i] - accept_log[PORT][NUM_BUCKETS]));
+    end
+    cfg_timeout     = TIMEOUT_RESET[15:0];
+    net_timeout_min = int'(TIMEOUT_RESET);
+  endtask
+
+  // the worst phase of the run must lie inside the sweep
+  task automatic sweep_tag_run(string name, queued_banks_t banks, int ahead, bit fill_first, int bound);
+    localparam int PHASE_LOW  = -12;
+    localparam int PHASE_HIGH = 2;
+    int latency;
+    int worst;
+    int worst_phase;
+    worst = -1;
+    for (int phase = PHASE_LOW; phase <= PHASE_HIGH; phase++) begin
+      queued_head(banks, ahead, fill_first, 1'b1, phase, latency);
+      if (latency > worst) begin
+        worst       = latency;
+        worst_phase = phase;
+      end
+    end
+    $display("FIGURE partition_head_latency_%s_cycles %0d", name, worst);
+    note($sformatf("%s: longest at run phase %0d of %0d to %0d", name, worst_phase, PHASE_LOW, PHASE_HIGH));
+    if (worst_phase == PHASE_LOW || worst_phase == PHASE_HIGH)
+      fail($sformatf("%s: the longest latency lies at the end of the phase sweep", name));
+    if (worst > bound)
+      fail($sformatf("%s: head-of-order value on rsp_data %0d cycles after its flit, bound %0d", name, worst, bound));
+  endtask
+
+  task automatic run_queued_head();
+    string names [3] = '{"queued_spread", "queued_one_bank", "queued_head_bank"};
+    int    latency;
+    int    queued_bound;
+    int    idle_bound;
+    queued_bound = QUEUED_HEAD_BOUND;
+    idle_bound   = IDLE_RUN_BOUND;
+    void'($value$plusargs("queued_head_bound=%d", queued_bound));
+    void'($value$plusargs("idle_run_bound=%d", idle_bound));
+
+    for (int banks = QUEUED_SPREAD; banks <= QUEUED_HEAD_BANK; banks++) begin
+      queued_head(queued_banks_t'(banks), 3, 1'b0, 1'b0, 0, latency);
+      $display("FIGURE partition_head_latency_%s_cycles %0d", names[banks], latency);
+      if (latency > queued_bound)
+        fail($sformatf("%s: head-of-order value on rsp_data %0d cycles after its flit, bound %0d", names[banks],
+                       latency, queued_bound));
+    end
+    sweep_tag_run("queued_run", QUEUED_ONE_BANK, 3, 1'b0, queued_bound);
+    sweep_tag_run("idle_run", QUEUED_SPREAD, 0, 1'b1, idle_bound);
+    check_events("after the directed head cases");
+    report_latency();
+  endtask
+
   initial begin
     rst_core_n   = 1'b0;
     cfg_timeout  = TIMEOUT_RESET[15:0];
@@ -441,9 +639,10 @@ module rge_partition_tb;
     power_up();
 
     case (test_name)
-      "latency":  run_latency();
-      "workload": run_workload();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "latency":     run_latency();
+      "workload":    run_workload();
+      "queued_head": run_queued_head();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
