@@ -3,7 +3,7 @@ POPPY ?= poppy
 # core clock period of the benches, in ns
 PARTITION_BENCH_PERIOD ?= 0.909
 PARTITION_BENCH_BUILD ?= build/partition_bench
-PARTITION_BENCH_TESTS := latency workload
+PARTITION_BENCH_TESTS := latency workload queued_head
 PARTITION_BENCH_UNMATCHED ?= tests/cases/partition_bench_unmatched.patch
 PARTITION_BENCH_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/rge_partition.json"))["files"]))')
 PARTITION_BENCH_FILES := model/rge_ref_pkg.sv tb/despina_rge_bench_pkg.sv tb/rge_requester.sv tb/rge_port_latency.sv \
@@ -22,7 +22,8 @@ partition_bench_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl model tb $(1)/ 
 partition_figure = awk '/^FIGURE partition_head_latency_cycles / { print $$3 }' $(1)
 partition_verdict = grep -v '^- ' $(1) | tail -n 1
 
-.PHONY: partition-bench partition-bench-bound partition-bench-sim partition-bench-stages partition-bench-unmatched
+.PHONY: partition-bench partition-bench-bound partition-bench-sim partition-bench-stages partition-bench-unmatched \
+	partition-bench-queued-bound
 
 partition-bench:
 	rm -rf $(PARTITION_BENCH_BUILD)/rtl
@@ -76,6 +77,14 @@ partition-bench-unmatched:
 	$(PARTITION_BENCH_BUILD)/unmatched/obj/bench +test=latency +period_ns=$(PARTITION_BENCH_PERIOD) > $(PARTITION_BENCH_BUILD)/unmatched.latency.log 2>&1 || true
 	grep -m 1 'BENCH FAIL.*no head-of-order value was measured at the partition ports' $(PARTITION_BENCH_BUILD)/unmatched.latency.log
 	$(call partition_verdict,$(PARTITION_BENCH_BUILD)/unmatched.latency.log) | grep -v -qx 'BENCH PASS'
+
+# the directed head cases held one cycle under their bounds of 34 and 28 cycles, and the run must fail on both
+partition-bench-queued-bound: partition-bench
+	$(PARTITION_BENCH_BUILD)/rtl/bench +test=queued_head +period_ns=$(PARTITION_BENCH_PERIOD) +queued_head_bound=33 \
+	  +idle_run_bound=27 > $(PARTITION_BENCH_BUILD)/queued_bound.log 2>&1 || true
+	grep -m 1 'BENCH FAIL.*queued_run: .* bound 33$$' $(PARTITION_BENCH_BUILD)/queued_bound.log
+	grep -m 1 'BENCH FAIL.*idle_run: .* bound 27$$' $(PARTITION_BENCH_BUILD)/queued_bound.log
+	$(call partition_verdict,$(PARTITION_BENCH_BUILD)/queued_bound.log) | grep -v -qx 'BENCH PASS'
 
 # revision 2: the same runs and the order of urgent and full lists, built from the patched copy
 .PHONY: partition-bench-rev2
