@@ -192,7 +192,7 @@ signoff-top-eco: top-final kit-eco eco-top signoff/despina_rge_bumps.toml
 signoff-own: views-extras pnr-check pnr-check-faults top-check top-check-faults checks check-scan-top check-scan-top-faults \
 	check-vt-final flat-timing flat-timing-faults clock-tree clock-tree-faults ir-die ir-die-faults \
 	partition-loads partition-loads-faults bench-latency bench-latency-fault bench-latency-unmatched \
-	partition-bench partition-bench-stages partition-bench-unmatched \
+	partition-bench partition-bench-stages partition-bench-unmatched partition-bench-queued-bound \
 	sync-jitter sync-jitter-verilator sync-jitter-faults sync-jitter-mutants mutant-equivalence mutant-equivalence-faults \
 	cell-classes cell-classes-faults worst-paths check-spares check-spares-faults
 
