@@ -507,7 +507,10 @@ Tag writes and tag reads
      - The read takes both tag macros and the write waits in its macro's write
        buffer.
    * - a tag write with its macro's write buffer full
-     - The full buffer writes to its macro and the tag read waits one cycle.
+     - The full buffer writes to its macro and the tag read waits. The buffer
+       stays full, and the tag read waits, while its macro takes a new tag
+       write in every cycle, which the binner can keep up for 32 cycles
+       (*Despina-RGE Specification*, section Latency).
    * - a tag read of a row whose tag write is still in a buffer
      - Not possible. A buffer drains within a few cycles of its last write, and
        the half's list must be shipped, serviced and returned before a tag read

@@ -74,15 +74,16 @@ one list flit, two from each macro.
 Tag writes do not take the tag macros directly. Each tag macro has a write
 buffer of four entries, and a tag read, which uses both macros, has priority
 over both buffers. A buffer writes its oldest entry in each cycle without a
-tag read. When either buffer is full, it takes its macro for one cycle and the
-tag read waits one cycle. A tag read is not compared with the buffers. The
-return path starts a tag read in at most two cycles of three, so a buffer of
-four entries drains within 12 cycles. The shortest round trip of a list, from
-the close of its half to its first value flit at the tag read with no network
-delay, is about 20 cycles, so a tag read does not find its tag still in a
-buffer. An assertion in the RTL checks this. The pipeline model, which allows a
-tag read in every cycle, needs forwarding from the buffers instead (see
-Protocol rules from model checking).
+tag read. When either buffer is full, it takes its macro and the tag read
+waits. The buffer stays full, and the tag read keeps waiting, for as long as
+its macro takes a new tag write in every cycle (see Latency). A tag read is
+not compared with the buffers. The return path starts a tag read in at most
+two cycles of three, so a buffer of four entries drains within 12 cycles. The
+shortest round trip of a list, from the close of its half to its first value
+flit at the tag read with no network delay, is about 20 cycles, so a tag read
+does not find its tag still in a buffer. An assertion in the RTL checks this.
+The pipeline model, which allows a tag read in every cycle, needs forwarding
+from the buffers instead (see Protocol rules from model checking).
 
 A half closes when it reaches 16 entries or for one of the reasons listed under
 Shipping. A close requested by the shipper takes the binner for one cycle, and
@@ -508,9 +509,9 @@ stage  head value                          later value
 9                                          response register
 =====  ==================================  ==================================
 
-The head value is on ``rsp_data`` in stage 6, which leaves two cycles of the
-latency bound for a full tag write buffer and for a lane that waits behind
-another lane of its flit for the same bank write queue.
+The head value is on ``rsp_data`` in stage 6, two cycles inside the latency
+bound. Flits and tag writes ahead of it can delay it beyond the bound (see
+Latency).
 
 Top pipelines
 -------------
@@ -745,28 +746,75 @@ lists are short, and such traffic is below the target rate anyway.
 Latency
 -------
 
-A value flit reaches ``rsp_data`` at most 8 core cycles after it is on the
-partition's ``val_*`` pins, when it carries the head of the order, meets an
-idle return path (no earlier flit still in the value queue or the four flit
-stages), its bank has no other write queued and the response register is
-free. Earlier flits in the return path are the conflict that the bound leaves
-out, as it leaves out a queued bank write: each flit ahead of the head adds
-its cycle. The head value takes 6 cycles (see Partition pipelines), so a tag
-read delayed by a full tag write buffer also meets the bound. The RTL asserts
-the bound. The bound starts when the flit is at the partition's pins, after
-its list has shipped, and revision 2 changes neither the return path nor the
+The bound is 8 core cycles from a value flit on the partition's ``val_*``
+pins to its value on ``rsp_data``, for a flit that carries the head of the
+order, meets an idle return path (no earlier flit still in the value queue or
+the four flit stages), finds no other write queued for its bank and the
+response register free. On such a path the head value is on ``rsp_data`` 5
+cycles after its flit is on the pins (stage 6 in Partition pipelines). The RTL
+asserts the bound for a head whose tag read finds neither tag write buffer
+full. The bound starts when the flit is at the partition's pins, after its
+list has shipped, and revision 2 changes neither the return path nor the
 reorder, so the order of the ship queues does not enter it, and the figures
 measured on revision 1 apply to revision 2.
 
-The testbenches measure the bound at the partition's ports from the cycle
+Earlier flits delay the head value. The value queue has four entries and the
+top holds four credits, so at most three flits can be ahead of the head's
+flit. A flit whose four lanes share one bank holds the scatter register for
+four cycles, because that bank's write queue takes one write a cycle. Behind
+three such flits the head value takes 14 cycles, and behind three flits whose
+lanes are spread over the four banks it takes 6. The head's own lane does not
+wait in a bank write queue. It is lane 0 of its flit, since any lane before it
+would hold an earlier sequence number that is still unanswered, and a write
+queue holds at most one entry while no drain read is due. The response
+register is free, because every earlier response has left.
+
+A run of tag writes delays the head value further, on any return path. A tag
+write buffer writes to its macro only in cycles without a tag read, so each
+tag read adds an entry to a buffer whose macro takes a write in that cycle,
+and a full buffer stays full as long as its macro takes a write in every
+cycle. The binner writes one tag macro in at most 32 consecutive cycles, one
+pair per bucket. A buffer that is empty when such a run begins is full after
+three tag reads during the run, and the next tag read waits until two cycles
+after the run's last write. The head value is on ``rsp_data`` four cycles
+after its tag read. When the run starts as the first of three flits ahead of
+the head reaches the pins, three cycles before the head's flit, the head's
+tag read waits until 30 cycles after its flit and the head value takes 34
+cycles. When the three tag reads belong to flits that
+have left the return path before the head's flit arrives, their credits let
+the head's flit onto the pins 9 cycles after the run's first write at the
+earliest, and the head value takes 28 cycles on an idle return path. Both
+cases miss the bound.
+
+A run can also continue after a cycle without a tag write, where a half with
+one entry was closed by a timeout, window pressure or a barrier, because its
+bucket then opens the other half and writes again. Such runs were not driven,
+and the figures above do not bound them.
+
+The testbenches measure the latency at the partition's ports from the cycle
 the flit is taken at ``val_*`` to the cycle its value is on ``rsp_data`` with
-``rsp_valid``, and print it as ``partition_head_latency_cycles``. They print
-the longest time of a head value behind earlier flits as
-``partition_head_latency_queued_cycles``, which has no bound. A run in which no
-head value meets an idle return path fails. The SRAM stages
-assume the kit's macro clock-to-output of 218 ps and setup of 50 ps, which come
-from a typical-only model, derated by 10%. These timing figures are
-estimates.
+``rsp_valid``. They print the longest time of a head value on an idle return
+path as ``partition_head_latency_cycles`` and behind earlier flits as
+``partition_head_latency_queued_cycles``. A run in which no head value meets
+an idle return path fails. The partition bench's ``queued_head`` run (``make
+partition-bench``) drives the cases above, sweeps the start of the tag write
+run over 15 cycles, and fails above 34 cycles behind earlier flits and above
+28 on an idle return path.
+
+=================================================  ==================================================  ======
+case                                               printed as                                          cycles
+=================================================  ==================================================  ======
+three flits ahead, lanes spread over four banks    ``partition_head_latency_queued_spread_cycles``     6
+three flits ahead, four lanes in one other bank    ``partition_head_latency_queued_one_bank_cycles``   14
+three flits ahead, four lanes in the head's bank   ``partition_head_latency_queued_head_bank_cycles``  14
+three flits ahead and a run of 32 tag writes       ``partition_head_latency_queued_run_cycles``        34
+idle return path after a run of 32 tag writes      ``partition_head_latency_idle_run_cycles``          28
+=================================================  ==================================================  ======
+
+``make partition-bench-rev2`` and ``make partition-bench-sim`` give the same
+figures. The SRAM stages assume the kit's macro clock-to-output of 218 ps and
+setup of 50 ps, which come from a typical-only model, derated by 10%. These
+timing figures are estimates.
 
 Size
 ----
