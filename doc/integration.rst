@@ -578,10 +578,13 @@ by the sign-off runs:
   analysis (``make ir-die``, ``make ir-die-eco``) stands in and passes at every
   node (r18).
 * The specification's 8-cycle bound of the head-of-order latency at the
-  partition's ports is measured by the project's own benches (``make
-  partition-bench`` and the top's bound monitors): 5 cycles on an idle return
-  path. A head value behind up to three earlier flits takes 10 cycles, which
-  the pending list records as a miss of the bound.
+  partition's ports is missed. A run of 32 tag writes to one tag macro keeps
+  that macro's tag write buffer full after three tag reads and holds the next
+  tag read to the end of the run. A head value behind three earlier flits then
+  takes 34 cycles, and one on an idle return path 28 (``make
+  partition-bench``, run ``queued_head``), which the pending list records as
+  a miss of the bound. Without such a run the head value takes 5 cycles on an
+  idle return path and 14 behind three flits whose lanes share one bank.
 * DRC runs on a sample of windows, 42 of 210 in the partition and 202 of
   1,008 at the top in each draw. Release 1.2 was checked by the draws of its
   sign-off and release runs and by one further draw of each configuration
