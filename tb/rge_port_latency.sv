@@ -46,7 +46,7 @@ module rge_port_latency (
       if (latency > port_latency_idle_max)
         port_latency_idle_max = latency;
     end
-    // the bound holds for a flit that meets an idle return path; behind a backlog each earlier flit adds its cycle
+    // the bound is checked for a flit that meets an idle return path
     if (arrival.idle && latency > port_latency_bound)
       fail($sformatf("%m: head-of-order value 0x%016h on rsp_data %0d cycles after its flit at the val port, bound %0d",
                      arrival.data, latency, port_latency_bound));
