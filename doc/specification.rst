@@ -746,17 +746,17 @@ lists are short, and such traffic is below the target rate anyway.
 Latency
 -------
 
-The bound is 8 core cycles from a value flit on the partition's ``val_*``
-pins to its value on ``rsp_data``, for a flit that carries the head of the
-order, meets an idle return path (no earlier flit still in the value queue or
-the four flit stages), finds no other write queued for its bank and the
-response register free. On such a path the head value is on ``rsp_data`` 5
-cycles after its flit is on the pins (stage 6 in Partition pipelines). The RTL
-asserts the bound for a head whose tag read finds neither tag write buffer
-full. The bound starts when the flit is at the partition's pins, after its
-list has shipped, and revision 2 changes neither the return path nor the
-reorder, so the order of the ship queues does not enter it, and the figures
-measured on revision 1 apply to revision 2.
+The bound is 8 core cycles from a value flit on the partition's ``val_*`` pins
+to its value on ``rsp_data``, for a flit that carries the head of the order,
+meets an idle return path (no earlier flit still in the value queue or the
+four flit stages), finds no other write queued for its bank and the response
+register free. On such a path, without a run of tag writes (see below), the
+head value is on ``rsp_data`` 5 cycles after its flit is on the pins (stage 6
+in Partition pipelines). The RTL asserts the bound for a head whose tag read
+finds neither tag write buffer full. The bound starts when the flit is at the
+partition's pins, after its list has shipped, and revision 2 changes neither
+the return path nor the reorder, so the order of the ship queues does not
+enter it, and the figures measured on revision 1 apply to revision 2.
 
 Earlier flits delay the head value. The value queue has four entries and the
 top holds four credits, so at most three flits can be ahead of the head's
