@@ -29,7 +29,10 @@ set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjustment
 # global route, with the overflow read off its congestion table
 proc route_globally {args} {
   utl::redirectStringBegin
-  global_route -verbose {*}$args
+  if {[catch {global_route -verbose {*}$args} failure]} {
+    puts -nonewline [utl::redirectStringEnd]
+    error $failure
+  }
   set messages [utl::redirectStringEnd]
   puts -nonewline $messages
   if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
