@@ -43,9 +43,7 @@ foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
   lappend fill_cells ${cell}_ASAP7_75t_SL
 }
 
-# outline of the 1.1 GHz grade's partition
-set die_width 132.084
-set top_die_width 624.618
+# pins of the 1.1 GHz top
 if {[info exists ::env(PNR_GRADE_PINS)] && $::env(PNR_GRADE_PINS) ne ""} {
   set top_pin_def $::env(PNR_GRADE_PINS)
 }

@@ -37,8 +37,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*_ASAP7_75t_R ICG*_A
 
 # floorplan
 set die_height 147.0
-# empty until the outline is frozen: the width then follows from the netlist and the target utilization
-set die_width {}
+# the outline is frozen at the partition's and the block's delivered widths, so that a change of the RTL keeps
+# the integrator's footprint and pins; empty, the width would follow from the netlist and the target utilization
+set die_width 132.084
+set top_die_width 624.618
 set core_margin {1.08 0.92 1.08 1.08}
 set target_utilization 0.53
 # share of the scan netlist's cell area that taps, ties and placement repair add

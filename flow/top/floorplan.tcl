@@ -55,7 +55,7 @@ set count [llength $partitions]
 set strip_east [expr {$partition_x + $count * $partition_width + ($count - 1) * $channel_width}]
 set region_width [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $top_utilization / $core_height}]
 set core_width [expr {ceil(($strip_east + $region_width - $margin_left) / $site_width) * $site_width}]
-# a grade laid out in another's outline keeps its die width
+# a frozen outline keeps its die width
 if {[info exists top_die_width]} {
   set core_width [expr {floor(($top_die_width - $margin_left - $margin_right) / $site_width + 1e-6) * $site_width}]
 }
