@@ -5,13 +5,16 @@ Despina-RGE Design Review
 Each finding below is a case worked through the plan that fails, with its
 severity, the change made to the plan or the reason for none, and the test or
 run that covers it. R1 to R11 concern the first plan, S1 to S4 the revised
-plan, C1 to C30 the first full pass and C31 to C38 revision 2. The status column shows whether the covering test has been run and
-names the run. "Bench" means the eleven runs of the top-level testbench on the
+plan, C1 to C30 the first full pass, C31 to C46 revision 2 and the 1.2 GHz
+grade, and C47 to C51 the repairs after release 1.4. The status column shows
+whether the covering test has been run and names the run. "Bench" means the eleven runs of the top-level testbench on the
 RTL, run by ``make ci`` at the commit that carries this table.
 
 The bench runs are named after their plusargs (``workload``, ``interleave4``,
-``interleave32``, ``ordering``, ``timeout``, ``pressure``, ``latency``,
-``registers``, ``reset_core``, ``reset_ni``, ``reset_axi``). The protocol
+``interleave32``, ``ordering``, ``timeout,timeout_wrap``, ``pressure``,
+``latency``, ``registers,error_head``, ``reset_core,reset_head_flit``,
+``reset_ni``, ``reset_axi``). A run with several names runs those tests one
+after the other. The protocol
 models are model/murphi/protocol.m and model/murphi/return_pipe.m.
 
 .. list-table::
@@ -875,3 +878,77 @@ on signoff/rge_partition_rev2.toml and signoff/despina_rge_rev2.toml.
        proved equal to revision 2.
      - ``make partition-bench-bound-rev2``, ``equiv``
      - r21: no RTL change
+
+Review after release 1.4
+------------------------
+
+C47 to C51 come from directed simulation of the top level from its ports and
+from the partition bench, on the RTL of release 1.4. Every delivered design
+carried C47 to C50. Run r22 is the record of the repaired release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C47
+     - ``TIMEOUT`` 65,535 and one index. The age was the 16-bit difference of
+       the cycle counter and the bucket's stamp, and the scan visits a bucket
+       every 32 cycles, which divides 65,536, so each visit saw the same
+       remainder. Above 65,504 the visits could miss the age on every wrap and
+       the half never closed. A half older than 65,536 cycles when
+       ``TIMEOUT`` was written closed up to ``TIMEOUT`` cycles late.
+     - high
+     - Two bits per bucket mark an age that has passed bit 15 and then
+       wrapped, and a marked half counts as older than any ``TIMEOUT``. A new
+       first entry clears them.
+     - ``timeout_wrap``
+     - r22: pass; release 1.4's RTL fails every group
+   * - C48
+     - ``TIMEOUT`` 0, an index at the head of the order, eight address
+       errors and a barrier on one port. The errors filled the special-slot
+       queue behind the index, the next error held the port, and the barrier
+       never took a slot, so the half never closed and the port stopped for
+       good.
+     - high
+     - An error or barrier held by a full special-slot queue raises window
+       pressure, which closes the head's half.
+     - ``error_head`` (also 6 to 10 errors, with and without a barrier, on
+       all four ports)
+     - r22: pass, slowest round 287 cycles; release 1.4's RTL fails
+   * - C49
+     - A core reset 0 to 15 cycles after the value flit of the head, held 2 to
+       12 cycles. ``a_head_latency`` and two other checks of the return path
+       look back with ``$past`` across the reset and failed after it.
+     - moderate
+     - The three checks count only after as many cycles out of reset as they
+       look back.
+     - ``reset_head_flit`` (all 176 combinations)
+     - r22: pass; release 1.4's RTL stops on ``a_head_latency``
+   * - C50
+     - A head value behind three earlier flits, or after a run of 32 tag
+       writes to one tag macro. Each flit whose four lanes share one bank
+       holds the scatter stage four cycles, and a run of tag writes keeps a
+       full tag write buffer full and holds the head's tag read. The bench
+       had driven neither case and read 10 cycles.
+     - high
+     - None in the RTL. The worst case, 34 cycles behind three flits and 28
+       on an idle return path, is listed as a miss of the 8-cycle bound in
+       ``signoff/pending``.
+     - ``make partition-bench`` (``queued_head``),
+       ``make partition-bench-queued-bound``
+     - r22: 34 and 28 cycles; the bench fails at bounds of 33 and 27
+   * - C51
+     - The partition's width followed from the netlist, so the repaired RTL
+       grew the partition to 132.89 um and the die to 627.86 um, and the
+       grade's top, kept at 624.618 um, lost a pin outside its die.
+     - moderate
+     - The outline is frozen at 132.084 x 147 um and 624.618 x 155 um for
+       every design.
+     - ``frozen`` and ``make check-grade-floorplan``
+     - r22: pass

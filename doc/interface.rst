@@ -128,8 +128,9 @@ which happens when the request at the head of the port cannot proceed because:
 
 * the window is full, with all 1,024 sequence slots taken
 * the addressed bucket has no open half, because both halves are outstanding
-* it is an address error or a barrier, and six or more address errors and
-  barriers are waiting in the special-slot queue
+* it is an address error or a barrier, and the special-slot queue holds six
+  or more address errors and barriers (ingress sees this a cycle late, so a
+  seventh can be taken)
 * it is a barrier, and an earlier index is still in the binner's request stage
 * a barrier is sweeping the buckets, for about 36 cycles after its acceptance
 * the shipper closes a half in that cycle, which holds the binner for one

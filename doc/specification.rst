@@ -205,8 +205,8 @@ walks the slots in sequence order. A slot completes when its scoreboard bit is
 set, when its value is at the front of its bank's write queue, or when it is
 the next entry of the special-slot queue. That queue records address errors
 and barriers at acceptance, as (sequence, kind) in order, in eight entries.
-Because its full signal reaches ingress a cycle late, ingress stops taking
-errors and barriers once six entries are in use. The entries complete in
+The queue signals full at six entries. The signal reaches ingress a cycle
+late, so ingress can take a seventh error or barrier before it stops. The entries complete in
 sequence order, so they can all wait for the head's value. An error or barrier
 held at the port by a full queue therefore raises window pressure, which
 closes the head's half when nothing else would, for instance with timeouts off.
@@ -366,7 +366,9 @@ at its next visit with bit 15 clear, and from then on the half counts as older
 than any ``TIMEOUT``. A new first entry clears both. A half closes at most 40
 cycles after its age reaches ``TIMEOUT``. The scan visits each bucket once in 32 cycles and the
 close takes three more, so the design needs at most 35. A value of 0 disables
-timeouts. Under uniform traffic at the target rate a half fills in 640 cycles
+timeouts. A half that does not fill then closes only by window pressure or a
+barrier, so a requester that stops sending ends with a barrier to receive its
+last responses. Under uniform traffic at the target rate a half fills in 640 cycles
 (standard deviation about 160), so halves fill long before 2,048 cycles and
 window pressure covers the slow tail.
 
