@@ -17,13 +17,15 @@ if {$inversions % 2 != 0} {
   error "the patch expects an even number of inverters between $not_clear and $counter_enable/B, found $inversions"
 }
 
-set errors_low [spare spare_g03_nand2_0]
+# partition 0's error register reaches its counter's enable on wires up to M7, which revision 2 keeps, so its
+# NAND2 stands beside it in group g06 and branches from its pin on the lower layers
+set errors_low [spare spare_g06_nand2_0]
 join_pin $errors_low A [net_of {u_axil_regs.event_q[4]$_SDFF_PP0_} QN]
-join_pin $errors_low B [net_of {u_axil_regs.event_q[12]$_SDFF_PP0_} QN]
+join_pin $errors_low B [net_of {u_axil_regs.event_q[20]$_SDFF_PP0_} QN]
 join_pin $errors_low Y rev2_errors_low
 
-set errors_high [spare spare_g06_nand2_0]
-join_pin $errors_high A [net_of {u_axil_regs.event_q[20]$_SDFF_PP0_} QN]
+set errors_high [spare spare_g03_nand2_0]
+join_pin $errors_high A [net_of {u_axil_regs.event_q[12]$_SDFF_PP0_} QN]
 join_pin $errors_high B [net_of {u_axil_regs.event_q[28]$_SDFF_PP0_} QN]
 join_pin $errors_high Y rev2_errors_high
 
