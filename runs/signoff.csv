@@ -7,19 +7,19 @@ despina_rge,bench_indices_per_cycle_interleave4,3.559
 despina_rge,bench_pressure_ships,12
 despina_rge,bench_window_end_ns,8192
 despina_rge,bench_window_start_ns,2738
-despina_rge,cell_area_um2,3566.01
+despina_rge,cell_area_um2,3658.53
 despina_rge,core_area_um2,95124
 despina_rge,die_area_um2,96815.8
 despina_rge,excepted_endpoints,146
 despina_rge,exceptions,13
-despina_rge,hold_slack_ns,0.00868
+despina_rge,hold_slack_ns,0.011499
 despina_rge,max_delays_ns,0.909
 despina_rge,period_ns,0.909
-despina_rge,power_mw,299.602
-despina_rge,setup_slack_ns,0.048829
+despina_rge,power_mw,300.34
+despina_rge,setup_slack_ns,0.065991
 despina_rge,synth_cells,15059
 despina_rge,timed_endpoints,20682
-despina_rge,wire_length_um,634132
+despina_rge,wire_length_um,631255
 despina_rge_1200,bench_cycles,34814
 despina_rge_1200,bench_head_latency_cycles,16.81
 despina_rge_1200,bench_head_stall_behind_cycles,319
@@ -49,19 +49,19 @@ despina_rge_1200,bench_timeout_load_indices_per_cycle,1.819
 despina_rge_1200,bench_timeout_load_window_peak,635
 despina_rge_1200,bench_window_end_ns,27525
 despina_rge_1200,bench_window_start_ns,2535
-despina_rge_1200,cell_area_um2,3640.58
+despina_rge_1200,cell_area_um2,3640.42
 despina_rge_1200,core_area_um2,95124
 despina_rge_1200,die_area_um2,96815.8
 despina_rge_1200,excepted_endpoints,146
 despina_rge_1200,exceptions,13
-despina_rge_1200,hold_slack_ns,0.01107
+despina_rge_1200,hold_slack_ns,0.010834
 despina_rge_1200,max_delays_ns,0.833
 despina_rge_1200,period_ns,0.833
-despina_rge_1200,power_mw,324.269
-despina_rge_1200,setup_slack_ns,0.009811
+despina_rge_1200,power_mw,325.796
+despina_rge_1200,setup_slack_ns,0.065053
 despina_rge_1200,synth_cells,15114
 despina_rge_1200,timed_endpoints,20684
-despina_rge_1200,wire_length_um,642935
+despina_rge_1200,wire_length_um,640237
 despina_rge_eco,bench_cycles,10570
 despina_rge_eco,bench_head_latency_cycles,13.2
 despina_rge_eco,bench_indices_per_cycle,3.6
@@ -70,19 +70,19 @@ despina_rge_eco,bench_indices_per_cycle_interleave4,3.559
 despina_rge_eco,bench_pressure_ships,12
 despina_rge_eco,bench_window_end_ns,8192
 despina_rge_eco,bench_window_start_ns,2738
-despina_rge_eco,cell_area_um2,3567.7
+despina_rge_eco,cell_area_um2,3658.53
 despina_rge_eco,core_area_um2,95124
 despina_rge_eco,die_area_um2,96815.8
 despina_rge_eco,excepted_endpoints,146
 despina_rge_eco,exceptions,13
-despina_rge_eco,hold_slack_ns,0.011461
+despina_rge_eco,hold_slack_ns,0.012
 despina_rge_eco,max_delays_ns,0.909
 despina_rge_eco,period_ns,0.909
-despina_rge_eco,power_mw,300.613
-despina_rge_eco,setup_slack_ns,0.043788
+despina_rge_eco,power_mw,301.332
+despina_rge_eco,setup_slack_ns,0.0616
 despina_rge_eco,synth_cells,15059
 despina_rge_eco,timed_endpoints,20682
-despina_rge_eco,wire_length_um,634135
+despina_rge_eco,wire_length_um,631255
 despina_rge_rev2,bench_cycles,34594
 despina_rge_rev2,bench_head_latency_cycles,13.2
 despina_rge_rev2,bench_head_stall_behind_cycles,116
@@ -112,19 +112,19 @@ despina_rge_rev2,bench_timeout_load_indices_per_cycle,1.939
 despina_rge_rev2,bench_timeout_load_window_peak,614
 despina_rge_rev2,bench_window_end_ns,30008
 despina_rge_rev2,bench_window_start_ns,2738
-despina_rge_rev2,cell_area_um2,3567.7
+despina_rge_rev2,cell_area_um2,3658.53
 despina_rge_rev2,core_area_um2,95124
 despina_rge_rev2,die_area_um2,96815.8
 despina_rge_rev2,excepted_endpoints,146
 despina_rge_rev2,exceptions,13
-despina_rge_rev2,hold_slack_ns,0.011497
+despina_rge_rev2,hold_slack_ns,0.012001
 despina_rge_rev2,max_delays_ns,0.909
 despina_rge_rev2,period_ns,0.909
-despina_rge_rev2,power_mw,304.497
-despina_rge_rev2,setup_slack_ns,0.043784
+despina_rge_rev2,power_mw,305.243
+despina_rge_rev2,setup_slack_ns,0.061646
 despina_rge_rev2,synth_cells,15049
 despina_rge_rev2,timed_endpoints,20684
-despina_rge_rev2,wire_length_um,634526
+despina_rge_rev2,wire_length_um,631623
 rge_partition,bench_cycles,10570
 rge_partition,bench_head_latency_cycles,13.2
 rge_partition,bench_indices_per_cycle,3.6
@@ -133,18 +133,18 @@ rge_partition,bench_indices_per_cycle_interleave4,3.559
 rge_partition,bench_pressure_ships,12
 rge_partition,bench_window_end_ns,8192
 rge_partition,bench_window_start_ns,2738
-rge_partition,cell_area_um2,5333.12
+rge_partition,cell_area_um2,5415.61
 rge_partition,core_area_um2,18837.7
 rge_partition,die_area_um2,19416.3
 rge_partition,excepted_endpoints,0
 rge_partition,exceptions,2
-rge_partition,hold_slack_ns,0.008114
+rge_partition,hold_slack_ns,0.008266
 rge_partition,period_ns,0.909
-rge_partition,power_mw,55.5207
-rge_partition,setup_slack_ns,0.026959
-rge_partition,synth_cells,24967
-rge_partition,timed_endpoints,35514
-rge_partition,wire_length_um,250177
+rge_partition,power_mw,55.6383
+rge_partition,setup_slack_ns,0.036019
+rge_partition,synth_cells,25426
+rge_partition,timed_endpoints,35778
+rge_partition,wire_length_um,249602
 rge_partition_1200,bench_cycles,34814
 rge_partition_1200,bench_head_latency_cycles,16.81
 rge_partition_1200,bench_head_stall_behind_cycles,319
@@ -174,18 +174,18 @@ rge_partition_1200,bench_timeout_load_indices_per_cycle,1.819
 rge_partition_1200,bench_timeout_load_window_peak,635
 rge_partition_1200,bench_window_end_ns,27525
 rge_partition_1200,bench_window_start_ns,2535
-rge_partition_1200,cell_area_um2,5310.55
+rge_partition_1200,cell_area_um2,5358.6
 rge_partition_1200,core_area_um2,18837.7
 rge_partition_1200,die_area_um2,19416.3
 rge_partition_1200,excepted_endpoints,0
 rge_partition_1200,exceptions,2
-rge_partition_1200,hold_slack_ns,0.00371
+rge_partition_1200,hold_slack_ns,0.005596
 rge_partition_1200,period_ns,0.833
-rge_partition_1200,power_mw,60.1747
-rge_partition_1200,setup_slack_ns,0.055363
-rge_partition_1200,synth_cells,25542
-rge_partition_1200,timed_endpoints,35514
-rge_partition_1200,wire_length_um,253568
+rge_partition_1200,power_mw,60.5201
+rge_partition_1200,setup_slack_ns,0.052828
+rge_partition_1200,synth_cells,25786
+rge_partition_1200,timed_endpoints,35778
+rge_partition_1200,wire_length_um,255579
 rge_partition_eco,bench_cycles,10570
 rge_partition_eco,bench_head_latency_cycles,13.2
 rge_partition_eco,bench_indices_per_cycle,3.6
@@ -194,18 +194,18 @@ rge_partition_eco,bench_indices_per_cycle_interleave4,3.559
 rge_partition_eco,bench_pressure_ships,12
 rge_partition_eco,bench_window_end_ns,8192
 rge_partition_eco,bench_window_start_ns,2738
-rge_partition_eco,cell_area_um2,5333.79
+rge_partition_eco,cell_area_um2,5415.96
 rge_partition_eco,core_area_um2,18837.7
 rge_partition_eco,die_area_um2,19416.3
 rge_partition_eco,excepted_endpoints,0
 rge_partition_eco,exceptions,2
-rge_partition_eco,hold_slack_ns,0.011788
+rge_partition_eco,hold_slack_ns,0.011662
 rge_partition_eco,period_ns,0.909
-rge_partition_eco,power_mw,55.738
-rge_partition_eco,setup_slack_ns,0.023196
-rge_partition_eco,synth_cells,24967
-rge_partition_eco,timed_endpoints,35514
-rge_partition_eco,wire_length_um,250194
+rge_partition_eco,power_mw,55.8488
+rge_partition_eco,setup_slack_ns,0.034429
+rge_partition_eco,synth_cells,25426
+rge_partition_eco,timed_endpoints,35778
+rge_partition_eco,wire_length_um,249608
 rge_partition_rev2,bench_cycles,34594
 rge_partition_rev2,bench_head_latency_cycles,13.2
 rge_partition_rev2,bench_head_stall_behind_cycles,116
@@ -235,15 +235,15 @@ rge_partition_rev2,bench_timeout_load_indices_per_cycle,1.939
 rge_partition_rev2,bench_timeout_load_window_peak,614
 rge_partition_rev2,bench_window_end_ns,30008
 rge_partition_rev2,bench_window_start_ns,2738
-rge_partition_rev2,cell_area_um2,5333.79
+rge_partition_rev2,cell_area_um2,5415.96
 rge_partition_rev2,core_area_um2,18837.7
 rge_partition_rev2,die_area_um2,19416.3
 rge_partition_rev2,excepted_endpoints,0
 rge_partition_rev2,exceptions,2
-rge_partition_rev2,hold_slack_ns,0.011788
+rge_partition_rev2,hold_slack_ns,0.011662
 rge_partition_rev2,period_ns,0.909
-rge_partition_rev2,power_mw,56.3733
-rge_partition_rev2,setup_slack_ns,0.023196
-rge_partition_rev2,synth_cells,24974
-rge_partition_rev2,timed_endpoints,35514
-rge_partition_rev2,wire_length_um,250236
+rge_partition_rev2,power_mw,56.4839
+rge_partition_rev2,setup_slack_ns,0.034429
+rge_partition_rev2,synth_cells,25332
+rge_partition_rev2,timed_endpoints,35778
+rge_partition_rev2,wire_length_um,249640
