@@ -32,6 +32,7 @@ r20   rge_partition, 1.2G    sign-off     +20.8      0         +10.3      0     
 r20   despina_rge, 1.2G      sign-off     +56.2      0         +9.4       0            pass      96,816 die   r20_grade1200
 r21   rge_partition, 1.2G    sign-off     +55.4      0         +3.7       0            pass      19,416 die   r21_release14
 r21   despina_rge, 1.2G      sign-off     +9.8       0         +11.1      0            pass      96,816 die   r21_release14
+r22   all eight              release      --         --        --         --           --        --           r22_release15
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
@@ -73,9 +74,15 @@ release  commit   run  content
                        layouts (1 and 7 spares used, masks M1 to M4, V1 to V3)
 1.4      7aab921  r21  the 1.2 GHz grade: revision 2 laid out anew on the derived
                        kit in release 1.3's outline and top pins, SLVT by slack
+1.5      3142bb7  r22  RTL repairs (age of a half, special-slot queue with
+                       timeouts off, checks across a core reset) laid out anew
+                       in all four designs, outline frozen
 =======  =======  ===  ==========================================================
 
-The make signoff of release 1.4 from a clean clone took 11,265 s for eight
+The make signoff of release 1.5 from a clean clone took 9,910 s for eight
+configurations with ``make -j3`` and four threads a sign-off run, with
+revision 2's top signed off again afterwards. The make signoff of release
+1.4 from a clean clone took 11,265 s for eight
 configurations with ``make -j3`` and four threads a sign-off run (its third
 start, on the layouts of the first two), that of release 1.3 10,461 s on 8
 threads for six, and that of release 1.2 6,301 s for four.
