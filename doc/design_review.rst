@@ -907,8 +907,11 @@ carried C47 to C50. Run r22 is the record of the repaired release.
      - Two bits per bucket mark an age that has passed bit 15 and then
        wrapped, and a marked half counts as older than any ``TIMEOUT``. A new
        first entry clears them.
-     - ``timeout_wrap``
-     - r22: pass; release 1.4's RTL fails every group
+     - ``timeout_wrap``, mutants
+     - r22: pass; release 1.4's RTL fails every group. Mutant 97, in the
+       stale flag of the first pipeline stage, survives as an equivalent
+       one, since a stamp write in the scan cycle needs an empty half, and
+       that flag is redundant
    * - C48
      - ``TIMEOUT`` 0, an index at the head of the order, eight address
        errors and a barrier on one port. The errors filled the special-slot

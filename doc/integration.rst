@@ -6,12 +6,12 @@ Despina-RGE is delivered as one hardened block, ``despina_rge``, which contains
 four copies of the hardened partition ``rge_partition``. The die carries eight
 engines, one beside each compute cluster. Each engine stands in a strip between
 its cluster, which abuts the south edge, and the memory-controller row, which
-abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r18), inside
+abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r22), inside
 the 97,000 um2 fixed at RTL freeze.
 
 The ports and registers are given in *Despina-RGE Interface*, and the function,
 budgets and floorplan in *Despina-RGE Specification*. The figures in these
-notes are those of release 1.2 (run r18) unless another run is named. The
+notes are those of release 1.5 (run r22) unless another run is named. The
 block is not signed off. The items that remain open are listed at the end of
 these notes, and revision 2 of the block is described before them.
 
@@ -111,45 +111,49 @@ uncertainties. The constraints define each on its own port with one waveform,
 so the tester must drive the three clock pins in phase.
 
 The clock tree through the hierarchy at SS, from the own check of release
-1.2 (``make clock-tree``, r18), against the limits of *Despina-RGE
+1.5 (``make clock-tree``, r22), against the limits of *Despina-RGE
 Specification*, section Clock tree:
 
 =============================================  ==========  ==============  ======
 figure at SS (ps)                              signed off  kit-update ECO  limit
 =============================================  ==========  ==============  ======
-insertion of ``clk_core`` to its latest sink   401.5       412.3           595
-skew over every sink                           43.7        48.3            100
-skew inside a partition                        33.9        38.4            50
-spread of the four partition ``clk`` pins      9.8         9.9             20
-top registers against the partitions' mean     5.5         11.1            30
+insertion of ``clk_core`` to its latest sink   394.6       402.3           595
+skew over every sink                           56.1        63.3            100
+skew inside a partition                        43.0        44.4            50
+spread of the four partition ``clk`` pins      4.0         5.1             20
+top registers against the partitions' mean     28.8        33.8 (fails)    30
 =============================================  ==========  ==============  ======
 
-The partition's clock pin, as the partition's timing views give it to the
-top at a pin slew of 20 ps, reaches its sinks as follows (r18):
+In the ECO design the top registers stand 33.8 ps ahead of the partitions'
+mean at SS (32.3 ps at TT, 31.5 ps at FF), because the ECO left the top
+unchanged while the partitions' trees grew by about 5.5 ps on the derived
+kit. Timing at both levels and through the hierarchy still passes. The
+signed-off design reads 28.8 ps.
+
+From the partition's clock pin to its registers, by the same check (earliest,
+mean and latest register):
 
 ======  =========================  =========================
-corner  earliest / mean / latest   kit-update ECO
-        sink, signed off (ps)      (ps)
+corner  signed off (ps)            kit-update ECO (ps)
 ======  =========================  =========================
-SS      239.2 / 262.3 / 285.3      244.7 / 270.0 / 295.3
-TT      188.0 / 204.6 / 221.2      192.5 / 210.3 / 228.0
-FF      155.3 / 170.2 / 185.1      158.8 / 174.7 / 190.7
+SS      266.9 / 276.2 / 288.6      272.6 / 281.7 / 294.7
+TT      205.2 / 212.2 / 222.8      209.6 / 216.2 / 227.6
+FF      170.1 / 176.1 / 186.3      173.1 / 179.3 / 190.6
 ======  =========================  =========================
 
 The port budgets count from the mean arrival of each clock at the block's
 registers. The final stage of the top writes the arrivals of each clock by
-class of sink and corner to ``build/despina_rge/final/clocks.txt``, and
-release 1.2's record does not list them.
+class of sink and corner to ``build/despina_rge/final/clocks.txt``.
 
-Setup at SS and hold at FF from the sign-off runs of release 1.2 (r18), and
+Setup at SS and hold at FF from the sign-off runs of release 1.5 (r22), and
 from the project's flat timing of the whole block in the functional mode:
 
 =====================  =================  =================
 timing                 signed off         kit-update ECO
 =====================  =================  =================
-partition              +27.0 / +8.1 ps    +23.2 / +11.8 ps
-top                    +48.8 / +8.7 ps    +43.8 / +11.5 ps
-flat, functional mode  +38.4 / +8.7 ps    +28.8 / +12.1 ps
+partition              +36.0 / +8.3 ps    +34.4 / +11.7 ps
+top                    +66.0 / +11.5 ps   +61.6 / +12.0 ps
+flat, functional mode  +53.5 / +8.5 ps    +45.4 / +11.8 ps
 =====================  =================  =================
 
 
@@ -280,22 +284,21 @@ leave the block on ports 4k to 4k + 3.
 ===============  ============  ======  ==============  ============
 scan ports       clock         chains  flops a chain   stitched in
 ===============  ============  ======  ==============  ============
-0 to 3           ``clk_core``  4       2,113           ``u_part0``
-4 to 7           ``clk_core``  4       2,113           ``u_part1``
-8 to 11          ``clk_core``  4       2,113           ``u_part2``
-12 to 15         ``clk_core``  4       2,113           ``u_part3``
+0 to 3           ``clk_core``  4       2,129 or 2,130  ``u_part0``
+4 to 7           ``clk_core``  4       2,129 or 2,130  ``u_part1``
+8 to 11          ``clk_core``  4       2,129 or 2,130  ``u_part2``
+12 to 15         ``clk_core``  4       2,129 or 2,130  ``u_part3``
 16, 17           ``clk_core``  2       1,607           top
 18               ``clk_ni``    1       507             top
 19               ``clk_axi``   1       111             top
 ===============  ============  ======  ==============  ============
 
-The lengths were traced through the r11 layout by the top's scan shift
-simulation (``make check-scan-top``, ``build/checks/scan_top/chains.log``).
-Release 1.2 walks each chain again leaf by leaf once the clock tree is built,
-keeping its flops, ports and end cell, and the same simulation passes through
-all 20 chains, 37,640 flops in all (r18). The spare flip-flops are in no
-chain. The longest chain sets the load time, 2,113 shift cycles or 10.6 us at
-200 MHz.
+The lengths were traced through the r22 layout by the top's scan shift
+simulation (``make check-scan-top``, ``build/checks/scan_top/chains.log``),
+which passes through all 20 chains, 37,904 flops in all. Each chain is walked
+again leaf by leaf once the clock tree is built, keeping its flops, ports and
+end cell. The spare flip-flops are in no chain. The longest chain sets the
+load time, 2,130 shift cycles or 10.7 us at 200 MHz.
 
 The macros and the synchronizers' flip-flops with asynchronous reset are
 outside the chains, and no chain ends on the first stage of a synchronizer. Only shift is
@@ -307,8 +310,8 @@ Power
 =====
 
 The block has one supply, VDD, and its ground, VSS, for the logic and the
-macros. It draws 299.6 mW at TT on the bench workload, 55.5 mW of it in each
-partition (r18; 300.6 mW and 55.7 mW after the kit-update ECO). These figures
+macros. It draws 300.3 mW at TT on the bench workload, 55.6 mW of it in each
+partition (r22; 301.3 mW and 55.9 mW after the kit-update ECO). These figures
 are estimates, because the macros have typical-only power views. Its supply
 pins are the M9 straps of its mesh. M8 carries horizontal
 straps of the same width and pitch inside the block and is obstructed in the
@@ -348,15 +351,15 @@ of that supply.
 =========================================================  ======  ======  =====  ====
 analysis                                                   VDD     VSS     limit  run
 =========================================================  ======  ======  =====  ====
-partition alone, sign-off command, worse rail              0.28%           0.5%   r18
-top, sign-off command, at the partitions' load nodes       2.93%   2.30%   2.0%   r18
-whole die (``make ir-die``), the top's cells and macros    1.66%   1.53%   2.0%   r18
-whole die (``make ir-die``), the worst partition cell      0.96%   0.98%   2.5%   r18
+partition alone, sign-off command, worse rail              0.30%           0.5%   r22
+top, sign-off command, at the partitions' load nodes       2.94%   2.31%   2.0%   r22
+whole die (``make ir-die``), the top's cells and macros    1.66%   1.53%   2.0%   r22
+whole die (``make ir-die``), the worst partition cell      0.96%   0.98%   2.5%   r22
 =========================================================  ======  ======  =====  ====
 
-After the kit-update ECO the command reads 0.29% for the partition and 2.94%
-and 2.31% at the top's load nodes, and the whole-die analysis reads the same
-figures as above (r18). The whole-die analysis places every partition's cells
+After the kit-update ECO the command reads 0.32% for the partition and 2.95%
+and 2.32% at the top's load nodes, and the whole-die analysis reads the same
+figures as above (r22). The whole-die analysis places every partition's cells
 and grid in the top's grid, with the partitions' powers from their own bench
 workload and the specification's macro figures. Its worst figure at the top,
 1.66% of 0.70 V, is 11.6 mV, which is 1.84% of the SS supply of 0.63 V and
@@ -393,9 +396,12 @@ GDS and LEF come from the ECO layouts, which were repaired on the derived kit.
 The SDC files are the same as those of the signed-off design. A die that takes
 the ECO views should be timed with the derived kit as well.
 
-The ECO moved no partition pin and no macro (r18, by the frozen check of the
-sign-off command and by ``make check-frozen-macros``). The abstracts built for
-the two designs are equal byte for byte at both levels (r18), so the pin map,
+The ECO moved no partition pin and no macro (r22, by the frozen check of the
+partition's sign-off run and by ``make check-frozen-macros``). It changed no
+cell at the top, whose layout equals the signed-off top's byte for byte, so
+the command's frozen check of the top, which refuses a start equal to the
+final layout, is a ``tool:`` row of the pending list. The abstracts built for
+the two designs are equal byte for byte at both levels (r22), so the pin map,
 the supply pins and the bump plan above apply to both.
 
 
@@ -478,12 +484,11 @@ levels, and is timed with the derived kit as that design is. Its ports, pins,
 outline, abstract, cells and clock tree are those of the kit-update ECO
 design, so the LEF of both levels, the pin map, the supply pins and the bump
 plan above apply unchanged. The patch changes M1, V1, M2, V2 and M3 in the
-partition, and M1 to M4 with V1 to V3 at the top, where three of its
-branches run 40 to 100 um. The sign-off configurations of revision 2 hold
+partition, and M1 to M4 with V1 to V3 at the top. The sign-off configurations of revision 2 hold
 the base layers and every other layer (M4 to M9 and V3 to V9 in the
 partition, M5 to M9 and V4 to V9 at the top, and Pad) to the kit-update
-ECO's layouts, so a die built with the kit-update ECO design of release 1.2
-takes revision 2 with seven new masks: M1 to M4 and V1 to V3 (run r19).
+ECO's layouts, so a die built with the kit-update ECO design of release 1.5
+takes revision 2 with seven new masks: M1 to M4 and V1 to V3 (run r22).
 
 The views of revision 2 are built by ``make views-rev2`` from the kit-update ECO
 databases with the patch, in the folders below. Each holds the same files as
@@ -496,19 +501,19 @@ design      partition                               block
 revision 2  ``build/rge_partition_rev2/views``      ``build/despina_rge_rev2/views``
 ==========  ======================================  ========================================
 
-The figures of revision 2 come from its own sign-off run (r19), with those
+The figures of revision 2 come from its own sign-off run (r22), with those
 of the kit-update ECO design beside them.
 
 ===========================================  ================================  ================================
-figure                                       kit-update ECO, revision 1 (r18)  revision 2 (r19)
+figure                                       kit-update ECO, revision 1 (r22)  revision 2 (r22)
 ===========================================  ================================  ================================
 masks changed                                --                                M1 to M4, V1 to V3
-setup at SS / hold at FF, partition          +23.2 / +11.8 ps                  +23.2 / +11.8 ps
-setup at SS / hold at FF, top                +43.8 / +11.5 ps                  +43.8 / +11.5 ps
-flat timing, functional mode                 +28.8 / +12.1 ps                  +27.7 / +12.1 ps
-clock insertion / skew through the           412.3 / 48.3 ps                   412.3 / 48.3 ps
+setup at SS / hold at FF, partition          +34.4 / +11.7 ps                  +34.4 / +11.7 ps
+setup at SS / hold at FF, top                +61.6 / +12.0 ps                  +61.6 / +12.0 ps
+flat timing, functional mode                 +45.4 / +11.8 ps                  +45.4 / +11.8 ps
+clock insertion / skew through the           402.3 / 63.3 ps                   402.3 / 63.3 ps
 hierarchy, SS
-power at TT, bench workload                  300.6 mW                          300.5 mW
+power at TT, bench workload                  301.3 mW                          305.2 mW
 ===========================================  ================================  ================================
 
 1.2 GHz speed grade
@@ -534,16 +539,16 @@ item                                  1.1 GHz grade       1.2 GHz grade
 ``PRESSURE`` written by software      160 (reset value)   192
 ``TIMEOUT`` written by software       2,048 (reset)       2,048 (reset)
 cell flavours                         LVT, RVT            LVT, RVT, SLVT
-setup / hold, partition               +27.0 / +8.1 ps     +55.4 / +3.7 ps
-setup / hold, top                     +48.8 / +8.7 ps     +9.8 / +11.1 ps
-flat timing, func                     +38.4 / +8.7 ps     +22.9 / +12.3 ps
-clock insertion / skew, SS            401.5 / 43.7 ps     396.2 / 57.5 ps
-power at TT, bench workload           299.6 mW            324.3 mW
-static IR drop by the command         2.93 / 2.30%        3.18 / 2.50%
+setup / hold, partition               +36.0 / +8.3 ps     +52.8 / +5.6 ps
+setup / hold, top                     +66.0 / +11.5 ps    +65.1 / +10.8 ps
+flat timing, func                     +53.5 / +8.5 ps     +58.2 / +11.5 ps
+clock insertion / skew, SS            394.6 / 56.1 ps     423.9 / 54.8 ps
+power at TT, bench workload           300.3 mW            325.8 mW
+static IR drop by the command         2.94 / 2.31%        3.20 / 2.51%
 ====================================  ==================  ==================
 
-The 1.1 GHz column gives the signed-off design (r18, rebuilt unchanged in
-r19 and r21), the 1.2 GHz column release 1.4's build (run r21). Slack is
+Both columns are from release 1.5's build (run r22), the 1.1 GHz column for
+the signed-off design. Slack is
 setup at SS and hold at FF, and power uses each grade's workload and
 ``PRESSURE``.
 
@@ -557,26 +562,34 @@ fakeram7_256x32 and fakeregfile_64x64.
 The outline, the pin places and order, the layers, the bump plan and the
 power grid plan are the same in both grades, as are the abstract LEFs' pins.
 The 1.2 GHz grade draws about 25 mW more at TT. Its partition's clock
-insertion at sign-off is 272.7 ps against 278.7 ps in revision 2, so the
+insertion at sign-off is 282.5 ps against 290.8 ps in revision 2, so the
 top's tree balances to nearly the same latency. Its timing models,
 netlists and SPEF are its own and must not be mixed with the 1.1 GHz grade's.
-Release 1.4 hands off these views from its clean-clone ``make signoff``
-(run r21).
+Release 1.5 hands off these views from its clean-clone ``make signoff``
+(run r22).
 
 Open items
 ==========
 
-The partition is signed off (SIGNOFF PASS in r18, in the signed-off design
-and the kit-update ECO); the top, and so the block, is not. These items stand
+The partition is signed off (SIGNOFF PASS in r22, in all four designs); the
+top, and so the block, is not. These items stand
 open in the pending list of the sign-off configurations, or are left unchecked
 by the sign-off runs:
 
-* The sign-off command reads a static drop of 2.93% on VDD and 2.30% on VSS at
-  the top against the top's 2.0% (r18; 2.94% and 2.31% in the ECO design). Its
+* The sign-off command reads a static drop of 2.94% on VDD and 2.31% on VSS at
+  the top against the top's 2.0% (r22; 2.95% and 2.32% in the ECO design). Its
   analysis loads each partition's whole current at one node in the middle of
   each of its supply straps, which the layout does not do. The whole-die
   analysis (``make ir-die``, ``make ir-die-eco``) stands in and passes at every
-  node (r18).
+  node (r22).
+* The kit-update ECO changed no cell at the top, so the command's ``frozen``
+  check of the ECO top, which refuses a start equal to the final layout, and
+  the cell-count goals that it measures are ``tool:`` rows of the pending
+  list. ``make check-frozen-macros`` stands in and passes.
+* In the ECO design and in revision 2, which keeps the ECO's clock tree, the
+  top registers stand 33.8 ps ahead of the partitions' registers at SS
+  against the 30 ps of *Despina-RGE Specification*, section Clock tree
+  (``make clock-tree`` on those designs fails on this figure alone, r22).
 * The specification's 8-cycle bound of the head-of-order latency at the
   partition's ports is missed. A run of 32 tag writes to one tag macro keeps
   that macro's tag write buffer full after three tag reads and holds the next
@@ -586,21 +599,20 @@ by the sign-off runs:
   a miss of the bound. Without such a run the head value takes 5 cycles on an
   idle return path and 14 behind three flits whose lanes share one bank.
 * DRC runs on a sample of windows, 42 of 210 in the partition and 202 of
-  1,008 at the top in each draw. Release 1.2 was checked by the draws of its
-  sign-off and release runs and by one further draw of each configuration
-  (r18).
+  1,008 at the top in each draw. Release 1.5's layouts were checked by the one
+  draw of each sign-off run (r22).
 * The SRAM and register-file macros have typical-only views, so the slack of
   their paths, the power and the IR-drop figures are estimates.
-* Mutants 96, 104 and 108 at the top and 6 in the partition survive the
-  bench, and ``make mutant-equivalence`` shows that they change nothing at the
-  ports in functional mode (design review, rows C6, C10 and C12).
-* Two die windows that hold the partition's revision-2 patch inside the
-  top's instances (22,10 and 51,10) were checked by none of eleven draws of
-  the top (r21).
+* In r22's draw, mutants 98 and 106 at the top and 6 in the partition survive
+  the bench in older logic, and ``make mutant-equivalence`` shows that the
+  mutants of that logic change nothing at the ports in functional mode
+  (design review, rows C6, C10 and C12). Mutant 97, in the stale flag of the
+  age bits' first pipeline stage, is equivalent, and that flag is redundant
+  (design review, row C47).
 * The flow repairs hold in functional mode alone, and shift-mode hold rests
   on the sign-off command's check of the final layouts.
 * In revision 2 a slow requester followed by a burst can hold ``req_ready``
   low for up to 833 core cycles at 1.1 GHz and 875 at 1.2 GHz on one bucket
-  (design review, row C32; the bench reads 451 and 540 in r21). No drawn mutant fell on a line that
+  (design review, row C32; the bench reads 451 and 540 in r22). No drawn mutant fell on a line that
   revision 2 changed, and the ``timeout_load`` bound of 18,911 cycles is far
   above the 542 cycles measured (r19).
