@@ -199,12 +199,13 @@ signoff-own: views-extras pnr-check pnr-check-faults top-check top-check-faults 
 # the ECO's own results: no banned cell, macros and partition pins in place, the derived kit as specified,
 # flat timing and the clock through the hierarchy on the ECO levels with the derived parasitics, and the spares kept
 signoff-own-eco: kit-eco kit-eco-faults check-banned check-banned-faults check-frozen-macros check-frozen-macros-faults \
-	eco-faults flat-timing-eco ir-die-eco views-eco
+	eco-faults ir-die-eco views-eco
 	$(MAKE) check-spares check-spares-faults SPARES_PARTITION=$(ECO_PARTITION_BUILD)/final SPARES_TOP=$(ECO_TOP_BUILD)/final \
 	  SPARES_BUILD=build/spare_checks/eco
 	$(MAKE) partition-loads LOADS_BUILD=build/loads_eco LOADS_DEF=$(ECO_TOP_BUILD)/final/despina_rge.def \
 	  LOADS_SPEF=$(ECO_TOP_BUILD)/final/despina_rge.spef LOADS_VIEWS=$(ECO_PARTITION_BUILD)/views
 	$(MAKE) worst-paths WORST_LEVELS="rge_partition_eco despina_rge_eco" WORST_BUILD=build/worst_paths_eco
+	$(MAKE) flat-timing-eco
 
 # the whole-die drop of the ECO design, fed by the ECO levels' sign-off runs under the base names
 .PHONY: ir-die-eco
@@ -294,10 +295,6 @@ signoff-own-rev2: rev2-layouts rev2-source kit-eco views-rev2 ir-die-rev2 rev2-w
 	  SCAN_TOP_DEF=$(REV2_TOP_BUILD)/final/despina_rge.def SCAN_TOP_SPARES=$(REV2_TOP_BUILD)/final/spares.txt \
 	  SCAN_PARTITION_SPARES=$(REV2_PARTITION_BUILD)/final/spares.txt PARTITION_VIEWS=$(REV2_PARTITION_BUILD)/views
 	$(MAKE) check-reset-x CHECKS_BUILD=$(REV2_CHECKS) RESET_X_RTL=$(REV2_SOURCE)/rtl
-	$(MAKE) flat-timing flat-timing-faults clock-tree clock-tree-faults FLAT_BUILD=build/flat_rev2 \
-	  FLAT_TOP_ODB=$(REV2_TOP_BUILD)/final/despina_rge.odb FLAT_TOP_SPEF=$(REV2_TOP_BUILD)/final/despina_rge.spef \
-	  FLAT_PARTITION_ODB=$(REV2_PARTITION_BUILD)/final/rge_partition.odb \
-	  FLAT_PARTITION_SPEF=$(REV2_PARTITION_BUILD)/final/rge_partition.spef
 	$(MAKE) partition-loads LOADS_BUILD=build/loads_rev2 LOADS_DEF=$(REV2_TOP_BUILD)/final/despina_rge.def \
 	  LOADS_SPEF=$(REV2_TOP_BUILD)/final/despina_rge.spef LOADS_VIEWS=$(REV2_PARTITION_BUILD)/views
 	$(MAKE) check-banned BANNED_LAYOUTS="$(REV2_PARTITION_BUILD)/final/rge_partition.def $(REV2_TOP_BUILD)/final/despina_rge.def"
@@ -308,6 +305,10 @@ signoff-own-rev2: rev2-layouts rev2-source kit-eco views-rev2 ir-die-rev2 rev2-w
 	  SPARES_TOP=$(REV2_TOP_BUILD)/final SPARES_BUILD=build/spare_checks/rev2
 	$(MAKE) partition-bench-rev2
 	$(MAKE) worst-paths WORST_LEVELS="rge_partition_rev2 despina_rge_rev2" WORST_BUILD=build/worst_paths_rev2
+	$(MAKE) flat-timing flat-timing-faults clock-tree clock-tree-faults FLAT_BUILD=build/flat_rev2 \
+	  FLAT_TOP_ODB=$(REV2_TOP_BUILD)/final/despina_rge.odb FLAT_TOP_SPEF=$(REV2_TOP_BUILD)/final/despina_rge.spef \
+	  FLAT_PARTITION_ODB=$(REV2_PARTITION_BUILD)/final/rge_partition.odb \
+	  FLAT_PARTITION_SPEF=$(REV2_PARTITION_BUILD)/final/rge_partition.spef
 
 # the whole-die drop of revision 2, fed by its sign-off runs under the base names
 ir-die-rev2: rev2-layouts

@@ -37,11 +37,6 @@ signoff-own-1200: kit-eco check-grade-floorplan check-grade-floorplan-faults vie
 	  SCAN_TOP_DEF=$(GRADE_TOP_BUILD)/final/despina_rge.def SCAN_TOP_SPARES=$(GRADE_TOP_BUILD)/final/spares.txt \
 	  SCAN_PARTITION_SPARES=$(GRADE_PARTITION_BUILD)/final/spares.txt PARTITION_VIEWS=$(GRADE_PARTITION_BUILD)/views
 	$(GRADE_MAKE) check-reset-x CHECKS_BUILD=$(GRADE_CHECKS) RESET_X_RTL=$(REV2_SOURCE)/rtl
-	$(GRADE_MAKE) flat-timing flat-timing-faults clock-tree clock-tree-faults FLAT_BUILD=build/flat_1200 \
-	  FLAT_SDC_STEM=despina_rge_1200 \
-	  FLAT_TOP_ODB=$(GRADE_TOP_BUILD)/final/despina_rge.odb FLAT_TOP_SPEF=$(GRADE_TOP_BUILD)/final/despina_rge.spef \
-	  FLAT_PARTITION_ODB=$(GRADE_PARTITION_BUILD)/final/rge_partition.odb \
-	  FLAT_PARTITION_SPEF=$(GRADE_PARTITION_BUILD)/final/rge_partition.spef
 	$(GRADE_MAKE) partition-loads LOADS_BUILD=build/loads_1200 LOADS_DEF=$(GRADE_TOP_BUILD)/final/despina_rge.def \
 	  LOADS_SPEF=$(GRADE_TOP_BUILD)/final/despina_rge.spef LOADS_VIEWS=$(GRADE_PARTITION_BUILD)/views \
 	  LOADS_SDC=constraints/rge_partition_1200.func.sdc
@@ -50,6 +45,11 @@ signoff-own-1200: kit-eco check-grade-floorplan check-grade-floorplan-faults vie
 	  SPARES_TOP=$(GRADE_TOP_BUILD)/final SPARES_BUILD=build/spare_checks/grade_1200
 	$(GRADE_MAKE) partition-bench-rev2 PARTITION_BENCH_PERIOD=0.833 PARTITION_BENCH_BUILD=build/partition_bench_1200
 	$(GRADE_MAKE) worst-paths WORST_LEVELS="rge_partition_1200 despina_rge_1200" WORST_BUILD=build/worst_paths_1200
+	$(GRADE_MAKE) flat-timing flat-timing-faults clock-tree clock-tree-faults FLAT_BUILD=build/flat_1200 \
+	  FLAT_SDC_STEM=despina_rge_1200 \
+	  FLAT_TOP_ODB=$(GRADE_TOP_BUILD)/final/despina_rge.odb FLAT_TOP_SPEF=$(GRADE_TOP_BUILD)/final/despina_rge.spef \
+	  FLAT_PARTITION_ODB=$(GRADE_PARTITION_BUILD)/final/rge_partition.odb \
+	  FLAT_PARTITION_SPEF=$(GRADE_PARTITION_BUILD)/final/rge_partition.spef
 
 # the whole-die drop with the grade's limits, fed by the grade's sign-off runs under the base names
 ir-die-1200:
