@@ -481,7 +481,8 @@ registers alone span 372.0 to 422.9 ps at SS, so its tree, not the SRAM
 clock advance, sets the 53.7 ps; TT (36.7 ps) and FF pass. Both misses are
 rows of ``signoff/pending``; setup and hold pass at every corner at both
 levels and through the hierarchy. The check's faulty inputs fail as before,
-as do those of every other own check.
+as do those of every other own check but two, whose fault patches no longer
+applied to the top bench (r23 tells how they were mended).
 
 Not run and open
 ----------------

@@ -33,6 +33,7 @@ r20   despina_rge, 1.2G      sign-off     +56.2      0         +9.4       0     
 r21   rge_partition, 1.2G    sign-off     +55.4      0         +3.7       0            pass      19,416 die   r21_release14
 r21   despina_rge, 1.2G      sign-off     +9.8       0         +11.1      0            pass      96,816 die   r21_release14
 r22   all eight              release      --         --        --         --           --        --           r22_release15
+r23   all eight              release      --         --        --         --           --        --           r23_release15_rebuild
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
@@ -76,12 +77,14 @@ release  commit   run  content
                        kit in release 1.3's outline and top pins, SLVT by slack
 1.5      3142bb7  r22  RTL repairs (age of a half, special-slot queue with
                        timeouts off, checks across a core reset) laid out anew
-                       in all four designs, outline frozen
+                       in all four designs, outline frozen; rebuilt at cc2f1f0
+                       with the same layouts and release runs in r23
 =======  =======  ===  ==========================================================
 
 The make signoff of release 1.5 from a clean clone took 9,910 s for eight
 configurations with ``make -j3`` and four threads a sign-off run, with
-revision 2's top signed off again afterwards. The make signoff of release
+revision 2's top signed off again afterwards, and 10,476 s in one piece at
+cc2f1f0 (r23). The make signoff of release
 1.4 from a clean clone took 11,265 s for eight
 configurations with ``make -j3`` and four threads a sign-off run (its third
 start, on the layouts of the first two), that of release 1.3 10,461 s on 8
