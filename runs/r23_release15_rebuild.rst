@@ -73,7 +73,11 @@ instances, macros and pins unchanged, and the partition bench reading the
 same head latencies as in r22 (5 idle, 14 behind three one-bank flits, 34
 behind a run of tag writes). Commit 1235246 moves flat timing and the
 clock tree to the end of those three recipes, so that the listed misses no
-longer hide the steps after them; the reordered make was not run whole.
+longer hide the steps after them. ``make -j1 -k signoff-own-eco
+signoff-own-rev2 signoff-own-1200`` at commit f084686, in the same clone and
+build, then ran every step of the three recipes in 1,874 s and ended with
+exit 2 on the three ``clock-tree`` lines alone, each now last in its recipe,
+with every step before them passing.
 
 Release runs
 ------------
@@ -119,4 +123,5 @@ Not run and open
 * No DRC draw beyond the one of each sign-off and release run.
 * The fault patches are applied only by ``make signoff``, not in CI, so a
   change of the benches can leave one stale until the next release build.
-* The make with the reordered recipes (1235246) was not run whole.
+* ``make signoff`` was not run whole with the reordered recipes; their own
+  three targets were (above).
