@@ -15,6 +15,7 @@ module rge_binner #(
   input  logic [$clog2(NUM_BUCKETS)-1:0] close_bucket,
   input  logic                           close_half,
   input  logic [1:0]                     close_reason,
+  output logic                           close_refused,
   output logic                           closed_valid,
   output logic [$clog2(NUM_BUCKETS)-1:0] closed_bucket,
   output logic                           closed_half,
@@ -41,6 +42,7 @@ module rge_binner #(
   output logic                           tag_wr_sel,
   output logic [7:0]                     tag_wr_addr,
   output logic [31:0]                    tag_wr_data,
+  input  logic [1:0]                     tag_hold,
   output logic                           idle
 );
 
@@ -60,12 +62,16 @@ module rge_binner #(
   logic [NUM_BUCKETS-1:0]           open;
   logic [NUM_BUCKETS-1:0][4:0]      open_count;
   logic [NUM_BUCKETS-1:0]           nonempty;
+  logic [NUM_BUCKETS-1:0]           held;
 
+  // an index or close writes a pair when the open half's count is odd, to tag macro count[1]; the return path
+  // holds that write while the macro's tag write buffer is nearly full
   always_comb begin
     for (int b = 0; b < NUM_BUCKETS; b++) begin
       open[b] = !busy[b][open_half[b]];
       open_count[b] = count[b][open_half[b]];
       nonempty[b] = open_count[b] != 5'd0;
+      held[b] = open_count[b][0] & tag_hold[open_count[b][1]];
     end
   end
 
@@ -83,7 +89,7 @@ module rge_binner #(
   logic [NUM_BUCKETS-1:0] idx_onehot;
 
   assign stage_open = |(stage_onehot & open);
-  assign proceed = stage_valid & stage_open & !close_valid;
+  assign proceed = stage_valid & stage_open & !(|(stage_onehot & held)) & !close_valid;
   assign idx_ready = !stage_valid | proceed;
   assign load = idx_valid & idx_ready;
   assign empty = !stage_valid;
@@ -117,19 +123,23 @@ module rge_binner #(
   end
 
   // close requests
-  // a request is checked again here because the scan read its state three cycles ago
+  // a request is checked again here because the scan read its state three cycles ago; one whose pair write is held
+  // is refused, and the shipper asks again
   logic [NUM_BUCKETS-1:0] close_onehot;
+  logic [NUM_BUCKETS-1:0] close_open;
   logic [NUM_BUCKETS-1:0] close_match;
   logic                   close_hit;
 
   always_comb begin
     for (int b = 0; b < NUM_BUCKETS; b++) begin
       close_onehot[b] = close_valid & (close_bucket == BW'(b));
-      close_match[b] = close_onehot[b] & open[b] & nonempty[b] & (open_half[b] == close_half);
+      close_open[b] = close_onehot[b] & open[b] & nonempty[b] & (open_half[b] == close_half);
+      close_match[b] = close_open[b] & !held[b];
     end
   end
 
   assign close_hit = |close_match;
+  assign close_refused = |(close_open & held);
 
   // selected bucket
   logic [NUM_BUCKETS-1:0] select;

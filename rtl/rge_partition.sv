@@ -93,6 +93,7 @@ module rge_partition #(
   logic          tag_wr_sel;
   logic [7:0]    tag_wr_addr;
   logic [31:0]   tag_wr_data;
+  logic [1:0]    tag_hold;
   logic          ship_valid;
   logic [BW-1:0] ship_bucket;
   logic          ship_half;
@@ -128,6 +129,7 @@ module rge_partition #(
   logic [BW-1:0]                  close_bucket;
   logic                           close_half;
   logic [1:0]                     close_reason;
+  logic                           close_refused;
   logic                           closed_valid;
   logic [BW-1:0]                  closed_bucket;
   logic                           closed_half;
@@ -220,6 +222,7 @@ module rge_partition #(
     .close_bucket  (close_bucket),
     .close_half    (close_half),
     .close_reason  (close_reason),
+    .close_refused (close_refused),
     .closed_valid  (closed_valid),
     .closed_bucket (closed_bucket),
     .closed_half   (closed_half),
@@ -246,6 +249,7 @@ module rge_partition #(
     .tag_wr_sel    (tag_wr_sel),
     .tag_wr_addr   (tag_wr_addr),
     .tag_wr_data   (tag_wr_data),
+    .tag_hold      (tag_hold),
     .idle          (binner_idle)
   );
 
@@ -292,6 +296,7 @@ module rge_partition #(
     .close_bucket  (close_bucket),
     .close_half    (close_half),
     .close_reason  (close_reason),
+    .close_refused (close_refused),
     .closed_valid  (closed_valid),
     .closed_bucket (closed_bucket),
     .closed_half   (closed_half),
@@ -329,6 +334,7 @@ module rge_partition #(
     .tag_wr_sel       (tag_wr_sel),
     .tag_wr_addr      (tag_wr_addr),
     .tag_wr_data      (tag_wr_data),
+    .tag_hold         (tag_hold),
     .tag_ce           (tag_ce),
     .tag_we           (tag_we),
     .tag_addr         (tag_addr),

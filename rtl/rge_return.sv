@@ -16,6 +16,7 @@ module rge_return #(
   input  logic                           tag_wr_sel,
   input  logic [7:0]                     tag_wr_addr,
   input  logic [31:0]                    tag_wr_data,
+  output logic [1:0]                     tag_hold,
   output logic [1:0]                     tag_ce,
   output logic [1:0]                     tag_we,
   output logic [1:0][7:0]                tag_addr,
@@ -80,8 +81,8 @@ module rge_return #(
   logic                        release_now;
 
   logic [1:0]                  buffer_push;
-  logic [1:0]                  buffer_full;
   logic [1:0]                  buffer_write;
+  logic [1:0][2:0]             buffer_count_next;
   logic [1:0][1:0]             buffer_head;
   logic [1:0][2:0]             buffer_count;
   logic [1:0][3:0]             buffer_load;
@@ -257,7 +258,7 @@ module rge_return #(
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       buffer_push[m] = tag_wr_valid && tag_wr_sel == 1'(m);
-      buffer_full[m] = buffer_count[m] == 3'd4;
+      buffer_count_next[m] = buffer_count[m] + 3'(buffer_push[m]) - 3'(buffer_write[m]);
     end
   end
 
@@ -285,24 +286,28 @@ module rge_return #(
     end
   end
 
+  // a buffer with three or more entries holds the binner's next write to its macro: that write reaches the buffer
+  // one cycle after the binner takes it, so a held buffer never overflows, whatever the tag reads do
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_head <= '0;
       buffer_count <= '0;
+      tag_hold <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
         if (buffer_write[m]) begin
           buffer_head[m] <= buffer_head[m] + 2'd1;
         end
-        buffer_count[m] <= buffer_count[m] + 3'(buffer_push[m]) - 3'(buffer_write[m]);
+        buffer_count[m] <= buffer_count_next[m];
+        tag_hold[m] <= buffer_count_next[m] >= 3'd3;
       end
     end
   end
 
-  // tag read ahead of buffered writes, except when a buffer is full
+  // tag read ahead of buffered writes, always
   assign flit_waiting = read_ptr != write_ptr;
   assign stage_space = 2'(read_valid) + 2'(hold_valid) + 2'(scatter_valid) <= 2'd1;
-  assign issue = flit_waiting && stage_space && !buffer_full[0] && !buffer_full[1];
+  assign issue = flit_waiting && stage_space;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -453,9 +458,9 @@ module rge_return #(
     end
   end
 
-  // with no full tag write buffer, a flit that meets an idle return path is in the scatter stage three cycles later
+  // a flit that meets an idle return path is in the scatter stage three cycles later, whatever the tag writes do
   a_tag_read_on_time: assert property (@(posedge clk) disable iff (!rst_n)
-    !(reset_age >= 4'd3 && $past(arrive_idle, 3) === 1'b1 && $past(buffer_full, 2) == 2'b00 && !scatter_valid));
+    !(reset_age >= 4'd3 && $past(arrive_idle, 3) === 1'b1 && !scatter_valid));
 
   // a head-of-order value that meets an idle return path, an empty bank queue and an idle response
   // register must be on rsp_data by the eighth cycle after the pins
