@@ -1569,7 +1569,7 @@ protocol.m       1 partition, 2 buckets of 2 halves,   2,848,914  41 s
                  3 slots, inbound FIFO 1, value
                  queue 2, up to 2 core resets and
                  1 network reset
-return_pipe.m    1 bucket of 2 halves, lists of 1 or   622,712    23 s
+return_pipe.m    1 bucket of 2 halves, lists of 1 or   6,047,574  213 s
                  2 flits of 2 lanes, 3 slots, 2
                  banks, value queue 2, tag write
                  buffers of 2, bank write queues of

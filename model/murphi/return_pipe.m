@@ -217,7 +217,7 @@ end;
 ruleset action: action_t; arrival: 0..HALVES*FLITS+1; ready: boolean; network_reset: boolean do
   rule "cycle"
     (action = IDLE
-     | (action = ACCEPT_INDEX & used < WINDOW & has_open)
+     | (action = ACCEPT_INDEX & used < WINDOW & has_open & buffer_count[half[open].count % LANES] < BUFFER_DEPTH)
      | (action = ACCEPT_SPECIAL & used < WINDOW & special_count < SPECIAL_DEPTH)
      | (action = CLOSE & has_open & (has_open -> half[open].count > 0))
      | (action = SHIP_HALF0 & !flushing
@@ -227,7 +227,6 @@ ruleset action: action_t; arrival: 0..HALVES*FLITS+1; ready: boolean; network_re
     & (arrival = HALVES*FLITS+1
        | (!flushing & !network_reset & queue_count < QUEUE_DEPTH
           & (arrival = HALVES*FLITS | half[arrival / FLITS].due[arrival % FLITS])))
-    & (arrival != HALVES*FLITS | forall i: lane_t do buffer_count[i] < BUFFER_DEPTH end)
     & (!network_reset | network_resets_left > 0)
   ==>
   var seq: seq_t;
@@ -240,7 +239,6 @@ ruleset action: action_t; arrival: 0..HALVES*FLITS+1; ready: boolean; network_re
   var fits: boolean;
   var complete: boolean;
   var found: boolean;
-  var port_write: array[lane_t] of boolean;
   var read_issued: boolean;
   begin
     -- response register
@@ -368,14 +366,11 @@ ruleset action: action_t; arrival: 0..HALVES*FLITS+1; ready: boolean; network_re
       end;
     end;
 
-    -- tag port: the read goes first unless a buffer is full
-    for i: lane_t do
-      port_write[i] := buffer_count[i] = BUFFER_DEPTH;
-    end;
+    -- tag port: the read always goes first, and an index whose buffer is full is not taken
     read_issued := false;
     if arrival = HALVES*FLITS then
       read_issued := true;
-    elsif queue_count > 0 & !read_valid & forall i: lane_t do !port_write[i] end then
+    elsif queue_count > 0 & !read_valid then
       h := queue[0].half;
       f := queue[0].flit;
       read_valid := true;
@@ -408,7 +403,7 @@ ruleset action: action_t; arrival: 0..HALVES*FLITS+1; ready: boolean; network_re
       queue_count := queue_count - 1;
     end;
     for i: lane_t do
-      if buffer_count[i] > 0 & (port_write[i] | !read_issued) then
+      if buffer_count[i] > 0 & !read_issued then
         tag[i][buffer[i][0].half][buffer[i][0].flit] := buffer[i][0].seq;
         for k := 0 to BUFFER_DEPTH-1 do
           if k < BUFFER_DEPTH-1 then
