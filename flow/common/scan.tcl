@@ -154,10 +154,10 @@ proc scan_successor {net} {
         lappend found $iterm
       } elseif {!$inverted && [string match scan_out_driver_* [$inst getName]]} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV)} $master] && ![string match spare_* [$inst getName]]} {
+      } elseif {[regexp {^(BUF|INV|CKINVDC|HB)} $master] && ![string match spare_* [$inst getName]]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+          lappend queue [list [$output getNet] [expr {[regexp {^(INV|CKINVDC)} $master] ? !$inverted : $inverted}]]
         }
       }
     }
@@ -291,7 +291,7 @@ proc reorder_chains_by_leaf {block ports report} {
   close $file
   # buffers and inverters that fed a scan data input alone now drive nothing
   set names [lmap inst [$block getInsts] {
-    expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] && ![string match spare_* [$inst getName]]
+    expr {[regexp {^(BUF|INV|CKINVDC|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] && ![string match spare_* [$inst getName]]
       ? [$inst getName] : [continue]}
   }]
   set removed 0
