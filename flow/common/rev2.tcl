@@ -179,13 +179,17 @@ proc wire_to_shapes {net} {
   odb::dbWire_destroy $wire
 }
 
-# the routing session: every net outside the patch becomes special with its wires fixed, so that the router
-# moves none of them; the patch's nets keep their wires, which the router loads and completes
+# the routing session: every net that gains no pin becomes special with its wires fixed, so that the router
+# moves none of them; a net that only lost pins keeps its pruned wires. the nets that gain pins keep their
+# wires, which the router loads and completes
 proc hold_wires {block nets_file} {
   set routed {}
   foreach line [split [string trim [read [open $nets_file]]] \n] {
-    if {[lindex $line 0] eq "net"} {
-      lappend routed [lindex $line 1]
+    if {[lindex $line 0] eq "net" && [lindex $line 2] eq "new"
+        || [lindex $line 0] eq "pin" && [lindex $line 4] eq "gained"} {
+      if {[lindex $line 1] ni $routed} {
+        lappend routed [lindex $line 1]
+      }
     }
   }
   set held 0
