@@ -202,12 +202,14 @@ module rge_partition_network #(
   // value flits
 
   // with a list gap, flits leave in list order and a list starts only after the gap
+  // a listed flit is taken from the oldest list of its bucket, since both halves of a bucket can be out
   function automatic int pick();
     int best;
     best = -1;
     if (return_order.size() > 0) begin
       foreach (waiting[i])
-        if (id_bucket(waiting[i].list_id) == return_order[0].bucket && waiting[i].flit == return_order[0].flit)
+        if (best < 0 && id_bucket(waiting[i].list_id) == return_order[0].bucket
+            && waiting[i].flit == return_order[0].flit)
           best = i;
       if (best >= 0)
         void'(return_order.pop_front());

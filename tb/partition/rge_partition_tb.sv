@@ -10,8 +10,8 @@ module rge_partition_tb;
   localparam int RUN_LIMIT   = 60000;
 
   // longest head-of-order latency of the directed head cases, in core cycles
-  localparam int QUEUED_HEAD_BOUND = 34;
-  localparam int IDLE_RUN_BOUND    = 28;
+  localparam int QUEUED_HEAD_BOUND = 14;
+  localparam int IDLE_RUN_BOUND    = 8;
 
   logic          clk;
   logic          rst_core_n;
@@ -210,16 +210,19 @@ module rge_partition_tb;
   // head value of a directed case, from its flit at the val pins to its value on rsp_data
   bit          head_armed;
   logic [4:0]  head_bucket;
+  logic        head_half;
   logic [63:0] head_value;
   logic [31:0] head_offset;
-  longint      head_flit_cycle;
+  longint      head_flit_cycle = -1;
   int          head_latency;
   int          head_flits_ahead;
 
   always @(posedge clk) begin
     if (head_armed && rst_n === 1'b1) begin
-      if (head_flit_cycle < 0 && val_valid === 1'b1 && val_bucket == head_bucket && val_flit == 2'd0) begin
+      if (head_flit_cycle < 0 && val_valid === 1'b1 && val_bucket == head_bucket && val_flit == 2'd0
+          && val_data[63:0] === head_value) begin
         head_flit_cycle  = core_cycle;
+        head_half        = val_half;
         head_flits_ahead = u_network.CREDITS - 1 - u_network.credits;
         if (expected[PORT].size() == 0 || expected[PORT][0].node != head_bucket
             || expected[PORT][0].offset != head_offset)
@@ -230,6 +233,48 @@ module rge_partition_tb;
         head_armed   = 1'b0;
       end
     end
+  end
+
+  // tag macro 0 around the head's tag read, at the macro pins
+  // the head's read met a run when the macro was written in the four cycles before it and again in the four after
+  logic [3:0]  tag_write_history;
+  longint      head_read_cycle = -1;
+  bit          head_writes_before;
+  bit          head_writes_after;
+
+  always @(posedge clk) begin
+    bit write;
+    bit read;
+    write = dut.u_tag_ram0.ce === 1'b1 && dut.u_tag_ram0.we === 1'b1;
+    read  = dut.u_tag_ram0.ce === 1'b1 && dut.u_tag_ram0.we === 1'b0;
+    if (rst_n !== 1'b1) begin
+      tag_write_history = '0;
+    end else begin
+      if (head_flit_cycle >= 0 && head_read_cycle < 0 && read
+          && dut.u_tag_ram0.addr == {head_bucket, head_half, 2'd0}) begin
+        head_read_cycle    = core_cycle;
+        head_writes_before = |tag_write_history;
+      end else if (head_read_cycle >= 0 && core_cycle - head_read_cycle <= 4 && write) begin
+        head_writes_after = 1'b1;
+      end
+      tag_write_history = {tag_write_history[2:0], write};
+    end
+  end
+
+  // timeout closes and barriers at the event pins
+  longint      first_timeout_cycle = -1;
+  int unsigned pass_timeout_closes;
+  longint      barrier_cycle = -1;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && evt_timeout === 1'b1) begin
+      if (first_timeout_cycle < 0)
+        first_timeout_cycle = core_cycle;
+      if (core_cycle - first_timeout_cycle < NUM_BUCKETS)
+        pass_timeout_closes++;
+    end
+    if (rst_n === 1'b1 && evt_barrier === 1'b1)
+      barrier_cycle = core_cycle;
   end
 
   function automatic int name_hash(string text);
@@ -444,6 +489,21 @@ module rge_partition_tb;
     QUEUED_HEAD_BANK
   } queued_banks_t;
 
+  // tag writes to macro 0 while the head's flit returns
+  typedef enum int {
+    RUN_NONE,
+    RUN_PAIRS,
+    RUN_TIMEOUTS,
+    RUN_BARRIER
+  } tag_run_t;
+
+  typedef struct {
+    int latency;
+    int held;
+    bit met;
+    int closes;
+  } head_case_t;
+
   localparam int HEAD_NODE    = 1;
   localparam int QUEUED_NODE  = 2;
   localparam int HEAD_TIMEOUT = 200;
@@ -471,15 +531,32 @@ module rge_partition_tb;
     end
   endtask
 
+  task automatic wait_event(ref longint seen, input int limit, input string what);
+    longint start;
+    start = core_cycle;
+    while (seen < 0) begin
+      @(posedge clk);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("directed head: no %s within %0d cycles", what, limit));
+        finish_run();
+      end
+    end
+  endtask
+
   // Head index H on node 1, then 16 indices to each of nodes 2 to 5, either node by node (spread banks) or in turn,
   // so that node 2's entries are four sequence numbers apart and the lanes of each of its flits share one bank, a bank
   // other than H's or H's own. The network holds every value flit until the five lists have left, then sends the
-  // first flits of node 2's list and H's flit on consecutive cycles. A tag run sends a second index to every node on
-  // consecutive cycles, each of which completes pair 0 of its half, so tag macro 0 takes 32 writes in a row.
-  task automatic queued_head(queued_banks_t banks, int ahead, bit fill_first, bit tag_run, int run_phase,
-                             output int latency);
+  // first flits of node 2's list and H's flit on consecutive cycles.
+  // The runs put one index in every bucket and then write tag macro 0 once per bucket on consecutive cycles: a second
+  // index to every bucket completes pair 0, or the scan closes the 32 one-entry halves by timeout, or a barrier sweep
+  // closes them. After the timeout closes two more indices to every bucket write pair 0 of the reopened half.
+  task automatic queued_head(queued_banks_t banks, int ahead, bit fill_first, tag_run_t run, int run_phase,
+                             output head_case_t result);
     int          order [4];
     int unsigned lists_before;
+    int unsigned short_before;
+    longint      head_close;
+    longint      pass;
     longint      release_cycle;
 
     wait_drained("before a directed head");
@@ -490,6 +567,7 @@ module rge_partition_tb;
     u_network.return_spread = 0;
     u_network.list_gap      = 0;
     lists_before            = u_network.lists;
+    first_timeout_cycle     = -1;
 
     head_offset = send_index_at(HEAD_NODE, 0);
     order = banks == QUEUED_HEAD_BANK ? '{3, 4, 5, QUEUED_NODE} : '{QUEUED_NODE, 3, 4, 5};
@@ -504,24 +582,60 @@ module rge_partition_tb;
     end
     wait_lists(lists_before + 5, "directed head");
 
+    result        = '{latency: -1, held: 0, met: 1'b0, closes: 0};
+    head_close    = first_timeout_cycle;
+    barrier_cycle = -1;
+    short_before  = u_network.lists - u_network.full_lists;
     release_cycle = core_cycle + 2 * NUM_BUCKETS + 8;
-    if (tag_run) begin
-      for (int node = 0; node < NUM_BUCKETS; node++)
-        void'(send_index_at(node, 0));
-      for (int node = 0; node < NUM_BUCKETS; node++)
-        void'(send_index_at(node, release_cycle + run_phase));
-      accept_log[PORT].delete();
-      log_accepts[PORT] = 1'b1;
-    end
+    case (run)
+      RUN_PAIRS: begin
+        for (int node = 0; node < NUM_BUCKETS; node++)
+          void'(send_index_at(node, 0));
+        for (int node = 0; node < NUM_BUCKETS; node++)
+          void'(send_index_at(node, release_cycle + run_phase));
+        accept_log[PORT].delete();
+        log_accepts[PORT] = 1'b1;
+      end
+      RUN_TIMEOUTS: begin
+        // The scan closes bucket 0 one cycle before H's bucket 1 and every 32 cycles. First entries placed half a
+        // scan period more than TIMEOUT before one of those passes all expire in it, whatever the pipeline delays.
+        if (head_close < 0) begin
+          fail("directed head: H's half closed without a timeout close at evt_timeout");
+          finish_run();
+        end
+        pass = head_close - 1;
+        while (pass - HEAD_TIMEOUT - NUM_BUCKETS / 2 < core_cycle + 4)
+          pass += NUM_BUCKETS;
+        for (int node = 0; node < NUM_BUCKETS; node++)
+          void'(send_index_at(node, pass - HEAD_TIMEOUT - NUM_BUCKETS / 2));
+        for (int node = 0; node < NUM_BUCKETS; node++)
+          repeat (2)
+            void'(send_index_at(node, pass));
+        first_timeout_cycle = -1;
+        pass_timeout_closes = 0;
+        release_cycle       = pass + run_phase;
+      end
+      RUN_BARRIER: begin
+        for (int node = 0; node < NUM_BUCKETS; node++)
+          void'(send_index_at(node, 0));
+        send_barrier();
+        wait_event(barrier_cycle, 4 * NUM_BUCKETS, "barrier");
+        release_cycle = barrier_cycle + run_phase;
+      end
+      default: ;
+    endcase
     while (core_cycle < release_cycle)
       @(posedge clk);
 
-    head_bucket      = 5'(HEAD_NODE);
-    head_value       = remote_value(5'(HEAD_NODE), head_offset, engine_id);
-    head_flit_cycle  = -1;
-    head_latency     = -1;
-    head_flits_ahead = -1;
-    head_armed       = 1'b1;
+    head_bucket        = 5'(HEAD_NODE);
+    head_value         = remote_value(5'(HEAD_NODE), head_offset, engine_id);
+    head_flit_cycle    = -1;
+    head_latency       = -1;
+    head_flits_ahead   = -1;
+    head_read_cycle    = -1;
+    head_writes_before = 1'b0;
+    head_writes_after  = 1'b0;
+    head_armed         = 1'b1;
 
     // three flits whose tag reads fill the buffer, back before H's flit leaves, so that H meets an idle return path
     if (fill_first) begin
@@ -536,71 +650,115 @@ module rge_partition_tb;
     u_network.hold_values = 1'b0;
     while (head_armed && core_cycle < release_cycle + 400)
       @(posedge clk);
-    latency = head_latency;
+    result.latency = head_latency;
+    result.met     = head_writes_before && head_writes_after;
     if (head_armed) begin
       head_armed = 1'b0;
       fail("directed head: the head value did not reach rsp_data");
     end else if (head_flits_ahead != ahead) begin
       fail($sformatf("directed head: %0d flits ahead of the head, expected %0d", head_flits_ahead, ahead));
     end
+    if (head_read_cycle < 0)
+      fail("directed head: the head's tag read was not seen at tag macro 0");
+    if (run == RUN_TIMEOUTS && (first_timeout_cycle < pass || first_timeout_cycle >= pass + NUM_BUCKETS))
+      fail($sformatf("directed head: first timeout close of the run at cycle %0d, expected in the pass from %0d",
+                     first_timeout_cycle, pass));
     flush_and_drain("directed head");
+    result.closes = int'(pass_timeout_closes);
 
-    if (tag_run) begin
+    // the closing barrier finds every half closed already
+    if (run == RUN_BARRIER && u_network.lists - u_network.full_lists - short_before != NUM_BUCKETS)
+      fail($sformatf("directed head: %0d short lists around the barrier, expected one for each of the %0d buckets",
+                     u_network.lists - u_network.full_lists - short_before, NUM_BUCKETS));
+
+    // the run's indices may wait in the binner while a tag write buffer is nearly full, but all of them must pass
+    if (run == RUN_PAIRS) begin
       log_accepts[PORT] = 1'b0;
       if (accept_log[PORT].size() < 2 * NUM_BUCKETS + 1)
         fail($sformatf("directed head: %0d requests accepted around the run", accept_log[PORT].size()));
       else
-        for (int i = NUM_BUCKETS + 1; i < 2 * NUM_BUCKETS; i++)
-          if (accept_log[PORT][i] != accept_log[PORT][NUM_BUCKETS] + i - NUM_BUCKETS)
-            fail($sformatf("directed head: index %0d of the run accepted %0d cycles after the first", i - NUM_BUCKETS,
-                           accept_log[PORT][i] - accept_log[PORT][NUM_BUCKETS]));
+        result.held = int'(accept_log[PORT][2 * NUM_BUCKETS - 1] - accept_log[PORT][NUM_BUCKETS]) - (NUM_BUCKETS - 1);
     end
     cfg_timeout     = TIMEOUT_RESET[15:0];
     net_timeout_min = int'(TIMEOUT_RESET);
   endtask
 
-  // the worst phase of the run must lie inside the sweep
-  task automatic sweep_tag_run(string name, queued_banks_t banks, int ahead, bit fill_first, int bound);
-    localparam int PHASE_LOW  = -12;
-    localparam int PHASE_HIGH = 2;
-    int latency;
-    int worst;
-    int worst_phase;
-    worst = -1;
-    for (int phase = PHASE_LOW; phase <= PHASE_HIGH; phase++) begin
-      queued_head(banks, ahead, fill_first, 1'b1, phase, latency);
-      if (latency > worst) begin
-        worst       = latency;
+  task automatic sweep_tag_run(string name, queued_banks_t banks, int ahead, bit fill_first, tag_run_t run,
+                               int phase_low, int phase_high, int bound);
+    head_case_t result;
+    int         worst;
+    int         worst_phase;
+    int         inner_worst;
+    int         held_max;
+    int         closes_low;
+    int         closes_high;
+    string      met;
+    string      latencies;
+    bit         inner_met;
+    worst       = -1;
+    inner_worst = -1;
+    held_max    = 0;
+    closes_low  = NUM_BUCKETS;
+    closes_high = 0;
+    met         = "";
+    latencies   = "";
+    for (int phase = phase_low; phase <= phase_high; phase++) begin
+      queued_head(banks, ahead, fill_first, run, phase, result);
+      if (result.latency > worst) begin
+        worst       = result.latency;
         worst_phase = phase;
       end
+      if (phase != phase_low && phase != phase_high && result.latency > inner_worst)
+        inner_worst = result.latency;
+      held_max    = result.held > held_max ? result.held : held_max;
+      closes_low  = result.closes < closes_low ? result.closes : closes_low;
+      closes_high = result.closes > closes_high ? result.closes : closes_high;
+      met       = {met, result.met ? "1" : "0"};
+      latencies = {latencies, $sformatf(" %0d", result.latency)};
     end
     $display("FIGURE partition_head_latency_%s_cycles %0d", name, worst);
-    note($sformatf("%s: longest at run phase %0d of %0d to %0d", name, worst_phase, PHASE_LOW, PHASE_HIGH));
-    if (worst_phase == PHASE_LOW || worst_phase == PHASE_HIGH)
+    note($sformatf("%s: phases %0d to %0d took%s cycles, longest first at phase %0d", name, phase_low, phase_high,
+                   latencies, worst_phase));
+    note($sformatf("%s: the head's tag read met tag writes on both sides at phases %s", name, met));
+    if (run == RUN_PAIRS)
+      note($sformatf("%s: the run's 32 indices took up to %0d cycles more than one a cycle", name, held_max));
+    if (run == RUN_TIMEOUTS)
+      note($sformatf("%s: the first pass of the scan closed %0d to %0d of the %0d one-entry halves", name, closes_low,
+                     closes_high, NUM_BUCKETS));
+
+    // A flat sweep peaks at every phase, so only a peak that no inner phase reaches counts as lying at an end.
+    if (inner_worst < worst)
       fail($sformatf("%s: the longest latency lies at the end of the phase sweep", name));
+    inner_met = 1'b1;
+    for (int i = 1; i < met.len() - 1; i++)
+      inner_met &= met[i] == "1";
+    if (!inner_met)
+      fail($sformatf("%s: the head's tag read did not meet tag writes on both sides at every inner phase", name));
     if (worst > bound)
       fail($sformatf("%s: head-of-order value on rsp_data %0d cycles after its flit, bound %0d", name, worst, bound));
   endtask
 
   task automatic run_queued_head();
-    string names [3] = '{"queued_spread", "queued_one_bank", "queued_head_bank"};
-    int    latency;
-    int    queued_bound;
-    int    idle_bound;
+    string      names [3] = '{"queued_spread", "queued_one_bank", "queued_head_bank"};
+    head_case_t result;
+    int         queued_bound;
+    int         idle_bound;
     queued_bound = QUEUED_HEAD_BOUND;
     idle_bound   = IDLE_RUN_BOUND;
     void'($value$plusargs("queued_head_bound=%d", queued_bound));
     void'($value$plusargs("idle_run_bound=%d", idle_bound));
 
     for (int banks = QUEUED_SPREAD; banks <= QUEUED_HEAD_BANK; banks++) begin
-      queued_head(queued_banks_t'(banks), 3, 1'b0, 1'b0, 0, latency);
-      $display("FIGURE partition_head_latency_%s_cycles %0d", names[banks], latency);
-      if (latency > queued_bound)
+      queued_head(queued_banks_t'(banks), 3, 1'b0, RUN_NONE, 0, result);
+      $display("FIGURE partition_head_latency_%s_cycles %0d", names[banks], result.latency);
+      if (result.latency > queued_bound)
         fail($sformatf("%s: head-of-order value on rsp_data %0d cycles after its flit, bound %0d", names[banks],
-                       latency, queued_bound));
+                       result.latency, queued_bound));
     end
-    sweep_tag_run("queued_run", QUEUED_ONE_BANK, 3, 1'b0, queued_bound);
-    sweep_tag_run("idle_run", QUEUED_SPREAD, 0, 1'b1, idle_bound);
+    sweep_tag_run("queued_run", QUEUED_ONE_BANK, 3, 1'b0, RUN_PAIRS, -12, 2, queued_bound);
+    sweep_tag_run("idle_run", QUEUED_SPREAD, 0, 1'b1, RUN_PAIRS, -12, 2, idle_bound);
+    sweep_tag_run("timeout_run", QUEUED_SPREAD, 0, 1'b1, RUN_TIMEOUTS, -8, 10, idle_bound);
+    sweep_tag_run("barrier_run", QUEUED_SPREAD, 0, 1'b1, RUN_BARRIER, 0, 12, idle_bound);
     check_events("after the directed head cases");
     report_latency();
   endtask
