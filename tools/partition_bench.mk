@@ -78,12 +78,13 @@ partition-bench-unmatched:
 	grep -m 1 'BENCH FAIL.*no head-of-order value was measured at the partition ports' $(PARTITION_BENCH_BUILD)/unmatched.latency.log
 	$(call partition_verdict,$(PARTITION_BENCH_BUILD)/unmatched.latency.log) | grep -v -qx 'BENCH PASS'
 
-# the directed head cases held one cycle under their bounds of 34 and 28 cycles, and the run must fail on both
+# the directed head cases held one cycle under their figures of 14 cycles behind three flits and 5 on an idle
+# return path during a run of tag writes, and the run must fail on both
 partition-bench-queued-bound: partition-bench
-	$(PARTITION_BENCH_BUILD)/rtl/bench +test=queued_head +period_ns=$(PARTITION_BENCH_PERIOD) +queued_head_bound=33 \
-	  +idle_run_bound=27 > $(PARTITION_BENCH_BUILD)/queued_bound.log 2>&1 || true
-	grep -m 1 'BENCH FAIL.*queued_run: .* bound 33$$' $(PARTITION_BENCH_BUILD)/queued_bound.log
-	grep -m 1 'BENCH FAIL.*idle_run: .* bound 27$$' $(PARTITION_BENCH_BUILD)/queued_bound.log
+	$(PARTITION_BENCH_BUILD)/rtl/bench +test=queued_head +period_ns=$(PARTITION_BENCH_PERIOD) +queued_head_bound=13 \
+	  +idle_run_bound=4 > $(PARTITION_BENCH_BUILD)/queued_bound.log 2>&1 || true
+	grep -m 1 'BENCH FAIL.*queued_run: .* bound 13$$' $(PARTITION_BENCH_BUILD)/queued_bound.log
+	grep -m 1 'BENCH FAIL.*idle_run: .* bound 4$$' $(PARTITION_BENCH_BUILD)/queued_bound.log
 	$(call partition_verdict,$(PARTITION_BENCH_BUILD)/queued_bound.log) | grep -v -qx 'BENCH PASS'
 
 # revision 2: the same runs and the order of urgent and full lists, built from the patched copy
