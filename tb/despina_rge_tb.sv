@@ -13,10 +13,11 @@ module despina_rge_tb;
   localparam int NEVER           = 1 << 30;
 
   // value flit at ni_val to rsp, with no other list in the way: 1 network cycle into the inbound FIFO,
-  // then crossing and read 4, steering and value bus 3, partition 9 with a full tag write buffer,
+  // then crossing and read 4, steering and value bus 3, partition 5 (its tag read waits for no tag write),
   // 3 for earlier flits of its own list and 3 for other lanes of its flit queued ahead in its bank
   localparam real LATENCY_NETWORK_NS = 1.0;
-  localparam int  LATENCY_CORE       = 4 + 3 + 9 + 3 + 3;
+  localparam int  LATENCY_PARTITION  = 5;
+  localparam int  LATENCY_CORE       = 4 + 3 + LATENCY_PARTITION + 3 + 3;
 
   logic clk_core;
   logic clk_ni;
@@ -1277,6 +1278,101 @@ module despina_rge_tb;
     report_port_latency();
   endtask
 
+  // Head H alone on node 1 of port 0, closed by a TIMEOUT of one cycle, and a full list of node 2, both held by the
+  // network. Then 64 indices on consecutive cycles, one to each node and a second to each in the same order, so that
+  // tag macro 0 takes the 32 pair 0 writes in a row. Once index 30 + shift is taken the network returns flits 0 to 2
+  // of node 2's list on consecutive network cycles, and H's flit ten core cycles later. H's own one-flit list and
+  // the earlier flits gone from its partition leave the latency run's bound without its two allowances of 3.
+  task automatic tag_run_case(int shift, output real latency);
+    localparam int HEAD_NODE = 1;
+    localparam int FULL_NODE = 2;
+    logic [31:0] head_offset;
+    logic [63:0] head_value;
+    int unsigned lists_before;
+    longint      start;
+
+    wait_drained("before a tag run");
+    net_lst_low_rate      = 0;
+    rsp_ready_rate[0]     = 256;
+    u_network.hold_values = 1'b1;
+    set_timeout(1);
+    lists_before = net_lists[0];
+    head_offset  = random_offset();
+    head_value   = remote_value(5'(HEAD_NODE), head_offset, ni_engine_id);
+    send(0, 1'b0, index_addr(HEAD_NODE, head_offset));
+    start = core_cycle;
+    while (net_lists[0] < lists_before + 1 || net_in_list) begin
+      core_cycles(1);
+      if (core_cycle - start > 500) begin
+        fail("tag run: H's list did not leave");
+        finish_run();
+      end
+    end
+
+    set_timeout(0);
+    repeat (HALF_SIZE)
+      send_index(0, FULL_NODE);
+    while (net_lists[0] < lists_before + 2 || net_in_list) begin
+      core_cycles(1);
+      if (core_cycle - start > 1000) begin
+        fail("tag run: the full list did not leave");
+        finish_run();
+      end
+    end
+
+    accept_log[0].delete();
+    log_accepts[0] = 1'b1;
+    for (int round = 0; round < 2; round++)
+      for (int node = 0; node < buckets; node++)
+        send_index(0, node);
+    while (accept_log[0].size() < 30 + shift)
+      core_cycles(1);
+    for (int flit = 0; flit < 3; flit++)
+      u_network.return_order.push_back('{node: FULL_NODE, flit: flit});
+    core_cycles(10);
+    u_network.return_order.push_back('{node: HEAD_NODE, flit: 0});
+    u_network.hold_values = 1'b0;
+
+    start   = core_cycle;
+    latency = -1.0;
+    while (latency < 0.0 && core_cycle - start < 200) begin
+      @(posedge clk_core);
+      if (rsp_valid[0] === 1'b1 && rsp_ready[0] === 1'b1 && rsp_data[0] === head_value)
+        latency = real'(now_ps() - arrival_of(0, 5'(HEAD_NODE), head_offset)) / core_period_ps;
+    end
+    if (latency < 0.0)
+      fail("tag run: H's value did not reach rsp_data");
+    flush_and_drain("tag run");
+    log_accepts[0] = 1'b0;
+    if (accept_log[0].size() < 2 * buckets + 1)
+      fail($sformatf("tag run: %0d requests taken around the run, expected the %0d indices and a barrier",
+                     accept_log[0].size(), 2 * buckets));
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  task automatic run_tag_run();
+    real   latency;
+    real   worst;
+    real   bound;
+    string latencies;
+    worst     = 0.0;
+    latencies = "";
+    bound     = LATENCY_NETWORK_NS * 1000.0 / core_period_ps + 4 + 3 + LATENCY_PARTITION;
+    for (int shift = -4; shift <= 4; shift++) begin
+      tag_run_case(shift, latency);
+      latencies = {latencies, $sformatf(" %0.2f", latency)};
+      if (latency > worst)
+        worst = latency;
+    end
+    note($sformatf("tag run: H took%s core cycles from ni_val to rsp with the return at index 26 to 34", latencies));
+    $display("FIGURE head_latency_tag_run_cycles %0.2f", worst);
+    if (worst > bound)
+      fail($sformatf("tag run: head-of-order value took %0.2f core cycles from ni_val to rsp, bound %0.2f", worst,
+                     bound));
+    check_counters("after the tag run");
+    report_port_latency();
+  endtask
+
   task automatic run_registers();
     logic [11:0] undefined [14];
     logic [11:0] readonly [5];
@@ -2100,6 +2196,7 @@ module despina_rge_tb;
         "timeout_wrap":    run_timeout_wrap();
         "pressure":        run_pressure();
         "latency":         run_latency();
+        "tag_run":         run_tag_run();
         "registers":       run_registers();
         "error_head":      run_error_head();
         "reset_core":      run_reset_core();

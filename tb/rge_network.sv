@@ -54,6 +54,15 @@ module rge_network (
   int           owed_by_id [256];
   int           count_by_id [256];
 
+  // while set, value flits wait, except those listed in return_order (by node and flit), which leave first
+  typedef struct {
+    int node;
+    int flit;
+  } return_slot_t;
+
+  bit           hold_values;
+  return_slot_t return_order [$];
+
   // while set, value flit 0 of a list is offered in the network cycle after list flit 0 is taken
   bit           head_echo;
   bit           echo_due;
@@ -99,6 +108,7 @@ module rge_network (
     echo_due         = 1'b0;
     offer_echo       = 1'b0;
     echo_flits       = 0;
+    hold_values      = 1'b0;
     for (int i = 0; i < 256; i++) begin
       owed_by_id[i]  = 0;
       count_by_id[i] = 0;
@@ -347,6 +357,24 @@ module rge_network (
     return 1'b1;
   endfunction
 
+  // a listed flit comes from the oldest waiting list of its node
+  function automatic bit choose_listed();
+    int found;
+    found = -1;
+    foreach (waiting[i])
+      if (found < 0 && int'(waiting[i].node) == return_order[0].node && !waiting[i].offered[return_order[0].flit])
+        found = i;
+    if (found < 0)
+      return 1'b0;
+    waiting[found].offered[return_order[0].flit] = 1'b1;
+    offer_list = waiting[found];
+    offer_flit = return_order[0].flit;
+    if (&waiting[found].offered)
+      waiting.delete(found);
+    void'(return_order.pop_front());
+    return 1'b1;
+  endfunction
+
   // lists leave in batches of net_interleave, whose flits take turns
   function automatic bit choose_in_batch();
     int     ready_lists;
@@ -469,7 +497,12 @@ module rge_network (
           offer_flit = 0;
           chosen     = 1'b1;
         end else begin
-          chosen = net_out_of_order ? choose_out_of_order() : choose_in_batch();
+          if (return_order.size() > 0)
+            chosen = choose_listed();
+          else if (hold_values)
+            chosen = 1'b0;
+          else
+            chosen = net_out_of_order ? choose_out_of_order() : choose_in_batch();
         end
         if (chosen) begin
           offering = 1'b1;
