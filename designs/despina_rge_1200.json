@@ -77,7 +77,7 @@
    "+test=ordering +pressure=192",
    "+test=timeout,timeout_wrap +pressure=192",
    "+test=pressure,head_stall +pressure=192",
-   "+test=latency +pressure=192",
+   "+test=latency,tag_run +pressure=192",
    "+test=registers,stale_clear,error_head +pressure=192",
    "+test=reset_core,reset_error,reset_head_flit +pressure=192",
    "+test=reset_ni +pressure=192",

@@ -77,7 +77,7 @@
    "+test=ordering",
    "+test=timeout,timeout_wrap",
    "+test=pressure,head_stall",
-   "+test=latency",
+   "+test=latency,tag_run",
    "+test=registers,stale_clear,error_head",
    "+test=reset_core,reset_error,reset_head_flit",
    "+test=reset_ni",

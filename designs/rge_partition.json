@@ -55,7 +55,7 @@
    "+test=ordering",
    "+test=timeout,timeout_wrap",
    "+test=pressure",
-   "+test=latency",
+   "+test=latency,tag_run",
    "+test=registers,error_head",
    "+test=reset_core,reset_head_flit",
    "+test=reset_ni",
