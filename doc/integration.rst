@@ -591,13 +591,11 @@ by the sign-off runs:
   against the 30 ps of *Despina-RGE Specification*, section Clock tree
   (``make clock-tree`` on those designs fails on this figure alone, r22).
 * The specification's 8-cycle bound of the head-of-order latency at the
-  partition's ports is missed. A run of 32 tag writes to one tag macro keeps
-  that macro's tag write buffer full after three tag reads and holds the next
-  tag read to the end of the run. A head value behind three earlier flits then
-  takes 34 cycles, and one on an idle return path 28 (``make
-  partition-bench``, run ``queued_head``), which the pending list records as
-  a miss of the bound. Without such a run the head value takes 5 cycles on an
-  idle return path and 14 behind three flits whose lanes share one bank.
+  partition's ports is missed behind three earlier flits whose four lanes
+  share one bank, where the head value takes 14 cycles (``make
+  partition-bench``, run ``queued_head``). The pending list records this as a
+  miss of the bound. On an idle return path the head value takes 5 cycles,
+  also during runs of tag writes to one tag macro.
 * DRC runs on a sample of windows, 42 of 210 in the partition and 202 of
   1,008 at the top in each draw. Release 1.5's layouts were checked by the one
   draw of each sign-off run (r22).

@@ -132,12 +132,18 @@ which happens when the request at the head of the port cannot proceed because:
   or more address errors and barriers (ingress sees this a cycle late, so a
   seventh can be taken)
 * it is a barrier, and an earlier index is still in the binner's request stage
-* a barrier is sweeping the buckets, for about 36 cycles after its acceptance
+* a barrier is sweeping the buckets, for about 36 cycles after its acceptance,
+  and 32 cycles more each time the binner refuses one of its closes
 * the shipper closes a half in that cycle, which holds the binner for one
   cycle
+* the index completes a pair whose tag macro's write buffer will hold three
+  or more entries, which happens only while tag reads keep that macro busy
+  and earlier pair writes go to it faster than one in three cycles
 * the core logic is in reset
 
 Indices to one bucket on consecutive cycles do not stall for any other reason.
+They write a pair every second cycle, to the two tag macros in turn, so they
+never raise the hold of a tag write buffer themselves.
 
 Because ``req_ready`` reflects a stall one cycle late, up to three requests
 past the one that stalls (the input register, the two skid entries) can be
@@ -181,7 +187,8 @@ by timeout. In revision 2 the header does not tell a timeout list from one
 closed by barrier or window pressure, and ``Pk_TIMEOUTS`` and ``Pk_PRESSURE``
 count the closes by reason. A list closed by timeout holds an entry accepted
 at least ``TIMEOUT`` core cycles before the close, and the close follows
-within 40 cycles of that age. Its first flit then waits for the lists ahead of
+within 40 cycles of that age, plus 32 cycles for each scan visit at which the
+close was refused because its padded pair's tag macro was held. Its first flit then waits for the lists ahead of
 it in its ship queue (*Despina-RGE Specification*, section Shipping).
 
 A padding flit finishes a list that a core reset cut short. It has
@@ -438,6 +445,13 @@ Indices to one bucket
    * - a close requested for a half that an index has just filled
      - The binner checks the request against the current state and ignores it.
        The half ships once, as full.
+   * - an index or close whose pair write would go to a tag macro whose write
+       buffer will hold three or more entries
+     - The binner holds the index in its stage until the buffer has room, and
+       ``req_ready`` can fall meanwhile. It refuses the close. A barrier's
+       sweep then starts again over all buckets, and a timeout or
+       window-pressure close is decided again at the bucket's next scan
+       visit.
 
 Barriers and shipping halves
 ----------------------------
@@ -507,11 +521,10 @@ Tag writes and tag reads
    * - a tag write and a tag read of one tag macro in the same cycle
      - The read takes both tag macros and the write waits in its macro's write
        buffer.
-   * - a tag write with its macro's write buffer full
-     - The full buffer writes to its macro and the tag read waits. The buffer
-       stays full, and the tag read waits, while its macro takes a new tag
-       write in every cycle, which the binner can keep up for 32 cycles
-       (*Despina-RGE Specification*, section Latency).
+   * - a tag read while a tag write buffer is full
+     - The read takes both tag macros. A tag read never waits for the
+       buffers. The binner holds the writes that would overfill the buffer
+       (see Indices to one bucket above).
    * - a tag read of a row whose tag write is still in a buffer
      - Not possible. A buffer drains within a few cycles of its last write, and
        the half's list must be shipped, serviced and returned before a tag read
@@ -555,7 +568,8 @@ Register writes during traffic
      - The core copy changes in the next ``clk_core`` cycle and reaches the
        partitions one cycle later. Each open half is then checked against the
        new value within one scan, so a half already older than the new value
-       closes within 40 cycles.
+       closes within 40 cycles, or 32 cycles later for each refused close
+       (see List flits).
    * - ``PRESSURE`` written during traffic
      - The new threshold acts from the third ``clk_core`` cycle after the
        write.

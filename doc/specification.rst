@@ -72,18 +72,26 @@ split of pairs between the two tag macros lets one cycle read the four tags of
 one list flit, two from each macro.
 
 Tag writes do not take the tag macros directly. Each tag macro has a write
-buffer of four entries, and a tag read, which uses both macros, has priority
-over both buffers. A buffer writes its oldest entry in each cycle without a
-tag read. When either buffer is full, it takes its macro and the tag read
-waits. The buffer stays full, and the tag read keeps waiting, for as long as
-its macro takes a new tag write in every cycle (see Latency). A tag read is
-not compared with the buffers. The return path starts a tag read in at most
-two cycles of three, so a buffer of four entries drains within 12 cycles. The
-shortest round trip of a list, from the close of its half to its first value
-flit at the tag read with no network delay, is about 20 cycles, so a tag read
-does not find its tag still in a buffer. An assertion in the RTL checks this.
-The pipeline model, which allows a tag read in every cycle, needs forwarding
-from the buffers instead (see Protocol rules from model checking).
+buffer of four entries, and a tag read, which uses both macros, always has
+priority over both buffers. A buffer writes its oldest entry in each cycle
+without a tag read. A pair write reaches its buffer in the cycle after the
+binner takes it, so a buffer that will hold three or more entries raises a
+hold for its macro. While the hold is raised, the binner takes no index and
+no close whose pair write would go to that macro. The index waits in the
+index stage, and the close request is refused (see Shipping). The return path
+starts a tag read in at most two cycles of three, so a held buffer writes at
+least one entry in three cycles and a buffer of four entries drains within 12
+cycles. A tag read is not compared with the buffers. The shortest round trip
+of a list, from the close of its half to its first value flit at the tag read
+with no network delay, is about 20 cycles, so a tag read does not find its tag
+still in a buffer. An assertion in the RTL checks this. The pipeline model,
+which allows a tag read in every cycle, needs forwarding from the buffers
+instead (see Protocol rules from model checking).
+
+The hold costs index rate only where one tag macro takes pair writes faster
+than the tag reads leave it free. Indices to one bucket on consecutive cycles
+write a pair every second cycle, to the two macros in turn, so each macro
+takes one write in four cycles and its buffer never reaches the hold.
 
 A half closes when it reaches 16 entries or for one of the reasons listed under
 Shipping. A close requested by the shipper takes the binner for one cycle, and
@@ -122,6 +130,12 @@ The shipper examines one bucket a cycle in a continuous scan, which serves the
 timeout and window-pressure checks and the barrier sweep. Only one
 window-pressure close is pending at a time, until the half it closed has been
 granted.
+
+The binner refuses a close whose padded pair would go to a held tag macro (see
+Binning). A refused barrier close starts the barrier's sweep again over all 32
+buckets, so the barrier waits until a whole sweep has closed every non-empty
+open half. A refused timeout or window-pressure close is decided again at the
+bucket's next scan visit, 32 cycles later.
 
 A closed half waits in one of two ship queues. The shipper takes the next half
 from the urgent queue whenever that queue is not empty, and from the normal
@@ -365,7 +379,9 @@ wrapping. The scan sets the first when it sees bit 15 of the age and the second
 at its next visit with bit 15 clear, and from then on the half counts as older
 than any ``TIMEOUT``. A new first entry clears both. A half closes at most 40
 cycles after its age reaches ``TIMEOUT``. The scan visits each bucket once in 32 cycles and the
-close takes three more, so the design needs at most 35. A value of 0 disables
+close takes three more, so the design needs at most 35. A close that the binner
+refuses because its tag macro is held (see Shipping) adds 32 cycles for each
+refusal. A value of 0 disables
 timeouts. A half that does not fill then closes only by window pressure or a
 barrier, so a requester that stops sending ends with a barrier to receive its
 last responses. Under uniform traffic at the target rate a half fills in 640 cycles
@@ -512,8 +528,7 @@ stage  head value                          later value
 =====  ==================================  ==================================
 
 The head value is on ``rsp_data`` in stage 6, two cycles inside the latency
-bound. Flits and tag writes ahead of it can delay it beyond the bound (see
-Latency).
+bound. Flits ahead of it can delay it beyond the bound (see Latency).
 
 Top pipelines
 -------------
@@ -752,13 +767,16 @@ The bound is 8 core cycles from a value flit on the partition's ``val_*`` pins
 to its value on ``rsp_data``, for a flit that carries the head of the order,
 meets an idle return path (no earlier flit still in the value queue or the
 four flit stages), finds no other write queued for its bank and the response
-register free. On such a path, without a run of tag writes (see below), the
-head value is on ``rsp_data`` 5 cycles after its flit is on the pins (stage 6
-in Partition pipelines). The RTL asserts the bound for a head whose tag read
-finds neither tag write buffer full. The bound starts when the flit is at the
-partition's pins, after its list has shipped, and revision 2 changes neither
-the return path nor the reorder, so the order of the ship queues does not
-enter it, and the figures measured on revision 1 apply to revision 2.
+register free. On such a path the head value is on ``rsp_data`` 5 cycles after
+its flit is on the pins (stage 6 in Partition pipelines). Tag writes do not
+change this figure, because a tag read never waits for the tag write buffers
+and the binner holds the pair writes that would overfill them (see Binning).
+The RTL asserts the bound (``a_head_latency``) and that such a flit reaches
+the scatter stage three cycles after the pins (``a_tag_read_on_time``). The
+bound starts when the flit is at the partition's pins, after its list has
+shipped, and revision 2 changes neither the return path nor the reorder, so
+the order of the ship queues does not enter it, and the figures measured on
+revision 1 apply to revision 2.
 
 Earlier flits delay the head value. The value queue has four entries and the
 top holds four credits, so at most three flits can be ahead of the head's
@@ -769,29 +787,8 @@ lanes are spread over the four banks it takes 6. The head's own lane does not
 wait in a bank write queue. It is lane 0 of its flit, since any lane before it
 would hold an earlier sequence number that is still unanswered, and a write
 queue holds at most one entry while no drain read is due. The response
-register is free, because every earlier response has left.
-
-A run of tag writes delays the head value further, on any return path. A tag
-write buffer writes to its macro only in cycles without a tag read, so each
-tag read adds an entry to a buffer whose macro takes a write in that cycle,
-and a full buffer stays full as long as its macro takes a write in every
-cycle. The binner writes one tag macro in at most 32 consecutive cycles, one
-pair per bucket. A buffer that is empty when such a run begins is full after
-three tag reads during the run, and the next tag read waits until two cycles
-after the run's last write. The head value is on ``rsp_data`` four cycles
-after its tag read. When the run starts as the first of three flits ahead of
-the head reaches the pins, three cycles before the head's flit, the head's
-tag read waits until 30 cycles after its flit and the head value takes 34
-cycles. When the three tag reads belong to flits that
-have left the return path before the head's flit arrives, their credits let
-the head's flit onto the pins 9 cycles after the run's first write at the
-earliest, and the head value takes 28 cycles on an idle return path. Both
-cases miss the bound.
-
-A run can also continue after a cycle without a tag write, where a half with
-one entry was closed by a timeout, window pressure or a barrier, because its
-bucket then opens the other half and writes again. Such runs were not driven,
-and the figures above do not bound them.
+register is free, because every earlier response has left. Runs of tag writes
+add nothing to these figures.
 
 The testbenches measure the latency at the partition's ports from the cycle
 the flit is taken at ``val_*`` to the cycle its value is on ``rsp_data`` with
@@ -799,9 +796,14 @@ the flit is taken at ``val_*`` to the cycle its value is on ``rsp_data`` with
 path as ``partition_head_latency_cycles`` and behind earlier flits as
 ``partition_head_latency_queued_cycles``. A run in which no head value meets
 an idle return path fails. The partition bench's ``queued_head`` run (``make
-partition-bench``) drives the cases above, sweeps the start of the tag write
-run over 15 cycles, and fails above 34 cycles behind earlier flits and above
-28 on an idle return path.
+partition-bench``) drives the cases below. Each run of tag writes keeps tag
+macro 0 busy with pair writes while the head's tag read is due, and its start
+is swept against the head's flit. A run of 32 pair writes comes from a second
+index to each of the 32 buckets. A run of timeout closes comes from one-entry
+halves, each closed with a padded pair write, with indices to the same buckets
+opening their other halves. A run of barrier closes comes from a barrier whose
+sweep closes 32 one-entry halves. The run fails above 14 cycles behind earlier
+flits and above 8 on an idle return path.
 
 =================================================  ==================================================  ======
 case                                               printed as                                          cycles
@@ -809,9 +811,19 @@ case                                               printed as                   
 three flits ahead, lanes spread over four banks    ``partition_head_latency_queued_spread_cycles``     6
 three flits ahead, four lanes in one other bank    ``partition_head_latency_queued_one_bank_cycles``   14
 three flits ahead, four lanes in the head's bank   ``partition_head_latency_queued_head_bank_cycles``  14
-three flits ahead and a run of 32 tag writes       ``partition_head_latency_queued_run_cycles``        34
-idle return path after a run of 32 tag writes      ``partition_head_latency_idle_run_cycles``          28
+three flits ahead and a run of 32 pair writes      ``partition_head_latency_queued_run_cycles``        14
+idle return path, a run of 32 pair writes          ``partition_head_latency_idle_run_cycles``          5
+idle return path, a run of timeout closes          ``partition_head_latency_timeout_run_cycles``       5
+idle return path, a barrier's run of closes        ``partition_head_latency_barrier_run_cycles``       5
 =================================================  ==================================================  ======
+
+The top bench's ``tag_run`` test drives a run of 32 pair writes from the
+requester port while the network returns three flits of another list and then
+the head's flit, with the return's start swept over nine indices of the
+run. It holds the head value to one network cycle and 12 core cycles from
+``ni_val_*`` to ``rsp_data`` (13.1 core cycles at 1.1 GHz), which is the
+latency run's bound without its allowances for earlier flits, and prints the
+longest time as ``head_latency_tag_run_cycles``.
 
 ``make partition-bench-rev2`` and ``make partition-bench-sim`` give the same
 figures. The SRAM stages assume the kit's macro clock-to-output of 218 ps and
