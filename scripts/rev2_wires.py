@@ -260,10 +260,12 @@ def main_splice(pruned_path, routed_path, nets_path, out_path):
     replacements = {}
     used_vias = set()
     for name, net in nets.items():
-        # a net that only lost pins was held in the routing session and keeps its pruned wires
-        if net["kind"] == "existing" and not any(pin[2] == "gained" for pin in net["pins"]):
-            continue
         key = def_name(name)
+        # a net that only lost pins and was held in the routing session keeps its pruned wires
+        lost_only = net["kind"] == "existing" and not any(pin[2] == "gained" for pin in net["pins"])
+        if lost_only and key in found and (key not in routed_found or
+                                           not split_entry(routed[routed_found[key][0]:routed_found[key][1]])[1]):
+            continue
         if key not in routed_found or key not in found:
             raise SystemExit(f"net {name} is missing from the routed or the pruned DEF")
         header, items = split_entry(routed[routed_found[key][0]:routed_found[key][1]])

@@ -179,19 +179,28 @@ proc wire_to_shapes {net} {
   odb::dbWire_destroy $wire
 }
 
-# the routing session: every net that gains no pin becomes special with its wires fixed, so that the router
-# moves none of them; a net that only lost pins keeps its pruned wires. the nets that gain pins keep their
-# wires, which the router loads and completes
-proc hold_wires {block nets_file} {
+# the routing session: every net outside the patch becomes special with its wires fixed, so that the router
+# moves none of them. a patch net that only lost pins and is wired above the patch's top layer is held too,
+# with its pruned wires, since its wires would raise the router's top layer for the new nets. the other patch
+# nets keep their wires, which the router loads and completes
+proc hold_wires {block nets_file top_layer} {
   set routed {}
+  set gained {}
   foreach line [split [string trim [read [open $nets_file]]] \n] {
-    if {[lindex $line 0] eq "net" && [lindex $line 2] eq "new"
-        || [lindex $line 0] eq "pin" && [lindex $line 4] eq "gained"} {
-      if {[lindex $line 1] ni $routed} {
-        lappend routed [lindex $line 1]
+    if {[lindex $line 0] eq "net"} {
+      lappend routed [lindex $line 1]
+      if {[lindex $line 2] eq "new"} {
+        lappend gained [lindex $line 1]
       }
+    } elseif {[lindex $line 0] eq "pin" && [lindex $line 4] eq "gained"} {
+      lappend gained [lindex $line 1]
     }
   }
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  set routed [lmap name $routed {
+    set level [[[ord::get_db_tech] findLayer [wire_top_layer $block [list $name] M1]] getRoutingLevel]
+    expr {$name in $gained || $level <= $top_level ? $name : [continue]}
+  }]
   set held 0
   foreach net [$block getNets] {
     if {[$net getName] in $routed || [$net isSpecial]} {

@@ -88,7 +88,7 @@ if {$step eq "route"} {
   read_lefs
   read_def $::env(PNR_BUILD)/prune/$design.def
   set block [ord::get_db_block]
-  lassign [hold_wires $block $::env(PNR_BUILD)/patch/nets.txt] held routed
+  lassign [hold_wires $block $::env(PNR_BUILD)/patch/nets.txt $top_layer] held routed
   # new wires keep to the patch's layers. the router routes a net anew where its kept wires lie above its
   # top layer, so its top is the highest layer of those wires
   set_routing_layers -signal $bottom_layer-$top_layer

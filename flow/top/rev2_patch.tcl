@@ -87,9 +87,15 @@ foreach {pin parity} {A3 1 B2 0} {
   }
 }
 
+# word 0 runs on an M5 spine past group g07, so one buffer in the group's lowest row takes it, beside the
+# spine's M4 stub, and feeds both new gates; a gate pin in the upper rows drew a new via from the spine
+set word_zero_copy [spare spare_g07_buf_1]
+join_pin $word_zero_copy A $word_zero
+join_pin $word_zero_copy Y rev2_word_zero
+
 set word_data [spare spare_g07_nor2_0]
 join_pin $word_data A $other_words
-join_pin $word_data B $word_zero
+join_pin $word_data B rev2_word_zero
 join_pin $word_data Y rev2_word_data
 join_pin $rdata0_gate A2 rev2_word_data
 
@@ -97,7 +103,7 @@ set rdata1 {u_axil_regs.axi_rdata[1]$_DFFE_PP_}
 set rdata1_next [net_of $rdata1 D]
 set rdata1_gate [spare spare_g07_ao22_0]
 join_pin $rdata1_gate A1 $read_pending
-join_pin $rdata1_gate A2 $word_zero
+join_pin $rdata1_gate A2 rev2_word_zero
 join_pin $rdata1_gate B1 $rdata1_next
 join_pin $rdata1_gate B2 $rdata1_next
 join_pin $rdata1_gate Y rev2_rdata1
