@@ -333,8 +333,10 @@ rev2-wires-faults: rev2-partition
 	  $(REV2_WIRES_FAULTS)/garbled.txt $(REV2_WIRES_FAULTS)/pruned.def > $(REV2_WIRES_FAULTS)/garbled.log 2>&1; then \
 	  echo "the prune passed a garbled net list"; exit 1; fi
 	@grep -h 'unreadable line' $(REV2_WIRES_FAULTS)/garbled.log
-	@awk '/^    - rev2_urgent_reason /{cut=1} cut && /ROUTED|NEW/{if ($$0 ~ /;$$/) cut=0; next} {print}' \
-	  $(REV2_PARTITION_BUILD)/route/routed.def | sed '/^    - rev2_urgent_reason /s/$$/ ;/' > $(REV2_WIRES_FAULTS)/unrouted.def
+	@net=$$(awk '$$1 == "net" && $$3 == "new" { print $$2; exit }' $(REV2_PARTITION_BUILD)/patch/nets.txt); \
+	  test -n "$$net" || { echo "the patch made no new net"; exit 1; }; \
+	  awk -v net="$$net" '$$1 == "-" && $$2 == net {cut=1} cut && /ROUTED|NEW/{if ($$0 ~ /;$$/) cut=0; next} {print}' \
+	  $(REV2_PARTITION_BUILD)/route/routed.def | sed "/^    - $$net /s/\$$/ ;/" > $(REV2_WIRES_FAULTS)/unrouted.def
 	@if $(PYTHON_EXE) scripts/rev2_wires.py splice $(REV2_PARTITION_BUILD)/prune/rge_partition.def \
 	  $(REV2_WIRES_FAULTS)/unrouted.def $(REV2_PARTITION_BUILD)/patch/nets.txt $(REV2_WIRES_FAULTS)/spliced.def \
 	  > $(REV2_WIRES_FAULTS)/unrouted.log 2>&1; then echo "the splice passed a net without wires"; exit 1; fi
