@@ -34,6 +34,7 @@ r21   rge_partition, 1.2G    sign-off     +55.4      0         +3.7       0     
 r21   despina_rge, 1.2G      sign-off     +9.8       0         +11.1      0            pass      96,816 die   r21_release14
 r22   all eight              release      --         --        --         --           --        --           r22_release15
 r23   all eight              release      --         --        --         --           --        --           r23_release15_rebuild
+r24   all eight              release      --         --        --         --           --        --           r24_release16
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
@@ -79,9 +80,14 @@ release  commit   run  content
                        timeouts off, checks across a core reset) laid out anew
                        in all four designs, outline frozen; rebuilt at cc2f1f0
                        with the same layouts and release runs in r23
+1.6      efdcb17  r24  a tag read never waits for tag writes; the binner holds
+                       pair writes to a nearly full tag write buffer; laid out
+                       anew in all four designs, revision 2 patched again
 =======  =======  ===  ==========================================================
 
-The make signoff of release 1.5 from a clean clone took 9,910 s for eight
+The make signoff of release 1.6 from a clean clone took 9,395 s for eight
+configurations (r24), with two own-check targets run again after a fix of
+their fault cases. The make signoff of release 1.5 from a clean clone took 9,910 s for eight
 configurations with ``make -j3`` and four threads a sign-off run, with
 revision 2's top signed off again afterwards, and 10,476 s in one piece at
 cc2f1f0 (r23). The make signoff of release
