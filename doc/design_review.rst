@@ -6,13 +6,13 @@ Each finding below is a case worked through the plan that fails, with its
 severity, the change made to the plan or the reason for none, and the test or
 run that covers it. R1 to R11 concern the first plan, S1 to S4 the revised
 plan, C1 to C30 the first full pass, C31 to C46 revision 2 and the 1.2 GHz
-grade, and C47 to C51 the repairs after release 1.4. The status column shows
+grade, and C47 to C52 the repairs after release 1.4. The status column shows
 whether the covering test has been run and names the run. "Bench" means the eleven runs of the top-level testbench on the
 RTL, run by ``make ci`` at the commit that carries this table.
 
 The bench runs are named after their plusargs (``workload``, ``interleave4``,
 ``interleave32``, ``ordering``, ``timeout,timeout_wrap``, ``pressure``,
-``latency``, ``registers,error_head``, ``reset_core,reset_head_flit``,
+``latency,tag_run``, ``registers,error_head``, ``reset_core,reset_head_flit``,
 ``reset_ni``, ``reset_axi``). A run with several names runs those tests one
 after the other. The protocol
 models are model/murphi/protocol.m and model/murphi/return_pipe.m.
@@ -936,16 +936,20 @@ carried C47 to C50. Run r22 is the record of the repaired release.
    * - C50
      - A head value behind three earlier flits, or after a run of 32 tag
        writes to one tag macro. Each flit whose four lanes share one bank
-       holds the scatter stage four cycles, and a run of tag writes keeps a
-       full tag write buffer full and holds the head's tag read. The bench
-       had driven neither case and read 10 cycles.
+       holds the scatter stage four cycles, and a full tag write buffer took
+       the tag port in every cycle of a run of tag writes and held the head's
+       tag read to the end of the run (34 cycles behind three flits, 28 on an
+       idle return path).
      - high
-     - None in the RTL. The worst case, 34 cycles behind three flits and 28
-       on an idle return path, is listed as a miss of the 8-cycle bound in
-       ``signoff/pending``.
+     - A tag read always goes first. A tag write buffer that will hold three
+       or more entries holds the binner's pair writes to its macro: an index
+       waits in the index stage and a close is refused. Behind three one-bank
+       flits the head value still takes 14 cycles, which the pending list
+       records as a miss of the 8-cycle bound.
      - ``make partition-bench`` (``queued_head``),
-       ``make partition-bench-queued-bound``
-     - r22: 34 and 28 cycles; the bench fails at bounds of 33 and 27
+       ``make partition-bench-queued-bound``, bench ``tag_run``
+     - r24: 5 cycles on an idle return path with every run of tag writes, 14
+       behind three flits; release 1.5's RTL fails the new bounds
    * - C51
      - The partition's width followed from the netlist, so the repaired RTL
        grew the partition to 132.89 um and the die to 627.86 um, and the
@@ -955,3 +959,15 @@ carried C47 to C50. Run r22 is the record of the repaired release.
        every design.
      - ``frozen`` and ``make check-grade-floorplan``
      - r22: pass
+   * - C52
+     - A barrier whose sweep closes 32 one-entry halves, or timeouts of
+       one-entry halves on consecutive scan visits, write padded pairs to one
+       tag macro in consecutive cycles, which no stall of the requester port
+       can hold.
+     - high
+     - The binner refuses a close whose padded pair would go to a held tag
+       macro. A refused barrier close starts the sweep again, and a refused
+       timeout or window-pressure close is decided again at the bucket's next
+       visit, so such a close can come 32 cycles later per refusal.
+     - ``make partition-bench`` (``barrier_run``, ``timeout_run``)
+     - r24: 5 cycles; the timeout run sees refused closes asked again

@@ -6,12 +6,13 @@ Despina-RGE is delivered as one hardened block, ``despina_rge``, which contains
 four copies of the hardened partition ``rge_partition``. The die carries eight
 engines, one beside each compute cluster. Each engine stands in a strip between
 its cluster, which abuts the south edge, and the memory-controller row, which
-abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r22), inside
+abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r24), inside
 the 97,000 um2 fixed at RTL freeze.
 
 The ports and registers are given in *Despina-RGE Interface*, and the function,
 budgets and floorplan in *Despina-RGE Specification*. The figures in these
-notes are those of release 1.5 (run r22) unless another run is named. The
+notes are those of release 1.6 (run r24) where a section names r24, and of
+the earlier release named elsewhere. The
 block is not signed off. The items that remain open are listed at the end of
 these notes, and revision 2 of the block is described before them.
 
@@ -111,49 +112,36 @@ uncertainties. The constraints define each on its own port with one waveform,
 so the tester must drive the three clock pins in phase.
 
 The clock tree through the hierarchy at SS, from the own check of release
-1.5 (``make clock-tree``, r22), against the limits of *Despina-RGE
+1.6 (``make clock-tree``, r24), against the limits of *Despina-RGE
 Specification*, section Clock tree:
 
 =============================================  ==========  ==============  ======
 figure at SS (ps)                              signed off  kit-update ECO  limit
 =============================================  ==========  ==============  ======
-insertion of ``clk_core`` to its latest sink   394.6       402.3           595
-skew over every sink                           56.1        63.3            100
-skew inside a partition                        43.0        44.4            50
-spread of the four partition ``clk`` pins      4.0         5.1             20
-top registers against the partitions' mean     28.8        33.8 (fails)    30
+insertion of ``clk_core`` to its latest sink   410.6       421.4           595
+skew over every sink                           52.6        62.5            100
+skew inside a partition                        37.0        39.9            50
+spread of the four partition ``clk`` pins      3.9         4.0             20
+top registers against the partitions' mean     9.3         16.7            30
 =============================================  ==========  ==============  ======
 
-In the ECO design the top registers stand 33.8 ps ahead of the partitions'
-mean at SS (32.3 ps at TT, 31.5 ps at FF), because the ECO left the top
-unchanged while the partitions' trees grew by about 5.5 ps on the derived
-kit. Timing at both levels and through the hierarchy still passes. The
-signed-off design reads 28.8 ps.
-
-From the partition's clock pin to its registers, by the same check (earliest,
-mean and latest register):
-
-======  =========================  =========================
-corner  signed off (ps)            kit-update ECO (ps)
-======  =========================  =========================
-SS      266.9 / 276.2 / 288.6      272.6 / 281.7 / 294.7
-TT      205.2 / 212.2 / 222.8      209.6 / 216.2 / 227.6
-FF      170.1 / 176.1 / 186.3      173.1 / 179.3 / 190.6
-======  =========================  =========================
+From the partition's clock pin to its latest register, by the same check,
+the signed-off design reads 295.1 ps at SS, 228.6 ps at TT and 190.6 ps at
+FF, and the kit-update ECO 305.3, 236.4 and 197.1 ps.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers. The final stage of the top writes the arrivals of each clock by
 class of sink and corner to ``build/despina_rge/final/clocks.txt``.
 
-Setup at SS and hold at FF from the sign-off runs of release 1.5 (r22), and
+Setup at SS and hold at FF from the sign-off runs of release 1.6 (r24), and
 from the project's flat timing of the whole block in the functional mode:
 
 =====================  =================  =================
 timing                 signed off         kit-update ECO
 =====================  =================  =================
-partition              +36.0 / +8.3 ps    +34.4 / +11.7 ps
-top                    +66.0 / +11.5 ps   +61.6 / +12.0 ps
-flat, functional mode  +53.5 / +8.5 ps    +45.4 / +11.8 ps
+partition              +11.9 / +8.0 ps    +11.4 / +11.5 ps
+top                    +76.3 / +3.8 ps    +69.9 / +10.5 ps
+flat, functional mode  +29.2 / +9.2 ps    +19.5 / +12.1 ps
 =====================  =================  =================
 
 
@@ -310,8 +298,8 @@ Power
 =====
 
 The block has one supply, VDD, and its ground, VSS, for the logic and the
-macros. It draws 300.3 mW at TT on the bench workload, 55.6 mW of it in each
-partition (r22; 301.3 mW and 55.9 mW after the kit-update ECO). These figures
+macros. It draws 302.3 mW at TT on the bench workload, 56.2 mW of it in each
+partition (r24; 303.4 mW and 56.4 mW after the kit-update ECO). These figures
 are estimates, because the macros have typical-only power views. Its supply
 pins are the M9 straps of its mesh. M8 carries horizontal
 straps of the same width and pitch inside the block and is obstructed in the
@@ -351,15 +339,15 @@ of that supply.
 =========================================================  ======  ======  =====  ====
 analysis                                                   VDD     VSS     limit  run
 =========================================================  ======  ======  =====  ====
-partition alone, sign-off command, worse rail              0.30%           0.5%   r22
-top, sign-off command, at the partitions' load nodes       2.94%   2.31%   2.0%   r22
-whole die (``make ir-die``), the top's cells and macros    1.66%   1.53%   2.0%   r22
-whole die (``make ir-die``), the worst partition cell      0.96%   0.98%   2.5%   r22
+partition alone, sign-off command, worse rail              0.31%           0.5%   r24
+top, sign-off command, at the partitions' load nodes       2.97%   2.33%   2.0%   r24
+whole die (``make ir-die``), the top's cells and macros    1.66%   1.53%   2.0%   r24
+whole die (``make ir-die``), the worst partition cell      0.96%   0.98%   2.5%   r24
 =========================================================  ======  ======  =====  ====
 
-After the kit-update ECO the command reads 0.32% for the partition and 2.95%
-and 2.32% at the top's load nodes, and the whole-die analysis reads the same
-figures as above (r22). The whole-die analysis places every partition's cells
+After the kit-update ECO the command reads 0.31% for the partition and 2.98%
+and 2.34% at the top's load nodes, and the whole-die analysis reads the same
+figures as above (r24). The whole-die analysis places every partition's cells
 and grid in the top's grid, with the partitions' powers from their own bench
 workload and the specification's macro figures. Its worst figure at the top,
 1.66% of 0.70 V, is 11.6 mV, which is 1.84% of the SS supply of 0.63 V and
@@ -396,13 +384,12 @@ GDS and LEF come from the ECO layouts, which were repaired on the derived kit.
 The SDC files are the same as those of the signed-off design. A die that takes
 the ECO views should be timed with the derived kit as well.
 
-The ECO moved no partition pin and no macro (r22, by the frozen check of the
-partition's sign-off run and by ``make check-frozen-macros``). It changed no
-cell at the top, whose layout equals the signed-off top's byte for byte, so
-the command's frozen check of the top, which refuses a start equal to the
-final layout, is a ``tool:`` row of the pending list. The abstracts built for
-the two designs are equal byte for byte at both levels (r22), so the pin map,
-the supply pins and the bump plan above apply to both.
+The ECO moved no partition pin and no macro (r24, by the frozen checks of
+both levels' sign-off runs and by ``make check-frozen-macros``). At the top it
+added 58 cells and resized 115 under the derived kit, and in the partition it
+added 8 and resized 5. The abstracts built for the two designs are equal byte
+for byte at both levels (r24), so the pin map, the supply pins and the bump
+plan above apply to both.
 
 
 Hand-off views
@@ -501,19 +488,19 @@ design      partition                               block
 revision 2  ``build/rge_partition_rev2/views``      ``build/despina_rge_rev2/views``
 ==========  ======================================  ========================================
 
-The figures of revision 2 come from its own sign-off run (r22), with those
+The figures of revision 2 come from its own sign-off run (r24), with those
 of the kit-update ECO design beside them.
 
 ===========================================  ================================  ================================
-figure                                       kit-update ECO, revision 1 (r22)  revision 2 (r22)
+figure                                       kit-update ECO, revision 1 (r24)  revision 2 (r24)
 ===========================================  ================================  ================================
 masks changed                                --                                M1 to M4, V1 to V3
-setup at SS / hold at FF, partition          +34.4 / +11.7 ps                  +34.4 / +11.7 ps
-setup at SS / hold at FF, top                +61.6 / +12.0 ps                  +61.6 / +12.0 ps
-flat timing, functional mode                 +45.4 / +11.8 ps                  +45.4 / +11.8 ps
-clock insertion / skew through the           402.3 / 63.3 ps                   402.3 / 63.3 ps
+setup at SS / hold at FF, partition          +11.4 / +11.5 ps                  +11.4 / +11.5 ps
+setup at SS / hold at FF, top                +69.9 / +10.5 ps                  +69.9 / +10.6 ps
+flat timing, functional mode                 +19.5 / +12.1 ps                  +17.3 / +12.1 ps
+clock insertion / skew through the           421.4 / 62.5 ps                   421.4 / 62.5 ps
 hierarchy, SS
-power at TT, bench workload                  301.3 mW                          305.2 mW
+power at TT, bench workload                  303.4 mW                          307.4 mW
 ===========================================  ================================  ================================
 
 1.2 GHz speed grade
@@ -539,15 +526,15 @@ item                                  1.1 GHz grade       1.2 GHz grade
 ``PRESSURE`` written by software      160 (reset value)   192
 ``TIMEOUT`` written by software       2,048 (reset)       2,048 (reset)
 cell flavours                         LVT, RVT            LVT, RVT, SLVT
-setup / hold, partition               +36.0 / +8.3 ps     +52.8 / +5.6 ps
-setup / hold, top                     +66.0 / +11.5 ps    +65.1 / +10.8 ps
-flat timing, func                     +53.5 / +8.5 ps     +58.2 / +11.5 ps
-clock insertion / skew, SS            394.6 / 56.1 ps     423.9 / 54.8 ps
-power at TT, bench workload           300.3 mW            325.8 mW
-static IR drop by the command         2.94 / 2.31%        3.20 / 2.51%
+setup / hold, partition               +11.9 / +8.0 ps     +37.4 / +9.5 ps
+setup / hold, top                     +76.3 / +3.8 ps     +49.1 / +11.9 ps
+flat timing, func                     +29.2 / +9.2 ps     +34.2 / +12.1 ps
+clock insertion / skew, SS            410.6 / 52.6 ps     409.0 / 63.2 ps
+power at TT, bench workload           302.3 mW            326.1 mW
+static IR drop by the command         2.97 / 2.33%        3.21 / 2.52%
 ====================================  ==================  ==================
 
-Both columns are from release 1.5's build (run r22), the 1.1 GHz column for
+Both columns are from release 1.6's build (run r24), the 1.1 GHz column for
 the signed-off design. Slack is
 setup at SS and hold at FF, and power uses each grade's workload and
 ``PRESSURE``.
@@ -561,52 +548,50 @@ fakeram7_256x32 and fakeregfile_64x64.
 
 The outline, the pin places and order, the layers, the bump plan and the
 power grid plan are the same in both grades, as are the abstract LEFs' pins.
-The 1.2 GHz grade draws about 25 mW more at TT. Its partition's clock
-insertion at sign-off is 282.5 ps against 290.8 ps in revision 2, so the
+The 1.2 GHz grade draws about 24 mW more at TT. Its partition's clock
+insertion at sign-off is 283.4 ps against 302.8 ps in revision 2, so the
 top's tree balances to nearly the same latency. Its timing models,
 netlists and SPEF are its own and must not be mixed with the 1.1 GHz grade's.
-Release 1.5 hands off these views from its clean-clone ``make signoff``
-(run r22).
+Release 1.6 hands off these views from its clean-clone ``make signoff``
+(run r24).
 
 Open items
 ==========
 
-The partition is signed off (SIGNOFF PASS in r22, in all four designs); the
+The partition is signed off (SIGNOFF PASS in r24, in all four designs); the
 top, and so the block, is not. These items stand
 open in the pending list of the sign-off configurations, or are left unchecked
 by the sign-off runs:
 
-* The sign-off command reads a static drop of 2.94% on VDD and 2.31% on VSS at
-  the top against the top's 2.0% (r22; 2.95% and 2.32% in the ECO design). Its
+* The sign-off command reads a static drop of 2.97% on VDD and 2.33% on VSS at
+  the top against the top's 2.0% (r24; 2.98% and 2.34% in the ECO design). Its
   analysis loads each partition's whole current at one node in the middle of
   each of its supply straps, which the layout does not do. The whole-die
   analysis (``make ir-die``, ``make ir-die-eco``) stands in and passes at every
-  node (r22).
-* The kit-update ECO changed no cell at the top, so the command's ``frozen``
-  check of the ECO top, which refuses a start equal to the final layout, and
-  the cell-count goals that it measures are ``tool:`` rows of the pending
-  list. ``make check-frozen-macros`` stands in and passes.
-* In the ECO design and in revision 2, which keeps the ECO's clock tree, the
-  top registers stand 33.8 ps ahead of the partitions' registers at SS
-  against the 30 ps of *Despina-RGE Specification*, section Clock tree
-  (``make clock-tree`` on those designs fails on this figure alone, r22).
+  node (r24).
 * The specification's 8-cycle bound of the head-of-order latency at the
   partition's ports is missed behind three earlier flits whose four lanes
   share one bank, where the head value takes 14 cycles (``make
   partition-bench``, run ``queued_head``). The pending list records this as a
   miss of the bound. On an idle return path the head value takes 5 cycles,
   also during runs of tag writes to one tag macro.
+* A close that the binner refuses while a tag write buffer is nearly full is
+  decided again at the bucket's next scan visit, so a timeout close can come
+  32 cycles later per refusal than the 40 cycles of *Despina-RGE Interface*.
 * DRC runs on a sample of windows, 42 of 210 in the partition and 202 of
-  1,008 at the top in each draw. Release 1.5's layouts were checked by the one
-  draw of each sign-off run (r22).
+  1,008 at the top in each draw. Release 1.6's layouts were checked by the one
+  draw of each sign-off run (r24). No ``signoff run --release`` was run for
+  release 1.6.
 * The SRAM and register-file macros have typical-only views, so the slack of
   their paths, the power and the IR-drop figures are estimates.
-* In r22's draw, mutants 98 and 106 at the top and 6 in the partition survive
-  the bench in older logic, and ``make mutant-equivalence`` shows that the
-  mutants of that logic change nothing at the ports in functional mode
-  (design review, rows C6, C10 and C12). Mutant 97, in the stale flag of the
+* In r24's draw, mutants 97, 105 and 109 at the top and 6 in the partition
+  survive the bench in older logic, and ``make mutant-equivalence`` shows that
+  the mutants of that logic change nothing at the ports in functional mode
+  (design review, rows C6, C10 and C12). Mutant 96, in the stale flag of the
   age bits' first pipeline stage, is equivalent, and that flag is redundant
-  (design review, row C47).
+  (design review, row C47). Partition mutant 93 holds bit 5 of the sweep
+  counter's decrement at 0, which the counter never sets below 32, so it is
+  equivalent by reasoning; no check shows it.
 * The flow repairs hold in functional mode alone, and shift-mode hold rests
   on the sign-off command's check of the final layouts.
 * In revision 2 a slow requester followed by a burst can hold ``req_ready``

@@ -1127,8 +1127,8 @@ at 4:1 with four partitions of this area.
 At the end of placement the cells, taps and macros fill 53.0% of the core
 (9,975 um2). The clock tree, hold buffers and repair raise this to 55.7% in the
 routed layout (run r10). The outline is frozen at this size, so that a change
-of the RTL keeps the block's outline and pins, and the RTL of release 1.5
-fills the routed core to 55.3% (run r22).
+of the RTL keeps the block's outline and pins, and the RTL of release 1.6
+fills the routed core to 55.5% (run r24).
 
 Macros inside a partition
 -------------------------
