@@ -15,7 +15,6 @@ module rge_binner #(
   input  logic [$clog2(NUM_BUCKETS)-1:0] close_bucket,
   input  logic                           close_half,
   input  logic [1:0]                     close_reason,
-  output logic                           close_refused,
   output logic                           closed_valid,
   output logic [$clog2(NUM_BUCKETS)-1:0] closed_bucket,
   output logic                           closed_half,
@@ -43,6 +42,10 @@ module rge_binner #(
   output logic [7:0]                     tag_wr_addr,
   output logic [31:0]                    tag_wr_data,
   input  logic [1:0]                     tag_hold,
+  input  logic [$clog2(NUM_BUCKETS)-1:0] pad_bucket,
+  input  logic                           pad_half,
+  output logic [3:0]                     pad_count,
+  output logic [9:0]                     pad_tag,
   output logic                           idle
 );
 
@@ -55,7 +58,8 @@ module rge_binner #(
   logic [NUM_BUCKETS-1:0][1:0]      busy;
   logic [NUM_BUCKETS-1:0]           open_half;
   logic [NUM_BUCKETS-1:0][31:0]     pair_offset;
-  logic [NUM_BUCKETS-1:0][9:0]      pair_tag;
+  logic [NUM_BUCKETS-1:0][1:0][9:0] pair_tag;
+  logic [NUM_BUCKETS-1:0][9:0]      open_tag;
   logic [NUM_BUCKETS-1:0][15:0]     stamp;
   logic [NUM_BUCKETS-1:0][9:0]      first_seq;
 
@@ -64,12 +68,13 @@ module rge_binner #(
   logic [NUM_BUCKETS-1:0]           nonempty;
   logic [NUM_BUCKETS-1:0]           held;
 
-  // an index or close writes a pair when the open half's count is odd, to tag macro count[1]; the return path
-  // holds that write while the macro's tag write buffer is nearly full
+  // an index writes a pair when the open half's count is odd, to tag macro count[1]; the return path holds that
+  // write while the macro's tag write buffer is nearly full. A close writes no tag, so it is never held
   always_comb begin
     for (int b = 0; b < NUM_BUCKETS; b++) begin
       open[b] = !busy[b][open_half[b]];
       open_count[b] = count[b][open_half[b]];
+      open_tag[b] = pair_tag[b][open_half[b]];
       nonempty[b] = open_count[b] != 5'd0;
       held[b] = open_count[b][0] & tag_hold[open_count[b][1]];
     end
@@ -123,23 +128,19 @@ module rge_binner #(
   end
 
   // close requests
-  // a request is checked again here because the scan read its state three cycles ago; one whose pair write is held
-  // is refused, and the shipper asks again
+  // a request is checked again here because the scan read its state three cycles ago
   logic [NUM_BUCKETS-1:0] close_onehot;
-  logic [NUM_BUCKETS-1:0] close_open;
   logic [NUM_BUCKETS-1:0] close_match;
   logic                   close_hit;
 
   always_comb begin
     for (int b = 0; b < NUM_BUCKETS; b++) begin
       close_onehot[b] = close_valid & (close_bucket == BW'(b));
-      close_open[b] = close_onehot[b] & open[b] & nonempty[b] & (open_half[b] == close_half);
-      close_match[b] = close_open[b] & !held[b];
+      close_match[b] = close_onehot[b] & open[b] & nonempty[b] & (open_half[b] == close_half);
     end
   end
 
   assign close_hit = |close_match;
-  assign close_refused = |(close_open & held);
 
   // selected bucket
   logic [NUM_BUCKETS-1:0] select;
@@ -159,7 +160,7 @@ module rge_binner #(
       select_count = select_count | ({5{select[b]}} & open_count[b]);
       select_half = select_half | (select[b] & open_half[b]);
       select_offset = select_offset | ({32{select[b]}} & pair_offset[b]);
-      select_tag = select_tag | ({10{select[b]}} & pair_tag[b]);
+      select_tag = select_tag | ({10{select[b]}} & open_tag[b]);
     end
   end
 
@@ -213,11 +214,12 @@ module rge_binner #(
   end
 
   // pair and first-entry registers
+  // the pair tag register is kept per half: after a close with an odd count it holds the half's last tag until the
+  // half is released, and the return path takes that tag from here instead of from a tag macro
   for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_bucket
     logic        pair_clk;
     logic        first_clk;
     logic [31:0] offset_q;
-    logic [9:0]  tag_q;
     logic [15:0] stamp_q;
     logic [9:0]  first_q;
 
@@ -228,6 +230,24 @@ module rge_binner #(
       .gated_clk  (pair_clk)
     );
 
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic       tag_clk;
+      logic [9:0] tag_q;
+
+      rge_clock_gate u_tag_gate (
+        .clk        (clk),
+        .enable     (pair_load[b] & (open_half[b] == 1'(h))),
+        .test_enable(scan_en),
+        .gated_clk  (tag_clk)
+      );
+
+      always_ff @(posedge tag_clk) begin
+        tag_q <= stage_seq;
+      end
+
+      assign pair_tag[b][h] = tag_q;
+    end
+
     rge_clock_gate u_first_gate (
       .clk        (clk),
       .enable     (first_load[b]),
@@ -237,7 +257,6 @@ module rge_binner #(
 
     always_ff @(posedge pair_clk) begin
       offset_q <= stage_offset;
-      tag_q <= stage_seq;
     end
 
     always_ff @(posedge first_clk) begin
@@ -246,18 +265,20 @@ module rge_binner #(
     end
 
     assign pair_offset[b] = offset_q;
-    assign pair_tag[b] = tag_q;
     assign stamp[b] = stamp_q;
     assign first_seq[b] = first_q;
   end
 
   // macro write stage
-  // an odd close writes its last entry with a zero partner, so the pair register is free again
+  // an odd close writes its last offset to the bucket macro with a zero partner, so the pair offset register is free
+  // again; its last tag stays in the half's pair tag register, and no tag write is made
   logic          write;
+  logic          tag_write;
   logic          write_clk;
   logic [BW-1:0] write_bucket;
 
   assign write = (proceed | close_hit) & select_count[0];
+  assign tag_write = proceed & select_count[0];
   assign write_bucket = close_valid ? close_bucket : stage_bucket;
 
   rge_clock_gate u_write_gate (
@@ -273,7 +294,7 @@ module rge_binner #(
       tag_wr_valid <= 1'b0;
     end else begin
       word_valid <= write;
-      tag_wr_valid <= write;
+      tag_wr_valid <= tag_write;
     end
   end
 
@@ -283,7 +304,7 @@ module rge_binner #(
     word_data <= {close_valid ? 32'd0 : stage_offset, select_offset};
     tag_wr_sel <= select_count[1];
     tag_wr_addr <= 8'({write_bucket, select_half, select_count[3:2]});
-    tag_wr_data <= {6'd0, close_valid ? 10'd0 : stage_seq, 6'd0, select_tag};
+    tag_wr_data <= {6'd0, stage_seq, 6'd0, select_tag};
   end
 
   // close events
@@ -301,6 +322,8 @@ module rge_binner #(
   assign scan_first_seq = first_seq[scan_bucket];
   assign count_value = count[count_bucket][count_half];
   assign half_busy = busy;
+  assign pad_count = count[pad_bucket][pad_half][3:0];
+  assign pad_tag = pair_tag[pad_bucket][pad_half];
 
   assign idle = !stage_valid & !(|busy) & !(|(open & nonempty));
 

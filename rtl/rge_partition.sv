@@ -94,6 +94,10 @@ module rge_partition #(
   logic [7:0]    tag_wr_addr;
   logic [31:0]   tag_wr_data;
   logic [1:0]    tag_hold;
+  logic [BW-1:0] pad_bucket;
+  logic          pad_half;
+  logic [3:0]    pad_count;
+  logic [9:0]    pad_tag;
   logic          ship_valid;
   logic [BW-1:0] ship_bucket;
   logic          ship_half;
@@ -129,7 +133,6 @@ module rge_partition #(
   logic [BW-1:0]                  close_bucket;
   logic                           close_half;
   logic [1:0]                     close_reason;
-  logic                           close_refused;
   logic                           closed_valid;
   logic [BW-1:0]                  closed_bucket;
   logic                           closed_half;
@@ -222,7 +225,6 @@ module rge_partition #(
     .close_bucket  (close_bucket),
     .close_half    (close_half),
     .close_reason  (close_reason),
-    .close_refused (close_refused),
     .closed_valid  (closed_valid),
     .closed_bucket (closed_bucket),
     .closed_half   (closed_half),
@@ -250,6 +252,10 @@ module rge_partition #(
     .tag_wr_addr   (tag_wr_addr),
     .tag_wr_data   (tag_wr_data),
     .tag_hold      (tag_hold),
+    .pad_bucket    (pad_bucket),
+    .pad_half      (pad_half),
+    .pad_count     (pad_count),
+    .pad_tag       (pad_tag),
     .idle          (binner_idle)
   );
 
@@ -296,7 +302,6 @@ module rge_partition #(
     .close_bucket  (close_bucket),
     .close_half    (close_half),
     .close_reason  (close_reason),
-    .close_refused (close_refused),
     .closed_valid  (closed_valid),
     .closed_bucket (closed_bucket),
     .closed_half   (closed_half),
@@ -335,6 +340,10 @@ module rge_partition #(
     .tag_wr_addr      (tag_wr_addr),
     .tag_wr_data      (tag_wr_data),
     .tag_hold         (tag_hold),
+    .pad_bucket       (pad_bucket),
+    .pad_half         (pad_half),
+    .pad_count        (pad_count),
+    .pad_tag          (pad_tag),
     .tag_ce           (tag_ce),
     .tag_we           (tag_we),
     .tag_addr         (tag_addr),

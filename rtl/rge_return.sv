@@ -17,6 +17,10 @@ module rge_return #(
   input  logic [7:0]                     tag_wr_addr,
   input  logic [31:0]                    tag_wr_data,
   output logic [1:0]                     tag_hold,
+  output logic [$clog2(NUM_BUCKETS)-1:0] pad_bucket,
+  output logic                           pad_half,
+  input  logic [3:0]                     pad_count,
+  input  logic [9:0]                     pad_tag,
   output logic [1:0]                     tag_ce,
   output logic [1:0]                     tag_we,
   output logic [1:0][7:0]                tag_addr,
@@ -98,6 +102,10 @@ module rge_return #(
   logic                        read_duplicate;
   logic [3:0]                  read_keep;
   logic [3:0][9:0]             tag_seq;
+  logic                        pad_here;
+  logic                        pad_valid;
+  logic                        pad_macro;
+  logic [9:0]                  pad_seq;
   logic                        hold_valid;
   logic                        hold_load;
   logic                        hold_clk;
@@ -319,11 +327,32 @@ module rge_return #(
     end
   end
 
+  // a half closed with an odd count keeps its last tag in the binner's pair tag register, entry count - 1, which is
+  // the even lane of tag macro count[1] in flit count[3:2]; its odd lane is padding and reads as 0
+  assign pad_bucket = flit_bucket;
+  assign pad_half = flit_half;
+  assign pad_here = pad_count[0] && pad_count[3:2] == flit_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pad_valid <= 1'b0;
+    end else if (issue) begin
+      pad_valid <= pad_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      pad_macro <= pad_count[1];
+      pad_seq <= pad_tag;
+    end
+  end
+
   // ram0 holds lanes 0 and 1, ram1 lanes 2 and 3, each tag in 16 bits
-  assign tag_seq[0] = tag_rdata[0][9:0];
-  assign tag_seq[1] = tag_rdata[0][25:16];
-  assign tag_seq[2] = tag_rdata[1][9:0];
-  assign tag_seq[3] = tag_rdata[1][25:16];
+  assign tag_seq[0] = pad_valid && !pad_macro ? pad_seq : tag_rdata[0][9:0];
+  assign tag_seq[1] = pad_valid && !pad_macro ? 10'd0 : tag_rdata[0][25:16];
+  assign tag_seq[2] = pad_valid && pad_macro ? pad_seq : tag_rdata[1][9:0];
+  assign tag_seq[3] = pad_valid && pad_macro ? 10'd0 : tag_rdata[1][25:16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -440,7 +469,8 @@ module rge_return #(
     !(issue && read_hits_buffer));
 
   a_tag_format: assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_valid && (read_keep[0] && tag_rdata[0][15:10] != 6'd0 || read_keep[1] && tag_rdata[0][31:26] != 6'd0 || read_keep[2] && tag_rdata[1][15:10] != 6'd0 || read_keep[3] && tag_rdata[1][31:26] != 6'd0)));
+    !(read_valid && (read_keep[0] && !(pad_valid && !pad_macro) && tag_rdata[0][15:10] != 6'd0 || read_keep[1] && !(pad_valid && !pad_macro) && tag_rdata[0][31:26] != 6'd0
+      || read_keep[2] && !(pad_valid && pad_macro) && tag_rdata[1][15:10] != 6'd0 || read_keep[3] && !(pad_valid && pad_macro) && tag_rdata[1][31:26] != 6'd0)));
 
   a_release_mask_full: assert property (@(posedge clk) disable iff (!rst_n)
     !release_now || ((arrived_new & needed) == needed && ((received_old | flit_bit) & needed) == needed));

@@ -45,7 +45,6 @@ module rge_shipper #(
   input  logic [$clog2(NUM_BUCKETS)-1:0] closed_bucket,
   input  logic                           closed_half,
   input  logic [1:0]                     closed_reason,
-  input  logic                           close_refused,
   output logic [$clog2(NUM_BUCKETS)-1:0] count_bucket,
   output logic                           count_half,
   input  logic [4:0]                     count_value,
@@ -133,8 +132,7 @@ module rge_shipper #(
       end else begin
         scan_bucket <= scan_bucket + BW'(1);
       end
-      // a barrier close that the binner refused starts the sweep again, so that every bucket is seen once more
-      if (barrier_start | (close_refused & (close_reason == REASON_BARRIER))) begin
+      if (barrier_start) begin
         sweep_left <= (BW + 1)'(NUM_BUCKETS);
       end else if (sweep_left != '0) begin
         sweep_left <= sweep_left - (BW + 1)'(1);
