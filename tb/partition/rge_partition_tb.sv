@@ -236,28 +236,43 @@ module rge_partition_tb;
   end
 
   // tag macro 0 around the head's tag read, at the macro pins
-  // the head's read met a run when the macro was written in the four cycles before it and again in the four after
+  // the head's read met a run when the macro was written in the four cycles before it and again in the four after.
+  // A close writes no tag, so a run of closes is seen at evt_timeout and at the bucket macros' padded word writes
   logic [3:0]  tag_write_history;
+  logic [3:0]  close_history;
   longint      head_read_cycle = -1;
   bit          head_writes_before;
   bit          head_writes_after;
+  bit          head_closes_before;
+  bit          head_closes_after;
+  bit          closes_by_timeout;
 
   always @(posedge clk) begin
     bit write;
     bit read;
+    bit close;
     write = dut.u_tag_ram0.ce === 1'b1 && dut.u_tag_ram0.we === 1'b1;
     read  = dut.u_tag_ram0.ce === 1'b1 && dut.u_tag_ram0.we === 1'b0;
+    if (closes_by_timeout)
+      close = evt_timeout === 1'b1;
+    else
+      close = dut.u_bucket_ram0.ce === 1'b1 && dut.u_bucket_ram0.we === 1'b1
+              || dut.u_bucket_ram1.ce === 1'b1 && dut.u_bucket_ram1.we === 1'b1;
     if (rst_n !== 1'b1) begin
       tag_write_history = '0;
+      close_history     = '0;
     end else begin
       if (head_flit_cycle >= 0 && head_read_cycle < 0 && read
           && dut.u_tag_ram0.addr == {head_bucket, head_half, 2'd0}) begin
         head_read_cycle    = core_cycle;
         head_writes_before = |tag_write_history;
-      end else if (head_read_cycle >= 0 && core_cycle - head_read_cycle <= 4 && write) begin
-        head_writes_after = 1'b1;
+        head_closes_before = |close_history;
+      end else if (head_read_cycle >= 0 && core_cycle - head_read_cycle <= 4) begin
+        head_writes_after |= write;
+        head_closes_after |= close;
       end
       tag_write_history = {tag_write_history[2:0], write};
+      close_history     = {close_history[2:0], close};
     end
   end
 
@@ -635,6 +650,9 @@ module rge_partition_tb;
     head_read_cycle    = -1;
     head_writes_before = 1'b0;
     head_writes_after  = 1'b0;
+    head_closes_before = 1'b0;
+    head_closes_after  = 1'b0;
+    closes_by_timeout  = run == RUN_TIMEOUTS;
     head_armed         = 1'b1;
 
     // three flits whose tag reads fill the buffer, back before H's flit leaves, so that H meets an idle return path
@@ -651,7 +669,10 @@ module rge_partition_tb;
     while (head_armed && core_cycle < release_cycle + 400)
       @(posedge clk);
     result.latency = head_latency;
-    result.met     = head_writes_before && head_writes_after;
+    if (run == RUN_TIMEOUTS || run == RUN_BARRIER)
+      result.met = head_closes_before && head_closes_after;
+    else
+      result.met = head_writes_before && head_writes_after;
     if (head_armed) begin
       head_armed = 1'b0;
       fail("directed head: the head value did not reach rsp_data");
@@ -694,6 +715,7 @@ module rge_partition_tb;
     int         closes_high;
     string      met;
     string      latencies;
+    string      run_meets;
     bit         inner_met;
     worst       = -1;
     inner_worst = -1;
@@ -702,6 +724,7 @@ module rge_partition_tb;
     closes_high = 0;
     met         = "";
     latencies   = "";
+    run_meets   = run == RUN_TIMEOUTS || run == RUN_BARRIER ? "closes" : "tag writes";
     for (int phase = phase_low; phase <= phase_high; phase++) begin
       queued_head(banks, ahead, fill_first, run, phase, result);
       if (result.latency > worst) begin
@@ -719,7 +742,7 @@ module rge_partition_tb;
     $display("FIGURE partition_head_latency_%s_cycles %0d", name, worst);
     note($sformatf("%s: phases %0d to %0d took%s cycles, longest first at phase %0d", name, phase_low, phase_high,
                    latencies, worst_phase));
-    note($sformatf("%s: the head's tag read met tag writes on both sides at phases %s", name, met));
+    note($sformatf("%s: the head's tag read met %s on both sides at phases %s", name, run_meets, met));
     if (run == RUN_PAIRS)
       note($sformatf("%s: the run's 32 indices took up to %0d cycles more than one a cycle", name, held_max));
     if (run == RUN_TIMEOUTS)
@@ -733,7 +756,7 @@ module rge_partition_tb;
     for (int i = 1; i < met.len() - 1; i++)
       inner_met &= met[i] == "1";
     if (!inner_met)
-      fail($sformatf("%s: the head's tag read did not meet tag writes on both sides at every inner phase", name));
+      fail($sformatf("%s: the head's tag read did not meet %s on both sides at every inner phase", name, run_meets));
     if (worst > bound)
       fail($sformatf("%s: head-of-order value on rsp_data %0d cycles after its flit, bound %0d", name, worst, bound));
   endtask
