@@ -942,8 +942,8 @@ carried C47 to C50. Run r22 is the record of the repaired release.
        idle return path).
      - high
      - A tag read always goes first. A tag write buffer that will hold three
-       or more entries holds the binner's pair writes to its macro: an index
-       waits in the index stage and a close is refused. Behind three one-bank
+       or more entries holds the binner's pair writes to its macro, and an
+       index waits in the index stage. Behind three one-bank
        flits the head value still takes 14 cycles, which the pending list
        records as a miss of the 8-cycle bound.
      - ``make partition-bench`` (``queued_head``),
@@ -965,9 +965,10 @@ carried C47 to C50. Run r22 is the record of the repaired release.
        tag macro in consecutive cycles, which no stall of the requester port
        can hold.
      - high
-     - The binner refuses a close whose padded pair would go to a held tag
-       macro. A refused barrier close starts the sweep again, and a refused
-       timeout or window-pressure close is decided again at the bucket's next
-       visit, so such a close can come 32 cycles later per refusal.
-     - ``make partition-bench`` (``barrier_run``, ``timeout_run``)
-     - r24: 5 cycles; the timeout run sees refused closes asked again
+     - A close writes no tag. The pair tag register is kept for each half,
+       the closed half's register holds its last tag until the half is
+       released, and the tag read of the last flit takes the tag from there.
+       No close waits for a tag write buffer.
+     - ``make partition-bench`` (``barrier_run``, ``timeout_run``), bench
+       ``timeout_tag`` and ``barrier_tag``
+     - r25: RESULT_C52

@@ -575,9 +575,6 @@ by the sign-off runs:
   partition-bench``, run ``queued_head``). The pending list records this as a
   miss of the bound. On an idle return path the head value takes 5 cycles,
   also during runs of tag writes to one tag macro.
-* A close that the binner refuses while a tag write buffer is nearly full is
-  decided again at the bucket's next scan visit, so a timeout close can come
-  32 cycles later per refusal than the 40 cycles of *Despina-RGE Interface*.
 * DRC runs on a sample of windows, 42 of 210 in the partition and 202 of
   1,008 at the top in each draw. Release 1.6's layouts were checked by the one
   draw of each sign-off run (r24). No ``signoff run --release`` was run for

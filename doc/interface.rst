@@ -132,8 +132,7 @@ which happens when the request at the head of the port cannot proceed because:
   or more address errors and barriers (ingress sees this a cycle late, so a
   seventh can be taken)
 * it is a barrier, and an earlier index is still in the binner's request stage
-* a barrier is sweeping the buckets, for about 36 cycles after its acceptance,
-  and 32 cycles more each time the binner refuses one of its closes
+* a barrier is sweeping the buckets, for about 36 cycles after its acceptance
 * the shipper closes a half in that cycle, which holds the binner for one
   cycle
 * the index completes a pair whose tag macro's write buffer will hold three
@@ -187,8 +186,7 @@ by timeout. In revision 2 the header does not tell a timeout list from one
 closed by barrier or window pressure, and ``Pk_TIMEOUTS`` and ``Pk_PRESSURE``
 count the closes by reason. A list closed by timeout holds an entry accepted
 at least ``TIMEOUT`` core cycles before the close, and the close follows
-within 40 cycles of that age, plus 32 cycles for each scan visit at which the
-close was refused because its padded pair's tag macro was held. Its first flit then waits for the lists ahead of
+within 40 cycles of that age. Its first flit then waits for the lists ahead of
 it in its ship queue (*Despina-RGE Specification*, section Shipping).
 
 A padding flit finishes a list that a core reset cut short. It has
@@ -440,18 +438,21 @@ Indices to one bucket
        waits as above.
    * - an odd count closed by timeout, barrier or pressure, then an index to
        that bucket
-     - The padded pair is written in the close cycle. The index opens the other
-       half, and the pair register does not carry the old offset into it.
+     - The padded offset pair is written to the bucket macro in the close
+       cycle, and the closed half keeps its last tag until it is released. The
+       index opens the other half, and the pair register does not carry the
+       old offset into it.
    * - a close requested for a half that an index has just filled
      - The binner checks the request against the current state and ignores it.
        The half ships once, as full.
-   * - an index or close whose pair write would go to a tag macro whose write
-       buffer will hold three or more entries
+   * - an index whose pair write would go to a tag macro whose write buffer
+       will hold three or more entries
      - The binner holds the index in its stage until the buffer has room, and
-       ``req_ready`` can fall meanwhile. It refuses the close. A barrier's
-       sweep then starts again over all buckets, and a timeout or
-       window-pressure close is decided again at the bucket's next scan
-       visit.
+       ``req_ready`` can fall meanwhile.
+   * - a close of a half with an odd count while a tag write buffer is nearly
+       full
+     - The close is taken in the cycle it is requested. It writes no tag, and
+       the tag read of its last flit takes the last tag from the binner.
 
 Barriers and shipping halves
 ----------------------------
@@ -568,8 +569,7 @@ Register writes during traffic
      - The core copy changes in the next ``clk_core`` cycle and reaches the
        partitions one cycle later. Each open half is then checked against the
        new value within one scan, so a half already older than the new value
-       closes within 40 cycles, or 32 cycles later for each refused close
-       (see List flits).
+       closes within 40 cycles.
    * - ``PRESSURE`` written during traffic
      - The new threshold acts from the third ``clk_core`` cycle after the
        write.

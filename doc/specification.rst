@@ -76,12 +76,12 @@ buffer of four entries, and a tag read, which uses both macros, always has
 priority over both buffers. A buffer writes its oldest entry in each cycle
 without a tag read. A pair write reaches its buffer in the cycle after the
 binner takes it, so a buffer that will hold three or more entries raises a
-hold for its macro. While the hold is raised, the binner takes no index and
-no close whose pair write would go to that macro. The index waits in the
-index stage, and the close request is refused (see Shipping). The return path
-starts a tag read in at most two cycles of three, so a held buffer writes at
-least one entry in three cycles and a buffer of four entries drains within 12
-cycles. A tag read is not compared with the buffers. The shortest round trip
+hold for its macro. While the hold is raised, the binner takes no index whose
+pair write would go to that macro, and the index waits in the index stage. A
+close makes no tag write (see below), so the hold never delays a close. The
+return path starts a tag read in at most two cycles of three, so a held buffer
+writes at least one entry in three cycles and a buffer of four entries drains
+within 12 cycles. A tag read is not compared with the buffers. The shortest round trip
 of a list, from the close of its half to its first value flit at the tag read
 with no network delay, is about 20 cycles, so a tag read does not find its tag
 still in a buffer. An assertion in the RTL checks this. The pipeline model,
@@ -96,10 +96,16 @@ takes one write in four cycles and its buffer never reaches the hold.
 A half closes when it reaches 16 entries or for one of the reasons listed under
 Shipping. A close requested by the shipper takes the binner for one cycle, and
 an index waiting in the binner moves on in the next cycle. When a half closes
-with an odd count, its last offset and tag are written to the macros as a
-padded pair (offset 0 and tag 0 in the odd lane) in that cycle. After a close
-the shipper and a later replay read only the macros, and the pair register
-serves the next half.
+with an odd count, its last offset is written to the bucket macro as a padded
+pair (offset 0 in the odd lane) in that cycle, and the pair offset register
+serves the next half. The last tag is not written to a tag macro. The pair tag
+register is kept for each half, and the closed half's register holds that tag
+until the half is released. The tag read of the flit that holds the last entry
+(flit ``count[3:2]``) takes the tag from this register in place of the even
+lane of tag macro ``count[1]``, and reads the odd lane as 0. A close therefore
+never waits for a tag write buffer, and a barrier's sweep or a run of timeout
+closes adds no tag writes to those of the indices. After a close the shipper
+and a later replay read only the bucket macros.
 
 On a close the bucket opens its other half if that half is free. Otherwise the
 bucket has no open half, and an index to it holds ``req_ready`` low until a
@@ -130,12 +136,6 @@ The shipper examines one bucket a cycle in a continuous scan, which serves the
 timeout and window-pressure checks and the barrier sweep. Only one
 window-pressure close is pending at a time, until the half it closed has been
 granted.
-
-The binner refuses a close whose padded pair would go to a held tag macro (see
-Binning). A refused barrier close starts the barrier's sweep again over all 32
-buckets, so the barrier waits until a whole sweep has closed every non-empty
-open half. A refused timeout or window-pressure close is decided again at the
-bucket's next scan visit, 32 cycles later.
 
 A closed half waits in one of two ship queues. The shipper takes the next half
 from the urgent queue whenever that queue is not empty, and from the normal
@@ -379,9 +379,7 @@ wrapping. The scan sets the first when it sees bit 15 of the age and the second
 at its next visit with bit 15 clear, and from then on the half counts as older
 than any ``TIMEOUT``. A new first entry clears both. A half closes at most 40
 cycles after its age reaches ``TIMEOUT``. The scan visits each bucket once in 32 cycles and the
-close takes three more, so the design needs at most 35. A close that the binner
-refuses because its tag macro is held (see Shipping) adds 32 cycles for each
-refusal. A value of 0 disables
+close takes three more, so the design needs at most 35. A value of 0 disables
 timeouts. A half that does not fill then closes only by window pressure or a
 barrier, so a requester that stops sending ends with a barrier to receive its
 last responses. Under uniform traffic at the target rate a half fills in 640 cycles
@@ -796,14 +794,15 @@ the flit is taken at ``val_*`` to the cycle its value is on ``rsp_data`` with
 path as ``partition_head_latency_cycles`` and behind earlier flits as
 ``partition_head_latency_queued_cycles``. A run in which no head value meets
 an idle return path fails. The partition bench's ``queued_head`` run (``make
-partition-bench``) drives the cases below. Each run of tag writes keeps tag
-macro 0 busy with pair writes while the head's tag read is due, and its start
-is swept against the head's flit. A run of 32 pair writes comes from a second
-index to each of the 32 buckets. A run of timeout closes comes from one-entry
-halves, each closed with a padded pair write, with indices to the same buckets
-opening their other halves. A run of barrier closes comes from a barrier whose
-sweep closes 32 one-entry halves. The run fails above 14 cycles behind earlier
-flits and above 8 on an idle return path.
+partition-bench``) drives the cases below. Each run passes the head's tag
+read, and its start is swept against the head's flit. A run of 32 pair writes
+comes from a second index to each of the 32 buckets and keeps tag macro 0 busy
+while the head's tag read is due. A run of timeout closes comes from one-entry
+halves, with indices to the same buckets opening their other halves, and a
+run of barrier closes from a barrier whose sweep closes 32 one-entry halves.
+These two are seen at ``evt_timeout`` and at the bucket macros' padded word
+writes, on both sides of the head's tag read. The run fails above 14 cycles
+behind earlier flits and above 8 on an idle return path.
 
 =================================================  ==================================================  ======
 case                                               printed as                                          cycles
@@ -839,8 +838,9 @@ item                            estimate   basis
 partition cells                 25,000     first synthesis to confirm
 partition flip-flops            6,000      pair registers 1,024, scoreboard
                                            1,024, value input and pipeline
-                                           1,000, list buffer 512, tag pair
-                                           registers and write buffers 576,
+                                           1,000, list buffer 512, pair tag
+                                           registers of both halves and write
+                                           buffers 896,
                                            state and control the rest
 top cells                       11,000     first synthesis to confirm
 block cells                     111,000    4 x 25,000 + 11,000
