@@ -101,7 +101,8 @@ join_pin $rdata0_gate A2 rev2_word_data
 
 set rdata1 {u_axil_regs.axi_rdata[1]$_DFFE_PP_}
 set rdata1_next [net_of $rdata1 D]
-set rdata1_gate [spare spare_g07_ao22_0]
+# the group's second AO22, in the row below: on the first, the A2 branch met rdata1's next value at an M2 line end
+set rdata1_gate [spare spare_g07_select_0]
 join_pin $rdata1_gate A1 $read_pending
 join_pin $rdata1_gate A2 rev2_word_zero
 join_pin $rdata1_gate B1 $rdata1_next
