@@ -480,6 +480,12 @@ module despina_rge_tb;
     net_timeout_max = 0;
   endtask
 
+  task automatic set_pressure(int slots);
+    reg_write(REG_PRESSURE, slots);
+    reg_expect(REG_PRESSURE, slots, "PRESSURE");
+    core_cycles(4);
+  endtask
+
   task automatic wait_link_up();
     logic [31:0] status;
     for (int i = 0; i < 100; i++) begin
@@ -1373,6 +1379,192 @@ module despina_rge_tb;
     report_port_latency();
   endtask
 
+  // nodes 1 to HELD_NODES of port 0, whose full lists the network takes and whose 68 value flits it keeps
+  localparam int HELD_NODES = 17;
+
+  task automatic send_held_lists(string what);
+    int unsigned lists_before;
+    longint      start;
+    net_lst_low_rate      = 0;
+    net_interleave        = 1;
+    net_list_gap          = 0;
+    rsp_ready_rate[0]     = 256;
+    u_network.hold_values = 1'b1;
+    lists_before = net_lists[0];
+    for (int node = 1; node <= HELD_NODES; node++)
+      repeat (HALF_SIZE)
+        send_index(0, node);
+    start = core_cycle;
+    while (net_lists[0] < lists_before + HELD_NODES || net_in_list) begin
+      core_cycles(1);
+      if (core_cycle - start > 1000) begin
+        fail($sformatf("%s: the full lists did not leave", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // A lone index to node 0 of port 0 ages under TIMEOUT 400 while the network keeps the value flits of the held
+  // lists. From 250 cycles after it, one index to each other node leaves one entry in its open half. lead cycles
+  // before node 0's half comes of age the network returns the 68 flits, and six cycles later a second index to each
+  // other node completes pair 0 of its half, so tag macro 0 takes 31 pair writes in a row while the return path reads
+  // tags in two cycles of three. The close of node 0's half, whose padded pair falls to tag macro 0 as well, must not
+  // wait for them. The index to node 0 is placed at the core cycle given by phase modulo 32, so that the trials meet
+  // the bucket scan at different phases.
+  task automatic timeout_tag_case(int lead, int phase, int timeout, output int cycles);
+    localparam int LONE_NODE  = 0;
+    localparam int OPEN_DELAY = 250;
+    localparam int PAIR_DELAY = 6;
+    logic [31:0] lone_index_offset;
+    longint      placed;
+    longint      taken;
+
+    send_held_lists("timeout tag case");
+    placed = core_cycle + 8;
+    placed += (phase - placed % NUM_BUCKETS + NUM_BUCKETS) % NUM_BUCKETS;
+    lone_index_offset = random_offset();
+    send_timed(0, index_addr(LONE_NODE, lone_index_offset), placed);
+    while (accept_cycle_of(0, 5'(LONE_NODE), lone_index_offset) < 0)
+      core_cycles(1);
+    taken = accept_cycle_of(0, 5'(LONE_NODE), lone_index_offset);
+
+    for (int node = 1; node < buckets; node++) begin
+      send_timed(0, index_addr(node, random_offset()), taken + OPEN_DELAY + node - 1);
+      send_timed(0, index_addr(node, random_offset()), taken + timeout - lead + PAIR_DELAY + node - 1);
+    end
+    core_cycles(int'(taken + timeout - lead - core_cycle));
+    u_network.hold_values = 1'b0;
+
+    while (list_serial_of(0, 5'(LONE_NODE), lone_index_offset) == 0 && core_cycle - taken < 2 * timeout)
+      core_cycles(1);
+    cycles = int'(core_cycle - taken);
+    wait_drained("timeout tag case");
+  endtask
+
+  task automatic run_timeout_tag();
+    localparam int TAG_TIMEOUT = 400;
+    localparam int LEAD_FIRST  = 4;
+    localparam int LEAD_LAST   = 44;
+    // TIMEOUT, the close within 40 cycles of that age, about 17 cycles from the close of a one-entry half to its list
+    // flit on an idle network port, and 4 cycles of margin
+    localparam int LIST_BOUND  = TAG_TIMEOUT + TIMEOUT_SCAN + 17 + 4;
+    logic [31:0] pressure_before;
+    int          cycles;
+    int          worst;
+    int          late;
+    string       figures;
+
+    // a case takes about four times TIMEOUT
+    if (run_limit < core_cycle + (LEAD_LAST - LEAD_FIRST + 1) * 5 * TAG_TIMEOUT)
+      run_limit = core_cycle + (LEAD_LAST - LEAD_FIRST + 1) * 5 * TAG_TIMEOUT;
+    reg_read(REG_PRESSURE, pressure_before);
+    set_pressure(0);
+    set_timeout(TAG_TIMEOUT);
+    net_expect_urgent = 0;
+    worst   = 0;
+    late    = 0;
+    figures = "";
+    for (int lead = LEAD_FIRST; lead <= LEAD_LAST; lead++) begin
+      // 13 is odd, so 32 trials in a row take every scan phase
+      timeout_tag_case(lead, 13 * lead, TAG_TIMEOUT, cycles);
+      figures = {figures, $sformatf(" %0d", cycles)};
+      if (cycles > LIST_BOUND)
+        late++;
+      if (cycles > worst)
+        worst = cycles;
+    end
+    note($sformatf("timeout tag: node 0's list left%s core cycles after its index, with the return %0d to %0d cycles before its age reached TIMEOUT %0d",
+                   figures, LEAD_FIRST, LEAD_LAST, TAG_TIMEOUT));
+    $display("FIGURE timeout_tag_list_cycles %0d", worst);
+    if (late > 0)
+      fail($sformatf("timeout tag: in %0d of %0d cases a one-entry list left up to %0d cycles after its index, bound %0d",
+                     late, LEAD_LAST - LEAD_FIRST + 1, worst, LIST_BOUND));
+    check_counters("after the timeout tag run");
+    set_timeout(TIMEOUT_RESET);
+    set_pressure(pressure_before);
+    net_expect_urgent = -1;
+  endtask
+
+  // The held lists keep the halves of nodes 1 to 17 of port 0 outstanding, and one index to each node leaves every
+  // open half with one entry. delay cycles after the network starts to return the 68 flits a barrier closes all 32
+  // halves, whose padded pairs all fall to tag macro 0, while the return path reads tags in two cycles of three. Eight
+  // indices to nodes whose other half is free follow the barrier, so that req_ready falls for the barrier's sweep
+  // alone.
+  task automatic barrier_tag_case(int delay, output int low_cycles);
+    localparam int FOLLOWERS = 8;
+    longint released;
+    longint start;
+
+    send_held_lists("barrier tag case");
+    for (int node = 0; node < buckets; node++)
+      send_index(0, node);
+    while (stimulus[0].size() > 0 || req_valid[0])
+      core_cycles(1);
+    core_cycles(8);
+
+    accept_log[0].delete();
+    log_accepts[0] = 1'b1;
+    released = core_cycle;
+    u_network.hold_values = 1'b0;
+    send(0, 1'b1, {$urandom(), $urandom()}, released + delay);
+    for (int i = 0; i < FOLLOWERS; i++)
+      send_index(0, HELD_NODES + 1 + i);
+
+    // req_ready low between the acceptance of the barrier and that of the last follower
+    start = core_cycle;
+    while (accept_log[0].size() == 0 && core_cycle - start < 1000)
+      core_cycles(1);
+    low_cycles = 0;
+    while (accept_log[0].size() < 1 + FOLLOWERS && core_cycle - start < 1000) begin
+      core_cycles(1);
+      if (req_ready[0] !== 1'b1)
+        low_cycles++;
+    end
+    if (accept_log[0].size() < 1 + FOLLOWERS)
+      fail($sformatf("barrier tag case: %0d of the barrier and its %0d followers taken", accept_log[0].size(), FOLLOWERS));
+    log_accepts[0] = 1'b0;
+    flush_and_drain("barrier tag case");
+  endtask
+
+  task automatic run_barrier_tag();
+    localparam int DELAY_FIRST = 6;
+    localparam int DELAY_LAST  = 20;
+    // the sweep of NUM_BUCKETS buckets and its pipeline of 4 cycles, and 4 cycles of margin
+    localparam int READY_LOW_BOUND = NUM_BUCKETS + 4 + 4;
+    logic [31:0] pressure_before;
+    int          low_cycles;
+    int          worst;
+    int          late;
+    string       figures;
+
+    reg_read(REG_PRESSURE, pressure_before);
+    set_pressure(1);
+    set_timeout(0);
+    net_expect_urgent = 1;
+    pressure_exact    = 1'b0;
+    worst   = 0;
+    late    = 0;
+    figures = "";
+    for (int delay = DELAY_FIRST; delay <= DELAY_LAST; delay++) begin
+      barrier_tag_case(delay, low_cycles);
+      figures = {figures, $sformatf(" %0d", low_cycles)};
+      if (low_cycles > READY_LOW_BOUND)
+        late++;
+      if (low_cycles > worst)
+        worst = low_cycles;
+    end
+    note($sformatf("barrier tag: req_ready low for%s core cycles after the barrier, with the barrier %0d to %0d cycles after the return",
+                   figures, DELAY_FIRST, DELAY_LAST));
+    $display("FIGURE barrier_tag_ready_low_cycles %0d", worst);
+    if (late > 0)
+      fail($sformatf("barrier tag: in %0d of %0d cases req_ready stayed low for up to %0d cycles after the barrier, bound %0d",
+                     late, DELAY_LAST - DELAY_FIRST + 1, worst, READY_LOW_BOUND));
+    check_counters("after the barrier tag run");
+    set_timeout(TIMEOUT_RESET);
+    set_pressure(pressure_before);
+    net_expect_urgent = -1;
+  endtask
+
   task automatic run_registers();
     logic [11:0] undefined [14];
     logic [11:0] readonly [5];
@@ -2197,6 +2389,8 @@ module despina_rge_tb;
         "pressure":        run_pressure();
         "latency":         run_latency();
         "tag_run":         run_tag_run();
+        "timeout_tag":     run_timeout_tag();
+        "barrier_tag":     run_barrier_tag();
         "registers":       run_registers();
         "error_head":      run_error_head();
         "reset_core":      run_reset_core();
