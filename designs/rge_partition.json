@@ -54,8 +54,8 @@
    "+test=interleave32",
    "+test=ordering",
    "+test=timeout,timeout_wrap",
-   "+test=pressure",
-   "+test=latency,tag_run",
+   "+test=pressure,barrier_tag",
+   "+test=latency,tag_run,timeout_tag",
    "+test=registers,error_head",
    "+test=reset_core,reset_head_flit",
    "+test=reset_ni",

@@ -54,8 +54,8 @@
    "+test=interleave32 +pressure=192",
    "+test=ordering +pressure=192",
    "+test=timeout,timeout_wrap +pressure=192",
-   "+test=pressure,head_stall +pressure=192",
-   "+test=latency,tag_run +pressure=192",
+   "+test=pressure,head_stall,barrier_tag +pressure=192",
+   "+test=latency,tag_run,timeout_tag +pressure=192",
    "+test=registers,stale_clear,error_head +pressure=192",
    "+test=reset_core,reset_error,reset_head_flit +pressure=192",
    "+test=reset_ni +pressure=192",

@@ -54,8 +54,8 @@
    "+test=interleave32",
    "+test=ordering",
    "+test=timeout,timeout_wrap",
-   "+test=pressure,head_stall",
-   "+test=latency,tag_run",
+   "+test=pressure,head_stall,barrier_tag",
+   "+test=latency,tag_run,timeout_tag",
    "+test=registers,stale_clear,error_head",
    "+test=reset_core,reset_error,reset_head_flit",
    "+test=reset_ni",

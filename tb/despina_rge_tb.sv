@@ -1408,8 +1408,8 @@ module despina_rge_tb;
   // lists. From 250 cycles after it, one index to each other node leaves one entry in its open half. lead cycles
   // before node 0's half comes of age the network returns the 68 flits, and six cycles later a second index to each
   // other node completes pair 0 of its half, so tag macro 0 takes 31 pair writes in a row while the return path reads
-  // tags in two cycles of three. The close of node 0's half, whose padded pair falls to tag macro 0 as well, must not
-  // wait for them. The index to node 0 is placed at the core cycle given by phase modulo 32, so that the trials meet
+  // tags in two cycles of three. The close of node 0's half, a one-entry half like theirs, must not wait for
+  // them. The index to node 0 is placed at the core cycle given by phase modulo 32, so that the trials meet
   // the bucket scan at different phases.
   task automatic timeout_tag_case(int lead, int phase, int timeout, output int cycles);
     localparam int LONE_NODE  = 0;
@@ -1487,7 +1487,7 @@ module despina_rge_tb;
 
   // The held lists keep the halves of nodes 1 to 17 of port 0 outstanding, and one index to each node leaves every
   // open half with one entry. delay cycles after the network starts to return the 68 flits a barrier closes all 32
-  // halves, whose padded pairs all fall to tag macro 0, while the return path reads tags in two cycles of three. Eight
+  // one-entry halves, the pair 0 of each in tag macro 0's rows, while the return path reads tags in two cycles of three. Eight
   // indices to nodes whose other half is free follow the barrier, so that req_ready falls for the barrier's sweep
   // alone.
   task automatic barrier_tag_case(int delay, output int low_cycles);
