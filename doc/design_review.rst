@@ -11,8 +11,8 @@ whether the covering test has been run and names the run. "Bench" means the elev
 RTL, run by ``make ci`` at the commit that carries this table.
 
 The bench runs are named after their plusargs (``workload``, ``interleave4``,
-``interleave32``, ``ordering``, ``timeout,timeout_wrap``, ``pressure``,
-``latency,tag_run``, ``registers,error_head``, ``reset_core,reset_head_flit``,
+``interleave32``, ``ordering``, ``timeout,timeout_wrap``, ``pressure,barrier_tag``,
+``latency,tag_run,timeout_tag``, ``registers,error_head``, ``reset_core,reset_head_flit``,
 ``reset_ni``, ``reset_axi``). A run with several names runs those tests one
 after the other. The protocol
 models are model/murphi/protocol.m and model/murphi/return_pipe.m.

@@ -242,10 +242,18 @@ Barriers
 A barrier is accepted once all earlier indices have left the request stage of
 the binner, and takes a sequence slot. The shipper then sweeps the 32 buckets
 and closes all non-empty open halves. Ingress accepts nothing further until
-the sweep is done, which takes about NUM_BUCKETS + 4 = 36 cycles. Because the
+the sweep is done, which takes about NUM_BUCKETS + 4 = 36 cycles, whatever the
+tag reads and tag writes do, since a close writes no tag (see Binning). Because the
 barrier completes in order, its response follows the responses of all earlier
 requests of the port, and therefore the return of all lists that held an
 earlier index. A barrier does not wait for lists of other partitions.
+
+The top bench's ``barrier_tag`` test sweeps 32 one-entry halves while the
+return path reads the tags of 68 returning flits and the binner writes pairs
+to tag macro 0, with the barrier 6 to 20 cycles after the flits start to
+return. It fails when ``req_ready`` stays low for more than 40 cycles after
+the barrier is taken, and prints the longest time as
+``barrier_tag_ready_low_cycles``.
 
 Window and pressure threshold
 -----------------------------
@@ -385,6 +393,15 @@ barrier, so a requester that stops sending ends with a barrier to receive its
 last responses. Under uniform traffic at the target rate a half fills in 640 cycles
 (standard deviation about 160), so halves fill long before 2,048 cycles and
 window pressure covers the slow tail.
+
+The close does not wait for the tag write buffers, because it writes no tag
+(see Binning). The top bench's ``timeout_tag`` test closes a one-entry half
+by timeout (``TIMEOUT`` 400) while 68 flits return and the binner writes 31
+pairs to tag macro 0, with the flits returning 4 to 44 cycles before the half
+comes of age. It fails when the half's list leaves more than 400 + 40 + 17 +
+4 = 461 cycles after its index, 17 being the time from the close of a
+one-entry half to its list flit on an idle network port, and prints the
+longest time as ``timeout_tag_list_cycles``.
 
 A half closed by timeout ships after the halves ahead of it in its queue and
 the at most two lists that the shipper has already taken. In revision 1 that
