@@ -213,6 +213,36 @@ proc hold_wires {block nets_file top_layer} {
   return [list $held $routed]
 }
 
+# the lines of a patch's nets file for some of its nets
+proc net_lines {nets_file names} {
+  set lines {}
+  foreach line [split [string trim [read [open $nets_file]]] \n] {
+    if {[lindex $line 0] in {net pin anchor} && [lindex $line 1] in $names} {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+
+# router markers with at least one of some nets among their sources, or with no net among them
+proc session_violations {file_name names} {
+  set report [open $file_name]
+  set text [read $report]
+  close $report
+  set count 0
+  foreach marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set nets [regexp -all -inline {net:([^\s]+)} $marker]
+    set mine [expr {[llength $nets] == 0}]
+    foreach {match name} $nets {
+      if {$name in $names} {
+        set mine 1
+      }
+    }
+    incr count $mine
+  }
+  return $count
+}
+
 # the instance that drives a net
 proc driver_of {net_name} {
   foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {

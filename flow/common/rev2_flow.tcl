@@ -82,25 +82,52 @@ if {$step eq "patch"} {
   write_def $out/$design.def
 }
 
-# route: in a session of its own from the pruned DEF, every other net held as fixed shapes, the patch's new
-# connections routed on the layers that it may change
-if {$step eq "route"} {
+# route: in sessions of their own, every other net held as fixed shapes, the patch's new connections routed on the
+# layers that it may change. the router routes a net anew where its kept wires lie above its top layer, so nets
+# whose kept wires reach above the patch's top layer route first (route_high, from the pruned DEF), with the
+# router's top layer at their highest wire. the others route next (route, from the DEF with the first ones spliced
+# in), round the first ones' wires, with the router held to the patch's layers: allowed higher, it took long
+# branches of them up to the layers that revision 2 keeps
+if {$step in {route_high route}} {
   read_lefs
-  read_def $::env(PNR_BUILD)/prune/$design.def
+  if {$step eq "route_high"} {
+    read_def $::env(PNR_BUILD)/prune/$design.def
+  } else {
+    read_def $::env(PNR_BUILD)/route_high/$design.def
+  }
   set block [ord::get_db_block]
   lassign [hold_wires $block $::env(PNR_BUILD)/patch/nets.txt $top_layer] held routed
-  # new wires keep to the patch's layers. the router routes a net anew where its kept wires lie above its
-  # top layer, so its top is the highest layer of those wires
+  set high [lmap name $routed { expr {[wire_top_layer $block [list $name] $top_layer] ne $top_layer ? $name : [continue]} }]
+  set low [lmap name $routed { expr {$name in $high ? [continue] : $name} }]
+  set session [expr {$step eq "route_high" ? $high : $low}]
+  foreach name $routed {
+    if {$name ni $session} {
+      set net [$block findNet $name]
+      wire_to_shapes $net
+      $net setSpecial
+      incr held
+    }
+  }
+  write_lines $out/nets.txt [net_lines $::env(PNR_BUILD)/patch/nets.txt $session]
   set_routing_layers -signal $bottom_layer-$top_layer
-  set route_top [wire_top_layer $block $routed $top_layer]
-  patch_net_layers $routed $bottom_layer $top_layer
-  global_route -verbose
-  detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $route_top \
-    -verbose 1
+  set route_top [wire_top_layer $block $session $top_layer]
+  set violations 0
+  if {[llength $session]} {
+    patch_net_layers $session $bottom_layer $top_layer
+    global_route -verbose
+    detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $route_top \
+      -verbose 1
+    set violations [routing_violations $out/drc.rpt]
+    # markers between nets that the next session routes, such as a tie net's stub left at a moved spare pin,
+    # are that session's to clear
+    if {$step eq "route_high"} {
+      set violations [session_violations $out/drc.rpt $session]
+    }
+  }
   write_def $out/routed.def
   set lines [list "nets held as fixed shapes: $held" \
-    "nets routed: [llength $routed], held to $bottom_layer to $top_layer, kept wires up to $route_top" \
-    "routing violations [routing_violations $out/drc.rpt]"]
+    "nets routed: [llength $session], held to $bottom_layer to $top_layer, kept wires up to $route_top" \
+    "routing violations $violations"]
 }
 
 # final: the spliced layout, its netlist, gds and parasitics

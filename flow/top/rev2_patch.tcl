@@ -17,16 +17,24 @@ if {$inversions % 2 != 0} {
   error "the patch expects an even number of inverters between $not_clear and $counter_enable/B, found $inversions"
 }
 
-# partition 0's error register reaches its counter's enable on wires up to M7, which revision 2 keeps, so its
-# NAND2 stands beside it in group g06 and branches from its pin on the lower layers
+# each new gate branches from its inputs near their own wires, on short branches. partitions 2 and 3 meet in group
+# g06 beside their registers, partition 0's register in group g03 beside its counter's enable, and partition 1's
+# register, in the die's lowest row, enters through two inverters of group g00
 set errors_low [spare spare_g06_nand2_0]
-join_pin $errors_low A [net_of {u_axil_regs.event_q[4]$_SDFF_PP0_} QN]
-join_pin $errors_low B [net_of {u_axil_regs.event_q[20]$_SDFF_PP0_} QN]
+join_pin $errors_low A [net_of {u_axil_regs.event_q[20]$_SDFF_PP0_} QN]
+join_pin $errors_low B [net_of {u_axil_regs.event_q[28]$_SDFF_PP0_} QN]
 join_pin $errors_low Y rev2_errors_low
 
+set errors_one_n [spare spare_g00_inv_0]
+join_pin $errors_one_n A [net_of {u_axil_regs.event_q[12]$_SDFF_PP0_} QN]
+join_pin $errors_one_n Y rev2_errors_one_n
+set errors_one [spare spare_g00_inv_1]
+join_pin $errors_one A rev2_errors_one_n
+join_pin $errors_one Y rev2_errors_one
+
 set errors_high [spare spare_g03_nand2_0]
-join_pin $errors_high A [net_of {u_axil_regs.event_q[12]$_SDFF_PP0_} QN]
-join_pin $errors_high B [net_of {u_axil_regs.event_q[28]$_SDFF_PP0_} QN]
+join_pin $errors_high A [net_of {u_axil_regs.event_q[4]$_SDFF_PP0_} QN]
+join_pin $errors_high B rev2_errors_one
 join_pin $errors_high Y rev2_errors_high
 
 # an OAI22 with A2 and B2 left tied low is a NAND2
@@ -87,8 +95,8 @@ foreach {pin parity} {A3 1 B2 0} {
   }
 }
 
-# word 0 runs on an M5 spine past group g07, so one buffer in the group's lowest row takes it, beside the
-# spine's M4 stub, and feeds both new gates; a gate pin in the upper rows drew a new via from the spine
+# word 0 enters group g07 once, at the buffer of its lowest row, which feeds both new gates, so that no gate pin
+# branches from word 0's upper wires
 set word_zero_copy [spare spare_g07_buf_1]
 join_pin $word_zero_copy A $word_zero
 join_pin $word_zero_copy Y rev2_word_zero
@@ -99,11 +107,18 @@ join_pin $word_data B rev2_word_zero
 join_pin $word_data Y rev2_word_data
 join_pin $rdata0_gate A2 rev2_word_data
 
+# bit 1's gate stands in group g10 beside its register, and takes read_pending from the copy that feeds the read
+# data gates around it, wired on M2 and M3; the copy at rdata0's gate also runs on M5 and M6 over group g07
 set rdata1 {u_axil_regs.axi_rdata[1]$_DFFE_PP_}
 set rdata1_next [net_of $rdata1 D]
-# the group's second AO22, in the row below: on the first, the A2 branch met rdata1's next value at an M2 line end
-set rdata1_gate [spare spare_g07_select_0]
-join_pin $rdata1_gate A1 $read_pending
+set pending_copy [net_of [driver_of $read_pending] A]
+lassign [through_buffers $read_pending] pending_source pending_inversions
+lassign [through_buffers $pending_copy] copy_source copy_inversions
+if {$copy_source ne $pending_source || $copy_inversions != $pending_inversions} {
+  error "the patch expects $pending_copy to carry read_pending as $read_pending does"
+}
+set rdata1_gate [spare spare_g10_ao22_0]
+join_pin $rdata1_gate A1 $pending_copy
 join_pin $rdata1_gate A2 rev2_word_zero
 join_pin $rdata1_gate B1 $rdata1_next
 join_pin $rdata1_gate B2 $rdata1_next
