@@ -64,13 +64,23 @@ $(3)/prune/$(2).def: $(3)/patch/$(2).def scripts/rev2_wires.py
 	$(PYTHON_EXE) scripts/rev2_wires.py prune $$< $(3)/patch/nets.txt $$@.partial > $$(@D)/prune.log
 	mv $$@.partial $$@
 
-$(3)/route/routed.def: $(3)/prune/$(2).def
+$(3)/route_high/routed.def: $(3)/prune/$(2).def
+	$$(call rev2_run,$(1),route_high,$$(@D))
+	@grep -q '^routing violations 0$$$$' $$(@D)/summary.txt || { echo "router markers left"; rm -f $$@; exit 1; }
+
+$(3)/route_high/$(2).def: $(3)/route_high/routed.def scripts/rev2_wires.py
+	$(PYTHON_EXE) scripts/rev2_wires.py splice $(3)/prune/$(2).def $$< $(3)/route_high/nets.txt $$@.partial \
+	  > $$(@D)/splice.log
+	mv $$@.partial $$@
+
+$(3)/route/routed.def: $(3)/route_high/$(2).def
 	$$(call rev2_run,$(1),route,$$(@D))
 	@grep -q '^routing violations 0$$$$' $$(@D)/summary.txt || { echo "router markers left"; rm -f $$@; exit 1; }
 
 $(3)/splice/$(2).def: $(3)/route/routed.def scripts/rev2_wires.py
 	mkdir -p $$(@D)
-	$(PYTHON_EXE) scripts/rev2_wires.py splice $(3)/prune/$(2).def $$< $(3)/patch/nets.txt $$@.partial > $$(@D)/splice.log
+	$(PYTHON_EXE) scripts/rev2_wires.py splice $(3)/route_high/$(2).def $$< $(3)/route/nets.txt $$@.partial \
+	  > $$(@D)/splice.log
 	mv $$@.partial $$@
 
 $(3)/final/$(2).odb: $(3)/splice/$(2).def
