@@ -17,7 +17,7 @@ bind rge_partition rge_tag_reset_check u_tag_reset_check (
   .clk         (clk),
   .binner_rst_n(u_binner.rst_n),
   .return_rst_n(u_return.rst_n),
-  .write       (u_binner.write),
+  .write       (u_binner.tag_write),
   .tag_wr_valid(u_binner.tag_wr_valid)
 );
 
