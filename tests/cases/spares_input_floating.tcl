@@ -1,8 +1,15 @@
-# the first input of the first listed spare gate taken off its tie cell, so that it floats
+# the first input of the first listed spare gate that no patch uses taken off its tie cell, so that it floats
+set patch_used {}
+set patch_used_file [file join [file dirname $list_file] spares_used.txt]
+if {[file exists $patch_used_file]} {
+  set handle [open $patch_used_file]
+  set patch_used [split [string trim [read $handle]] \n]
+  close $handle
+}
 set handle [open $list_file]
 foreach line [split [string trim [read $handle]] \n] {
   lassign $line name master kind
-  if {$kind eq "gate"} {
+  if {$kind eq "gate" && $name ni $patch_used} {
     break
   }
 }
