@@ -948,7 +948,7 @@ carried C47 to C50. Run r22 is the record of the repaired release.
        records as a miss of the 8-cycle bound.
      - ``make partition-bench`` (``queued_head``),
        ``make partition-bench-queued-bound``, bench ``tag_run``
-     - r24: 5 cycles on an idle return path with every run of tag writes, 14
+     - r25 (as r24): 5 cycles on an idle return path with every run of tag writes, 14
        behind three flits; release 1.5's RTL fails the new bounds
    * - C51
      - The partition's width followed from the netlist, so the repaired RTL
@@ -971,4 +971,6 @@ carried C47 to C50. Run r22 is the record of the repaired release.
        No close waits for a tag write buffer.
      - ``make partition-bench`` (``barrier_run``, ``timeout_run``), bench
        ``timeout_tag`` and ``barrier_tag``
-     - r25: RESULT_C52
+     - r25: ``timeout_tag`` 452 to 455 cycles (bound 461) and ``barrier_tag``
+       36 (bound 40) in all eight configurations, partition runs 5 cycles;
+       release 1.6's RTL fails both tests

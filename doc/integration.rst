@@ -6,12 +6,12 @@ Despina-RGE is delivered as one hardened block, ``despina_rge``, which contains
 four copies of the hardened partition ``rge_partition``. The die carries eight
 engines, one beside each compute cluster. Each engine stands in a strip between
 its cluster, which abuts the south edge, and the memory-controller row, which
-abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r24), inside
+abuts the north edge. The block is 624.618 x 155 um (96,816 um2, r25), inside
 the 97,000 um2 fixed at RTL freeze.
 
 The ports and registers are given in *Despina-RGE Interface*, and the function,
 budgets and floorplan in *Despina-RGE Specification*. The figures in these
-notes are those of release 1.6 (run r24) where a section names r24, and of
+notes are those of release 1.7 (run r25) where a section names r25, and of
 the earlier release named elsewhere. The
 block is not signed off. The items that remain open are listed at the end of
 these notes, and revision 2 of the block is described before them.
@@ -112,36 +112,40 @@ uncertainties. The constraints define each on its own port with one waveform,
 so the tester must drive the three clock pins in phase.
 
 The clock tree through the hierarchy at SS, from the own check of release
-1.6 (``make clock-tree``, r24), against the limits of *Despina-RGE
+1.7 (``make clock-tree``, r25), against the limits of *Despina-RGE
 Specification*, section Clock tree:
 
 =============================================  ==========  ==============  ======
 figure at SS (ps)                              signed off  kit-update ECO  limit
 =============================================  ==========  ==============  ======
-insertion of ``clk_core`` to its latest sink   410.6       421.4           595
-skew over every sink                           52.6        62.5            100
-skew inside a partition                        37.0        39.9            50
-spread of the four partition ``clk`` pins      3.9         4.0             20
-top registers against the partitions' mean     9.3         16.7            30
+insertion of ``clk_core`` to its latest sink   422.6       430.5           595
+skew over every sink                           50.3        50.0            100
+skew inside a partition                        47.9        47.6            50
+spread of the four partition ``clk`` pins      2.3         2.3             20
+top registers against the partitions' mean     9.8         15.5            30
 =============================================  ==========  ==============  ======
 
 From the partition's clock pin to its latest register, by the same check,
-the signed-off design reads 295.1 ps at SS, 228.6 ps at TT and 190.6 ps at
-FF, and the kit-update ECO 305.3, 236.4 and 197.1 ps.
+the signed-off design reads 332.6 ps at SS, 255.1 ps at TT and 214.4 ps at
+FF, and the kit-update ECO 340.4, 261.9 and 220.9 ps, against the 350 ps of
+*Despina-RGE Specification*, section Clock tree. Release 1.7's partition
+carries 320 more flip-flops than release 1.6's (the pair tag registers of
+both halves), and its tree is 37.5 ps deeper at SS; the skew inside it is
+2.1 ps under its limit.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers. The final stage of the top writes the arrivals of each clock by
 class of sink and corner to ``build/despina_rge/final/clocks.txt``.
 
-Setup at SS and hold at FF from the sign-off runs of release 1.6 (r24), and
+Setup at SS and hold at FF from the sign-off runs of release 1.7 (r25), and
 from the project's flat timing of the whole block in the functional mode:
 
 =====================  =================  =================
 timing                 signed off         kit-update ECO
 =====================  =================  =================
-partition              +11.9 / +8.0 ps    +11.4 / +11.5 ps
-top                    +76.3 / +3.8 ps    +69.9 / +10.5 ps
-flat, functional mode  +29.2 / +9.2 ps    +19.5 / +12.1 ps
+partition              +33.0 / +1.5 ps    +11.0 / +10.1 ps
+top                    +71.7 / +7.6 ps    +66.5 / +8.6 ps
+flat, functional mode  +26.1 / +8.4 ps    +2.7 / +11.6 ps
 =====================  =================  =================
 
 
@@ -298,8 +302,8 @@ Power
 =====
 
 The block has one supply, VDD, and its ground, VSS, for the logic and the
-macros. It draws 302.3 mW at TT on the bench workload, 56.2 mW of it in each
-partition (r24; 303.4 mW and 56.4 mW after the kit-update ECO). These figures
+macros. It draws 301.5 mW at TT on the bench workload, 56.0 mW of it in each
+partition (r25; 302.7 mW and 56.2 mW after the kit-update ECO). These figures
 are estimates, because the macros have typical-only power views. Its supply
 pins are the M9 straps of its mesh. M8 carries horizontal
 straps of the same width and pitch inside the block and is obstructed in the
@@ -339,15 +343,15 @@ of that supply.
 =========================================================  ======  ======  =====  ====
 analysis                                                   VDD     VSS     limit  run
 =========================================================  ======  ======  =====  ====
-partition alone, sign-off command, worse rail              0.31%           0.5%   r24
-top, sign-off command, at the partitions' load nodes       2.97%   2.33%   2.0%   r24
-whole die (``make ir-die``), the top's cells and macros    1.66%   1.53%   2.0%   r24
-whole die (``make ir-die``), the worst partition cell      0.96%   0.98%   2.5%   r24
+partition alone, sign-off command, worse rail              0.39%           0.5%   r25
+top, sign-off command, at the partitions' load nodes       2.96%   2.32%   2.0%   r25
+whole die (``make ir-die``), the top's cells and macros    1.66%   1.53%   2.0%   r25
+whole die (``make ir-die``), the worst partition cell      0.96%   0.98%   2.5%   r25
 =========================================================  ======  ======  =====  ====
 
-After the kit-update ECO the command reads 0.31% for the partition and 2.98%
-and 2.34% at the top's load nodes, and the whole-die analysis reads the same
-figures as above (r24). The whole-die analysis places every partition's cells
+After the kit-update ECO the command reads 0.40% for the partition and 2.97%
+and 2.33% at the top's load nodes, and the whole-die analysis reads the same
+figures as above (r25). The whole-die analysis places every partition's cells
 and grid in the top's grid, with the partitions' powers from their own bench
 workload and the specification's macro figures. Its worst figure at the top,
 1.66% of 0.70 V, is 11.6 mV, which is 1.84% of the SS supply of 0.63 V and
@@ -384,12 +388,12 @@ GDS and LEF come from the ECO layouts, which were repaired on the derived kit.
 The SDC files are the same as those of the signed-off design. A die that takes
 the ECO views should be timed with the derived kit as well.
 
-The ECO moved no partition pin and no macro (r24, by the frozen checks of
+The ECO moved no partition pin and no macro (r25, by the frozen checks of
 both levels' sign-off runs and by ``make check-frozen-macros``). At the top it
-added 58 cells and resized 115 under the derived kit, and in the partition it
-added 8 and resized 5. The abstracts built for the two designs are equal byte
-for byte at both levels (r24), so the pin map, the supply pins and the bump
-plan above apply to both.
+added 4 cells under the derived kit, and in the partition it added 15, two of
+them to split banned cells, resized 2 and moved 2. The abstracts built for
+the two designs are equal byte for byte at both levels (r25, SHA-256 of the LEFs), so the
+pin map, the supply pins and the bump plan above apply to both.
 
 
 Hand-off views
@@ -488,19 +492,19 @@ design      partition                               block
 revision 2  ``build/rge_partition_rev2/views``      ``build/despina_rge_rev2/views``
 ==========  ======================================  ========================================
 
-The figures of revision 2 come from its own sign-off run (r24), with those
+The figures of revision 2 come from its own sign-off run (r25), with those
 of the kit-update ECO design beside them.
 
 ===========================================  ================================  ================================
-figure                                       kit-update ECO, revision 1 (r24)  revision 2 (r24)
+figure                                       kit-update ECO, revision 1 (r25)  revision 2 (r25)
 ===========================================  ================================  ================================
 masks changed                                --                                M1 to M4, V1 to V3
-setup at SS / hold at FF, partition          +11.4 / +11.5 ps                  +11.4 / +11.5 ps
-setup at SS / hold at FF, top                +69.9 / +10.5 ps                  +69.9 / +10.6 ps
-flat timing, functional mode                 +19.5 / +12.1 ps                  +17.3 / +12.1 ps
-clock insertion / skew through the           421.4 / 62.5 ps                   421.4 / 62.5 ps
+setup at SS / hold at FF, partition          +11.0 / +10.1 ps                  +11.0 / +10.1 ps
+setup at SS / hold at FF, top                +66.5 / +8.6 ps                   +66.5 / +9.7 ps
+flat timing, functional mode                 +2.7 / +11.6 ps                   +2.7 / +11.6 ps
+clock insertion / skew through the           430.5 / 50.0 ps                   430.5 / 50.0 ps
 hierarchy, SS
-power at TT, bench workload                  303.4 mW                          307.4 mW
+power at TT, bench workload                  302.7 mW                          306.7 mW
 ===========================================  ================================  ================================
 
 1.2 GHz speed grade
@@ -526,15 +530,15 @@ item                                  1.1 GHz grade       1.2 GHz grade
 ``PRESSURE`` written by software      160 (reset value)   192
 ``TIMEOUT`` written by software       2,048 (reset)       2,048 (reset)
 cell flavours                         LVT, RVT            LVT, RVT, SLVT
-setup / hold, partition               +11.9 / +8.0 ps     +37.4 / +9.5 ps
-setup / hold, top                     +76.3 / +3.8 ps     +49.1 / +11.9 ps
-flat timing, func                     +29.2 / +9.2 ps     +34.2 / +12.1 ps
-clock insertion / skew, SS            410.6 / 52.6 ps     409.0 / 63.2 ps
-power at TT, bench workload           302.3 mW            326.1 mW
-static IR drop by the command         2.97 / 2.33%        3.21 / 2.52%
+setup / hold, partition               +33.0 / +1.5 ps     +31.5 / +10.5 ps
+setup / hold, top                     +71.7 / +7.6 ps     +82.3 / +11.9 ps
+flat timing, func                     +26.1 / +8.4 ps     +30.8 / +12.2 ps
+clock insertion / skew, SS            422.6 / 50.3 ps     426.2 / 58.3 ps
+power at TT, bench workload           301.5 mW            325.5 mW
+static IR drop by the command         2.96 / 2.32%        3.20 / 2.51%
 ====================================  ==================  ==================
 
-Both columns are from release 1.6's build (run r24), the 1.1 GHz column for
+Both columns are from release 1.7's build (run r25), the 1.1 GHz column for
 the signed-off design. Slack is
 setup at SS and hold at FF, and power uses each grade's workload and
 ``PRESSURE``.
@@ -548,27 +552,26 @@ fakeram7_256x32 and fakeregfile_64x64.
 
 The outline, the pin places and order, the layers, the bump plan and the
 power grid plan are the same in both grades, as are the abstract LEFs' pins.
-The 1.2 GHz grade draws about 24 mW more at TT. Its partition's clock
-insertion at sign-off is 283.4 ps against 302.8 ps in revision 2, so the
-top's tree balances to nearly the same latency. Its timing models,
+The 1.2 GHz grade draws about 24 mW more at TT. Its clock insertion through
+the hierarchy, 426.2 ps at SS, is close to the 1.1 GHz grade's 422.6 ps. Its timing models,
 netlists and SPEF are its own and must not be mixed with the 1.1 GHz grade's.
-Release 1.6 hands off these views from its clean-clone ``make signoff``
-(run r24).
+Release 1.7 hands off these views from its clean-clone ``make signoff``
+(run r25).
 
 Open items
 ==========
 
-The partition is signed off (SIGNOFF PASS in r24, in all four designs); the
+The partition is signed off (SIGNOFF PASS in r25, in all four designs); the
 top, and so the block, is not. These items stand
 open in the pending list of the sign-off configurations, or are left unchecked
 by the sign-off runs:
 
-* The sign-off command reads a static drop of 2.97% on VDD and 2.33% on VSS at
-  the top against the top's 2.0% (r24; 2.98% and 2.34% in the ECO design). Its
+* The sign-off command reads a static drop of 2.96% on VDD and 2.32% on VSS at
+  the top against the top's 2.0% (r25; 2.97% and 2.33% in the ECO design). Its
   analysis loads each partition's whole current at one node in the middle of
   each of its supply straps, which the layout does not do. The whole-die
   analysis (``make ir-die``, ``make ir-die-eco``) stands in and passes at every
-  node (r24).
+  node (r25).
 * The specification's 8-cycle bound of the head-of-order latency at the
   partition's ports is missed behind three earlier flits whose four lanes
   share one bank, where the head value takes 14 cycles (``make
@@ -576,19 +579,28 @@ by the sign-off runs:
   miss of the bound. On an idle return path the head value takes 5 cycles,
   also during runs of tag writes to one tag macro.
 * DRC runs on a sample of windows, 42 of 210 in the partition and 202 of
-  1,008 at the top in each draw. Release 1.6's layouts were checked by the one
-  draw of each sign-off run (r24). No ``signoff run --release`` was run for
-  release 1.6.
+  1,008 at the top in each draw. Release 1.7's layouts were checked by the one
+  draw of each sign-off run (r25). No ``signoff run --release`` was run for
+  release 1.7.
+* The partition's hold slack at FF is +1.5 ps in the signed-off design, on
+  the input port ``cfg_pressure[1]`` to its register, and the ECO's flat
+  setup slack at SS +2.7 ps inside the partitions, equal to the ECO
+  partition's worst path in the flow, from the scatter's head pointer to a
+  response data register (r25). Both pass with little margin. Inside the partition the clock tree reaches its latest
+  register 332.6 ps after the pin at SS (limit 350) with a skew of 47.9 ps
+  (limit 50).
+* The top bench's ``timeout_tag`` test passes 6 cycles inside its 461-cycle
+  bound. On release 1.6's RTL it fails in 14 to 19 of its 41 trials only, the
+  ones where the close meets the hold.
 * The SRAM and register-file macros have typical-only views, so the slack of
   their paths, the power and the IR-drop figures are estimates.
-* In r24's draw, mutants 97, 105 and 109 at the top and 6 in the partition
-  survive the bench in older logic, and ``make mutant-equivalence`` shows that
-  the mutants of that logic change nothing at the ports in functional mode
-  (design review, rows C6, C10 and C12). Mutant 96, in the stale flag of the
-  age bits' first pipeline stage, is equivalent, and that flag is redundant
-  (design review, row C47). Partition mutant 93 holds bit 5 of the sweep
-  counter's decrement at 0, which the counter never sets below 32, so it is
-  equivalent by reasoning; no check shows it.
+* In r25's draw, mutants 98 (the binner's ``tag_wr_valid`` without its
+  reset) and 107 (the network port's RUN state) at the top and 6 (a clock
+  gate) in the partition survive the bench in older logic, and ``make
+  mutant-equivalence`` shows that the mutants of that logic change nothing at
+  the ports in functional mode (design review, rows C6, C10 and C12). Mutant
+  97, in the stale flag of the age bits' first pipeline stage, is equivalent,
+  and that flag is redundant (design review, row C47).
 * The flow repairs hold in functional mode alone, and shift-mode hold rests
   on the sign-off command's check of the final layouts.
 * In revision 2 a slow requester followed by a burst can hold ``req_ready``

@@ -35,6 +35,7 @@ r21   despina_rge, 1.2G      sign-off     +9.8       0         +11.1      0     
 r22   all eight              release      --         --        --         --           --        --           r22_release15
 r23   all eight              release      --         --        --         --           --        --           r23_release15_rebuild
 r24   all eight              release      --         --        --         --           --        --           r24_release16
+r25   all eight              release      --         --        --         --           --        --           r25_release17
 ====  =====================  ===========  =========  ========  =========  ===========  ========  ===========  ================
 
 r03 counts functional paths of clk_core; its scan ports read -44.4 ps.
@@ -83,9 +84,14 @@ release  commit   run  content
 1.6      efdcb17  r24  a tag read never waits for tag writes; the binner holds
                        pair writes to a nearly full tag write buffer; laid out
                        anew in all four designs, revision 2 patched again
+1.7      865938f  r25  a close writes no tag and is never refused; revision 2
+                       routed in two sessions; laid out anew in all four
+                       designs, revision 2 patched again
 =======  =======  ===  ==========================================================
 
-The make signoff of release 1.6 from a clean clone took 9,395 s for eight
+The make signoff of release 1.7 from a clean clone took 9,670 s for eight
+configurations (r25), with revision 2's top laid out and signed off again
+and two own-check targets run again after fixes. The make signoff of release 1.6 from a clean clone took 9,395 s for eight
 configurations (r24), with two own-check targets run again after a fix of
 their fault cases. The make signoff of release 1.5 from a clean clone took 9,910 s for eight
 configurations with ``make -j3`` and four threads a sign-off run, with
