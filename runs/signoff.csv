@@ -1,32 +1,35 @@
 name,figure,value
+despina_rge,bench_barrier_tag_ready_low_cycles,36
 despina_rge,bench_cycles,10618
 despina_rge,bench_head_latency_cycles,13.2
 despina_rge,bench_head_latency_tag_run_cycles,12.1
 despina_rge,bench_indices_per_cycle,3.628
 despina_rge,bench_indices_per_cycle_interleave32,3.349
 despina_rge,bench_indices_per_cycle_interleave4,3.603
-despina_rge,bench_pressure_ships,12
+despina_rge,bench_pressure_ships,9
+despina_rge,bench_timeout_tag_list_cycles,455
 despina_rge,bench_window_end_ns,8192
 despina_rge,bench_window_start_ns,2738
-despina_rge,cell_area_um2,3573.43
+despina_rge,cell_area_um2,3620.24
 despina_rge,core_area_um2,95124
 despina_rge,die_area_um2,96815.8
 despina_rge,excepted_endpoints,146
 despina_rge,exceptions,13
-despina_rge,hold_slack_ns,0.003843
+despina_rge,hold_slack_ns,0.007602
 despina_rge,max_delays_ns,0.909
 despina_rge,period_ns,0.909
-despina_rge,power_mw,302.345
-despina_rge,setup_slack_ns,0.076331
+despina_rge,power_mw,301.524
+despina_rge,setup_slack_ns,0.071702
 despina_rge,synth_cells,15059
 despina_rge,timed_endpoints,20682
-despina_rge,wire_length_um,631537
+despina_rge,wire_length_um,635595
+despina_rge_1200,bench_barrier_tag_ready_low_cycles,36
 despina_rge_1200,bench_cycles,34918
 despina_rge_1200,bench_head_latency_cycles,14.41
 despina_rge_1200,bench_head_latency_tag_run_cycles,12
-despina_rge_1200,bench_head_stall_behind_cycles,316
+despina_rge_1200,bench_head_stall_behind_cycles,298
 despina_rge_1200,bench_head_stall_bound_cycles,875
-despina_rge_1200,bench_head_stall_cycles,491
+despina_rge_1200,bench_head_stall_cycles,431
 despina_rge_1200,bench_head_stall_lists_ahead,30
 despina_rge_1200,bench_indices_per_cycle,3.284
 despina_rge_1200,bench_indices_per_cycle_accepted,3.285
@@ -46,52 +49,56 @@ despina_rge_1200,bench_indices_per_cycle_responded,3.284
 despina_rge_1200,bench_normal_list_passed_lists,63
 despina_rge_1200,bench_normal_list_wait_bound_cycles,20631
 despina_rge_1200,bench_normal_list_wait_cycles,726
-despina_rge_1200,bench_pressure_ships,8
-despina_rge_1200,bench_timeout_load_indices_per_cycle,1.815
-despina_rge_1200,bench_timeout_load_window_peak,635
+despina_rge_1200,bench_pressure_ships,9
+despina_rge_1200,bench_timeout_load_indices_per_cycle,1.89
+despina_rge_1200,bench_timeout_load_window_peak,723
+despina_rge_1200,bench_timeout_tag_list_cycles,452
 despina_rge_1200,bench_window_end_ns,27525
 despina_rge_1200,bench_window_start_ns,2535
-despina_rge_1200,cell_area_um2,3601.06
+despina_rge_1200,cell_area_um2,3621.5
 despina_rge_1200,core_area_um2,95124
 despina_rge_1200,die_area_um2,96815.8
 despina_rge_1200,excepted_endpoints,146
 despina_rge_1200,exceptions,13
-despina_rge_1200,hold_slack_ns,0.011914
+despina_rge_1200,hold_slack_ns,0.011884
 despina_rge_1200,max_delays_ns,0.833
 despina_rge_1200,period_ns,0.833
-despina_rge_1200,power_mw,326.122
-despina_rge_1200,setup_slack_ns,0.049091
+despina_rge_1200,power_mw,325.515
+despina_rge_1200,setup_slack_ns,0.082294
 despina_rge_1200,synth_cells,15114
 despina_rge_1200,timed_endpoints,20684
-despina_rge_1200,wire_length_um,639067
+despina_rge_1200,wire_length_um,639031
+despina_rge_eco,bench_barrier_tag_ready_low_cycles,36
 despina_rge_eco,bench_cycles,10618
 despina_rge_eco,bench_head_latency_cycles,13.2
 despina_rge_eco,bench_head_latency_tag_run_cycles,12.1
 despina_rge_eco,bench_indices_per_cycle,3.628
 despina_rge_eco,bench_indices_per_cycle_interleave32,3.349
 despina_rge_eco,bench_indices_per_cycle_interleave4,3.603
-despina_rge_eco,bench_pressure_ships,12
+despina_rge_eco,bench_pressure_ships,9
+despina_rge_eco,bench_timeout_tag_list_cycles,455
 despina_rge_eco,bench_window_end_ns,8192
 despina_rge_eco,bench_window_start_ns,2738
-despina_rge_eco,cell_area_um2,3577.09
+despina_rge_eco,cell_area_um2,3620.48
 despina_rge_eco,core_area_um2,95124
 despina_rge_eco,die_area_um2,96815.8
 despina_rge_eco,excepted_endpoints,146
 despina_rge_eco,exceptions,13
-despina_rge_eco,hold_slack_ns,0.010506
+despina_rge_eco,hold_slack_ns,0.00864
 despina_rge_eco,max_delays_ns,0.909
 despina_rge_eco,period_ns,0.909
-despina_rge_eco,power_mw,303.419
-despina_rge_eco,setup_slack_ns,0.069943
+despina_rge_eco,power_mw,302.651
+despina_rge_eco,setup_slack_ns,0.066462
 despina_rge_eco,synth_cells,15059
 despina_rge_eco,timed_endpoints,20682
-despina_rge_eco,wire_length_um,631537
+despina_rge_eco,wire_length_um,635598
+despina_rge_rev2,bench_barrier_tag_ready_low_cycles,36
 despina_rge_rev2,bench_cycles,34826
 despina_rge_rev2,bench_head_latency_cycles,13.2
 despina_rge_rev2,bench_head_latency_tag_run_cycles,12.1
-despina_rge_rev2,bench_head_stall_behind_cycles,215
+despina_rge_rev2,bench_head_stall_behind_cycles,232
 despina_rge_rev2,bench_head_stall_bound_cycles,833
-despina_rge_rev2,bench_head_stall_cycles,449
+despina_rge_rev2,bench_head_stall_cycles,468
 despina_rge_rev2,bench_head_stall_lists_ahead,30
 despina_rge_rev2,bench_indices_per_cycle,3.583
 despina_rge_rev2,bench_indices_per_cycle_accepted,3.583
@@ -111,51 +118,55 @@ despina_rge_rev2,bench_indices_per_cycle_responded,3.583
 despina_rge_rev2,bench_normal_list_passed_lists,46
 despina_rge_rev2,bench_normal_list_wait_bound_cycles,18911
 despina_rge_rev2,bench_normal_list_wait_cycles,400
-despina_rge_rev2,bench_pressure_ships,8
+despina_rge_rev2,bench_pressure_ships,10
 despina_rge_rev2,bench_timeout_load_indices_per_cycle,1.924
 despina_rge_rev2,bench_timeout_load_window_peak,620
+despina_rge_rev2,bench_timeout_tag_list_cycles,454
 despina_rge_rev2,bench_window_end_ns,30008
 despina_rge_rev2,bench_window_start_ns,2738
-despina_rge_rev2,cell_area_um2,3577.09
+despina_rge_rev2,cell_area_um2,3620.48
 despina_rge_rev2,core_area_um2,95124
 despina_rge_rev2,die_area_um2,96815.8
 despina_rge_rev2,excepted_endpoints,146
 despina_rge_rev2,exceptions,13
-despina_rge_rev2,hold_slack_ns,0.010576
+despina_rge_rev2,hold_slack_ns,0.009676
 despina_rge_rev2,max_delays_ns,0.909
 despina_rge_rev2,period_ns,0.909
-despina_rge_rev2,power_mw,307.422
-despina_rge_rev2,setup_slack_ns,0.069943
+despina_rge_rev2,power_mw,306.746
+despina_rge_rev2,setup_slack_ns,0.066471
 despina_rge_rev2,synth_cells,15049
 despina_rge_rev2,timed_endpoints,20684
-despina_rge_rev2,wire_length_um,631879
+despina_rge_rev2,wire_length_um,635942
+rge_partition,bench_barrier_tag_ready_low_cycles,36
 rge_partition,bench_cycles,10618
 rge_partition,bench_head_latency_cycles,13.2
 rge_partition,bench_head_latency_tag_run_cycles,12.1
 rge_partition,bench_indices_per_cycle,3.628
 rge_partition,bench_indices_per_cycle_interleave32,3.349
 rge_partition,bench_indices_per_cycle_interleave4,3.603
-rge_partition,bench_pressure_ships,12
+rge_partition,bench_pressure_ships,9
+rge_partition,bench_timeout_tag_list_cycles,455
 rge_partition,bench_window_end_ns,8192
 rge_partition,bench_window_start_ns,2738
-rge_partition,cell_area_um2,5455.68
+rge_partition,cell_area_um2,5659.46
 rge_partition,core_area_um2,18837.7
 rge_partition,die_area_um2,19416.3
 rge_partition,excepted_endpoints,0
 rge_partition,exceptions,2
-rge_partition,hold_slack_ns,0.008021
+rge_partition,hold_slack_ns,0.001487
 rge_partition,period_ns,0.909
-rge_partition,power_mw,56.1888
-rge_partition,setup_slack_ns,0.011853
-rge_partition,synth_cells,25723
-rge_partition,timed_endpoints,35786
-rge_partition,wire_length_um,255261
+rge_partition,power_mw,55.9823
+rge_partition,setup_slack_ns,0.032952
+rge_partition,synth_cells,27231
+rge_partition,timed_endpoints,37242
+rge_partition,wire_length_um,275883
+rge_partition_1200,bench_barrier_tag_ready_low_cycles,36
 rge_partition_1200,bench_cycles,34918
 rge_partition_1200,bench_head_latency_cycles,14.41
 rge_partition_1200,bench_head_latency_tag_run_cycles,12
-rge_partition_1200,bench_head_stall_behind_cycles,316
+rge_partition_1200,bench_head_stall_behind_cycles,298
 rge_partition_1200,bench_head_stall_bound_cycles,875
-rge_partition_1200,bench_head_stall_cycles,491
+rge_partition_1200,bench_head_stall_cycles,431
 rge_partition_1200,bench_head_stall_lists_ahead,30
 rge_partition_1200,bench_indices_per_cycle,3.284
 rge_partition_1200,bench_indices_per_cycle_accepted,3.285
@@ -175,50 +186,54 @@ rge_partition_1200,bench_indices_per_cycle_responded,3.284
 rge_partition_1200,bench_normal_list_passed_lists,63
 rge_partition_1200,bench_normal_list_wait_bound_cycles,20631
 rge_partition_1200,bench_normal_list_wait_cycles,726
-rge_partition_1200,bench_pressure_ships,8
-rge_partition_1200,bench_timeout_load_indices_per_cycle,1.815
-rge_partition_1200,bench_timeout_load_window_peak,635
+rge_partition_1200,bench_pressure_ships,9
+rge_partition_1200,bench_timeout_load_indices_per_cycle,1.89
+rge_partition_1200,bench_timeout_load_window_peak,723
+rge_partition_1200,bench_timeout_tag_list_cycles,452
 rge_partition_1200,bench_window_end_ns,27525
 rge_partition_1200,bench_window_start_ns,2535
-rge_partition_1200,cell_area_um2,5440.72
+rge_partition_1200,cell_area_um2,5635.67
 rge_partition_1200,core_area_um2,18837.7
 rge_partition_1200,die_area_um2,19416.3
 rge_partition_1200,excepted_endpoints,0
 rge_partition_1200,exceptions,2
-rge_partition_1200,hold_slack_ns,0.009539
+rge_partition_1200,hold_slack_ns,0.010452
 rge_partition_1200,period_ns,0.833
-rge_partition_1200,power_mw,60.7308
-rge_partition_1200,setup_slack_ns,0.037398
-rge_partition_1200,synth_cells,26137
-rge_partition_1200,timed_endpoints,35786
-rge_partition_1200,wire_length_um,259159
+rge_partition_1200,power_mw,60.5398
+rge_partition_1200,setup_slack_ns,0.031506
+rge_partition_1200,synth_cells,27352
+rge_partition_1200,timed_endpoints,37242
+rge_partition_1200,wire_length_um,267582
+rge_partition_eco,bench_barrier_tag_ready_low_cycles,36
 rge_partition_eco,bench_cycles,10618
 rge_partition_eco,bench_head_latency_cycles,13.2
 rge_partition_eco,bench_head_latency_tag_run_cycles,12.1
 rge_partition_eco,bench_indices_per_cycle,3.628
 rge_partition_eco,bench_indices_per_cycle_interleave32,3.349
 rge_partition_eco,bench_indices_per_cycle_interleave4,3.603
-rge_partition_eco,bench_pressure_ships,12
+rge_partition_eco,bench_pressure_ships,9
+rge_partition_eco,bench_timeout_tag_list_cycles,455
 rge_partition_eco,bench_window_end_ns,8192
 rge_partition_eco,bench_window_start_ns,2738
-rge_partition_eco,cell_area_um2,5456.11
+rge_partition_eco,cell_area_um2,5660.34
 rge_partition_eco,core_area_um2,18837.7
 rge_partition_eco,die_area_um2,19416.3
 rge_partition_eco,excepted_endpoints,0
 rge_partition_eco,exceptions,2
-rge_partition_eco,hold_slack_ns,0.011467
+rge_partition_eco,hold_slack_ns,0.010095
 rge_partition_eco,period_ns,0.909
-rge_partition_eco,power_mw,56.4217
-rge_partition_eco,setup_slack_ns,0.011444
-rge_partition_eco,synth_cells,25723
-rge_partition_eco,timed_endpoints,35786
-rge_partition_eco,wire_length_um,255265
+rge_partition_eco,power_mw,56.2276
+rge_partition_eco,setup_slack_ns,0.011034
+rge_partition_eco,synth_cells,27231
+rge_partition_eco,timed_endpoints,37242
+rge_partition_eco,wire_length_um,275897
+rge_partition_rev2,bench_barrier_tag_ready_low_cycles,36
 rge_partition_rev2,bench_cycles,34826
 rge_partition_rev2,bench_head_latency_cycles,13.2
 rge_partition_rev2,bench_head_latency_tag_run_cycles,12.1
-rge_partition_rev2,bench_head_stall_behind_cycles,215
+rge_partition_rev2,bench_head_stall_behind_cycles,232
 rge_partition_rev2,bench_head_stall_bound_cycles,833
-rge_partition_rev2,bench_head_stall_cycles,449
+rge_partition_rev2,bench_head_stall_cycles,468
 rge_partition_rev2,bench_head_stall_lists_ahead,30
 rge_partition_rev2,bench_indices_per_cycle,3.583
 rge_partition_rev2,bench_indices_per_cycle_accepted,3.583
@@ -238,20 +253,21 @@ rge_partition_rev2,bench_indices_per_cycle_responded,3.583
 rge_partition_rev2,bench_normal_list_passed_lists,46
 rge_partition_rev2,bench_normal_list_wait_bound_cycles,18911
 rge_partition_rev2,bench_normal_list_wait_cycles,400
-rge_partition_rev2,bench_pressure_ships,8
+rge_partition_rev2,bench_pressure_ships,10
 rge_partition_rev2,bench_timeout_load_indices_per_cycle,1.924
 rge_partition_rev2,bench_timeout_load_window_peak,620
+rge_partition_rev2,bench_timeout_tag_list_cycles,454
 rge_partition_rev2,bench_window_end_ns,30008
 rge_partition_rev2,bench_window_start_ns,2738
-rge_partition_rev2,cell_area_um2,5456.11
+rge_partition_rev2,cell_area_um2,5660.34
 rge_partition_rev2,core_area_um2,18837.7
 rge_partition_rev2,die_area_um2,19416.3
 rge_partition_rev2,excepted_endpoints,0
 rge_partition_rev2,exceptions,2
-rge_partition_rev2,hold_slack_ns,0.011467
+rge_partition_rev2,hold_slack_ns,0.010096
 rge_partition_rev2,period_ns,0.909
-rge_partition_rev2,power_mw,57.1196
-rge_partition_rev2,setup_slack_ns,0.011441
-rge_partition_rev2,synth_cells,25716
-rge_partition_rev2,timed_endpoints,35786
-rge_partition_rev2,wire_length_um,255403
+rge_partition_rev2,power_mw,56.9457
+rge_partition_rev2,setup_slack_ns,0.011034
+rge_partition_rev2,synth_cells,27191
+rge_partition_rev2,timed_endpoints,37242
+rge_partition_rev2,wire_length_um,275981
